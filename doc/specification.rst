@@ -1,0 +1,384 @@
+==========================
+Snowfall-MXU specification
+==========================
+
+Snowfall-MXU is the INT8 systolic inference cluster of an edge NPU, built in
+ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The cluster
+(``mxu_cluster``) holds eight copies of one hardened tile partition
+(``mxu_tile``) and a top level that feeds them. Each tile is a 4 x 6 array of
+weight-stationary multiply-accumulate units, so the cluster does 192 MACs a
+cycle. Weights arrive compressed, as a trim code and a dictionary index for
+each weight, and are expanded in the tile just ahead of the array. The NPU
+carries four clusters, about 1.5 INT8 TOPS.
+
+Ports, registers and stream formats are in the interface description
+(Snowfall-MXU interface, all sections). What the NPU must provide is in the
+integration notes.
+
+Sizes
+=====
+
+The column count of a tile sets the size. It is 6, and the RTL keeps it as
+``COLUMNS`` in ``mxu_pkg``. Rows are fixed at 4, tiles at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - MACs a cycle
+     - 192
+     - 4 rows x 6 columns x 8 tiles, or 32 x columns
+   * - output channels
+     - 48
+     - 8 tiles x 6 columns, channel ``6 t + c`` for tile t, column c
+   * - weight banks a tile
+     - 6
+     - one 256 x 32 bank a column, one weight set (4 weights) a word
+   * - accumulator banks a tile
+     - 3
+     - one 64 x 64 bank a column pair, 64 output positions
+   * - SRAMs in the cluster
+     - 72
+     - 9 a tile
+   * - column sum
+     - 18 bits
+     - 4 products of at most 2^14 in magnitude
+   * - accumulator
+     - 28 bits
+     - K = 4,096 products of at most 2^14 is at most 2^26 in magnitude
+   * - positions P
+     - 1 to 64
+     - accumulator depth
+   * - weight sets S
+     - 1 to 1,024
+     - K = 4 S, K up to 4,096
+   * - resident sets
+     - 256
+     - bank depth; a layer with S up to 256 (K up to 1,024) is loaded once
+
+Arithmetic
+==========
+
+For one output tile of a layer, the cluster computes, for every position p and
+channel n,
+
+.. code-block:: text
+
+   acc[p][n] = sum over s = 0..S-1, r = 0..3 of  x[s][p][r] * w[s][r][n]
+
+where ``x[s][p][r]`` is byte r of the activation vector of position p in
+weight set s, and ``w[s][r][n]`` is the decoded weight of row r, channel n in
+set s. All values are signed two's complement. The sum is exact in 28 bits.
+
+The requantizer turns each sum into an INT8 result with the channel's scale
+``m`` (16 bits, unsigned) and the layer's shift ``k`` (0 to 31):
+
+#. ``y = acc * m``, exact (45 bits signed).
+#. If k > 0, ``y`` is divided by 2^k and rounded to the nearest integer, ties
+   to even. With ``q = floor(y / 2^k)`` and ``rem = y - q 2^k``, the result is
+   q + 1 when rem > 2^(k-1), or when rem = 2^(k-1) and q is odd; else q.
+#. With ReLU on, a negative result becomes 0.
+#. The result is clipped to -128..127.
+
+For example, acc = -37, m = 3, k = 1 gives y = -111, -55.5 rounds to -56.
+acc = 5, m = 1, k = 1 gives 2.5, which rounds to 2; acc = 7 gives 3.5, which
+rounds to 4.
+
+Weight decoding
+===============
+
+A bank word holds one weight set of its column, one byte a row (byte r is bits
+8r+7 to 8r). Each byte is coded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - trim code: 00 coded, 01 zero, 10 +1, 11 -1
+   * - 5:2
+     - dictionary index, used only with trim code 00
+   * - 6
+     - zero
+   * - 7
+     - parity: the byte has an odd number of ones
+
+A coded weight is entry ``index`` of the column's 16-entry INT8 dictionary. A
+byte with even parity decodes to weight 0, and sets the tile's sticky parity
+flag of that column. Bit 6 is covered by parity only, so a byte with bit 6 set
+and odd parity decodes normally. Both the all-zero and the all-one byte have
+even parity, so an erased or unwritten word is caught.
+
+Layer schedule
+==============
+
+A layer is cut into T output tiles of P positions each and all 48 channels.
+For each output tile the sequencer walks the S weight sets. For each set it
+sends the P activation vectors of that set down the spine to all tiles at
+once. Every PE multiplies its row's value by its stationary weight and adds
+the partial sum from above. The column sum leaves the bottom row and is added
+into the accumulator entry of its position. The first set writes the entry,
+later sets add to it, and after the last set every tile drains its sums to the
+top, which requantizes them and sends INT8 results out.
+
+Set slots
+---------
+
+Each set occupies ``max(P, 4)`` issue slots, and position p goes in slot p.
+A slot with a position waits for its activation vector, and the slot counter
+stays where it is while ``act_tvalid`` is low. Slots beyond P (when P is below
+4) advance one a cycle with no vector. So the same position is issued at least
+4 cycles apart, which the accumulator's read-add-write loop of 3 cycles
+needs, whatever gaps the activation stream has. The swap to the set's weights
+travels with the vector in slot 0.
+
+Reloads, read-ahead and the preload wave
+----------------------------------------
+
+A PE holds an active and a shadow weight. The swap flag with the first vector
+of a set makes the shadow active, one PE after another as the vector passes.
+The reload of the next set follows the swap: each column's decoder reads its
+bank, decodes the word and sends the group down the column one row a cycle,
+right behind the swap, and each PE takes its byte into its shadow weight.
+
+The read of set s+1 rides behind set s's swap, so set s may start only when
+set s+1 has landed in every bank of every tile (counted at the bank write).
+The last set of a layer reads nothing ahead. A layer starts with a preload
+wave, a reload with no vector, which puts set 0 into the shadow weights. The
+preload waits until set 0 has landed. So no vector ever meets a reset or stale
+weight. Within a layer, the last set of output tile t reads ahead set 0 of
+output tile t+1.
+
+Resident and streamed layers
+----------------------------
+
+With S up to 256 the layer is *resident*: its weight stream carries the S sets
+once, set s goes to slot s, and every output tile reads slots 0 to S-1.
+
+With S above 256 the layer is *streamed*: its weight stream carries the sets
+once for every output tile, T S sets in the order of use. Set number g of the
+stream (counting from 0 over the whole layer, across output tiles) goes to
+slot ``g mod 256``, and the sequencer reads the same slot for it. The router
+writes set g only after set g-256 has been read by its reload, so the banks
+act as a ring. For example, with K = 1,152 (S = 288) and two output tiles,
+output tile 0 uses slots 0 to 255 and then 0 to 31 again, and output tile 1's
+set 0 is stream set 288 in slot 32.
+
+The interface description gives the stream format. The router places each
+word; the packet carries no bank address.
+
+Drain and the drain interlock
+-----------------------------
+
+After the last set, the sequencer sends a drain command down the spine right
+behind the last vector, with the position count. It follows the data through
+the same delay lines, and each tile starts reading its accumulator banks
+3 cycles after it arrives, when the last set's writes have landed. A tile
+reads position 0 of banks 0, 1 and 2, then position 1, and so on, and sends
+each 64-bit word over its drain port. The drain arbiter takes three words
+from tile 0, then three from tile 1 and so on to tile 7, for each position in
+turn, so the results leave in position order and, within a position, in
+channel order. The first vector of the next output tile waits until every
+tile has drained, because the bank's one read port is shared and the next
+tile's first set overwrites the entries.
+
+Fence between layers
+--------------------
+
+A layer's weight stream ends with ``wgt_tlast``. The router accepts nothing
+after that beat, weights or dictionary, until the sequencer signals that the
+layer's last reload of its last output tile has passed the decoders. So a
+later layer never overwrites a weight or a dictionary entry that the current
+layer will still read. The fence opens 16 cycles after the sequencer issues
+the last reload, which covers the spine and the tile's decoder pipeline. After
+a core reset the router waits for a first layer's stream with the fence open.
+
+A layer is started by the START command (see the registers) and launched when
+the previous layer has finished: its last result has left on the output
+stream. At launch the staged layer registers and channel scales are copied
+into the active ones, so the host can stage the next layer while one runs.
+The weight stream of layer L+1 flows during the drain of layer L, so its
+preload usually finds set 0 and set 1 landed.
+
+Throughput
+==========
+
+The compute window of an output tile runs from its first vector to its last.
+In it the array takes one vector a cycle whenever P is 4 or more and the
+weights have landed, which is 192 MACs a cycle:
+
+.. code-block:: text
+
+   compute-window rate = 192 P / max(P, 4)       MACs a cycle
+
+So P of 1, 2 and 3 give 48, 96 and 144. An output tile costs the compute
+window, the drain of 24 P words through the two requantizer lanes at one word
+a cycle, and the pipeline latency L (spine, tile, drain and requantizer,
+given by the RTL, 30 cycles or less):
+
+.. code-block:: text
+
+   layer-level rate = 192 S P / (S max(P, 4) + 24 P + L)     MACs a cycle
+
+and longer while ``out_tready`` is low. Two lanes keep up with the array only
+for S of 24 or more. A streamed layer carries 48 words a set at two words a
+beat, 24 beats a set, so it keeps full rate only when P is about 24 or more:
+its rate is bounded by ``192 P / max(P, 24)``. For example, K = 4,096 at P = 8
+runs at about 64 MACs a cycle.
+
+Pipeline and latencies
+======================
+
+The spine is a register tree of exactly 4 stages from the cluster's input pins
+to every tile's ``sp_`` pins: the stream's input register, the sequencer's
+issue register and two fan-out stages. Every tile sees each vector and its
+sideband in the same cycle.
+
+In the tile, PE(r, c) takes the vector at cycle t + r + c when the tile's
+input register took it at t. A PE registers its product and then its sum. The
+even column of each pair is delayed one cycle so the pair reaches its bank
+together. The bank reads the entry, adds both sums and writes it back: read,
+add, write, 3 cycles from read to write. From the tile's input pins to the
+accumulator write of the last column is 15 cycles or fewer, against a budget
+of 16. The RTL states its own count as ``TILE_LATENCY`` in ``mxu_pkg`` and
+asserts it.
+
+The column decoder reads the bank, checks parity, decodes the trim code and
+looks up the dictionary in one cycle into the group register at the head of
+the column. PE(r, c) loads its shadow weight from the group one cycle after
+its swap.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - what it clocks
+   * - ``core_clk``
+     - func
+     - 1.0 ns
+     - everything but the APB slave
+   * - ``apb_clk``
+     - func
+     - 5.0 ns
+     - the APB slave; asynchronous to ``core_clk``
+   * - both
+     - shift
+     - 10 ns
+     - scan shift, both driven in phase by the tester
+
+The APB slave passes each access to ``core_clk`` by a four-phase request and
+acknowledge through two-stage synchronizers, with holding registers that have
+no reset and read data captured on the APB side.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. Every other flop resets
+synchronously. The tiles get a registered copy of the core reset from the top.
+Each handshake output is gated by its reset pin directly, so no port accepts
+a transfer from the moment the pin falls. Every clock gate is forced on during
+reset, so every flop sees the reset. With ``test_mode`` high the synchronized
+resets follow the reset pins.
+
+Each reset must be held low for at least 20 ``core_clk`` cycles and 4
+``apb_clk`` cycles, which is 20 ns at the nominal clocks. That covers the
+synchronizers, the registered tile reset, and the other domain's view of the
+reset, which the APB crossing needs.
+
+Core reset alone
+----------------
+
+While ``core_clk``'s logic is in reset, ``act_tready``, ``wgt_tready`` and
+``out_tvalid`` are low. All core state is cleared: the layer in progress, the
+registers (to their reset values), the parity flags and the router's stream
+position. A layer must be started again, and both streams must restart at a
+packet boundary. An APB access during core reset, or one under way when it
+is asserted, completes with ``apb_pslverr`` high, read data 0 and no effect.
+The APB side counts the core as in reset from the pin's fall until it has
+seen the synchronized release, up to 3 ``apb_clk`` cycles after the pin
+rises, and an access that starts in that time also gets an error. The streams'
+ready signals rise a few cycles after the pin, when the tiles have left reset.
+
+APB reset alone
+---------------
+
+While ``apb_clk``'s logic is in reset, ``apb_pready`` is low and the core side
+sees no request. The registers are in the core domain and keep their values.
+An access cut short by the reset may or may not have taken effect in the core,
+and the host must take it as lost. Reads have no side effects. After the
+reset, the APB side waits until the core has dropped its acknowledge of any
+cut access before it passes a new one, so an access in the first cycle after
+the reset completes normally, a few cycles later.
+
+Modes and test
+==============
+
+The modes are ``func`` and ``shift``. Every flop but the reset synchronizers'
+is a scan flop with a synchronous reset. The tile has 8 chains and the cluster
+4: chain j runs through the top's own segment j and then tile chains 2j and
+2j+1 of tiles 0 to 7, with a lockup latch wherever it passes from one clock or
+partition to the next. Clock gates are ICG cells with their test enable on
+``scan_en``.
+
+Floorplan
+=========
+
+The tile is a rectangle of about 1.7:1, about 145 x 85 um at 52% utilization,
+on M1 to M6. Its nine macros stand in one row along the north edge in column
+order (weight banks 0 and 1, accumulator bank 0, weight banks 2 and 3, and so
+on), 129 um of the 145, with about 6 um of channel on each pin side. The
+decoders sit under their banks and PE column c under weight bank c. Row 0 is
+at the north, so weight groups enter at the top of each column, and sums leave
+at the south end and turn back to their accumulator bank's pins. The port
+edge is the south edge. The spine registers and row skew sit at its west end,
+the drain along its east part.
+
+The cluster is a rectangle of about 2:1 (about 616 x 308 um) on M1 to M7, with
+M8 and M9 for power. The tiles stand in two rows of four with plain channels
+of at most 12 um, and the bottom row is mirrored about the x axis, so every
+tile's port edge faces a central horizontal strip of about 138 um. The strip
+holds the spine, router, drain arbiter, requantizer, sequencer and APB logic.
+APB, clock, reset and scan pins are on the west edge. The stream pins are at
+the middle of the south edge, and reach the strip through the channel between
+bottom tiles 1 and 2.
+
+Power and IR drop
+-----------------
+
+The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6; the
+top joins them on M7 and has its own grid on M8 and M9. The package feeds the
+cluster at bumps on a 50 um grid for each rail, the two rails offset by half a
+pitch, each bump's 16 um pad the feed area on M9. The 2% static drop is split
+0.4% to the tile and 1.6% to the top, because the two drops add. For IR drop a
+weight bank takes 2.5 mW and an accumulator bank 3 mW.
+
+Timing budgets
+==============
+
+A cycle is 1,000 ps less 30 ps of setup uncertainty and 5% on-chip variation,
+which leaves about 920 ps of logic and wire. The slowest stages are the PE
+multiply and add (split by the product register), the bank read through
+decode into the group register (218 ps clock to output, derated 10% to
+240 ps, leaves about 680 ps), and the accumulator read and add (the same
+240 ps and a 28-bit add).
+
+Hold uncertainty is 5 ps in A0 and 10 ps in B0. The systolic and spine shifts
+carry no logic and need hold buffers first. The SRAMs' inputs have 50 ps of
+hold.
+
+The SRAMs' clock pins hang on the register tree and are clocked a little
+early, as far as their input setup allows. An early SRAM clock shortens the
+hold that their inputs need (at 40 ps early, an input must be stable for 15 ps
+after the launch edge, against 55 ps at equal latency) and lengthens the read
+paths. A late clock would do the opposite: at 40 ps late the inputs need 95 ps,
+about five hold buffers each on some 480 inputs a tile, and the frozen tree
+could not be mended in B0.
