@@ -108,9 +108,10 @@ Cluster ports
      - last beat of an output tile
 
 A transfer happens in a cycle where valid and ready are both high. The
-cluster's ``tready`` outputs may depend on its state only, never on the same
-cycle's ``tvalid``; ``out_tvalid`` never waits for ``out_tready``, and once
-high it stays high with stable data and ``out_tlast`` until the transfer.
+cluster's ``tready`` outputs depend on its state and on the core reset pin,
+never on the same cycle's ``tvalid``. ``out_tvalid`` never waits for
+``out_tready``, and once high it stays high with stable data and ``out_tlast``
+until the transfer, unless ``core_rst_n`` falls, which drops it at once.
 
 Activation stream
 -----------------
@@ -153,6 +154,11 @@ A ``wgt_tlast`` anywhere but on the last beat of a set, or a header with a
 reserved bit set, sets ``WGT_FORMAT`` in STATUS. The router takes a
 ``wgt_tlast`` where it comes as the end of the layer's stream.
 
+The host gives STARTs in the same order as the layers' weight streams. The
+weight stream of a streamed layer stalls at the ring until the layer runs, so
+its START must not wait for the stream to finish. The three streams must be
+served independently of each other.
+
 Each tile's ``wb_`` port takes at most one word a cycle into a two-entry
 buffer, and the router sends a word only with a credit in hand, so a beat
 waits when either of its tiles is full.
@@ -161,8 +167,8 @@ Output stream
 -------------
 
 Each output tile gives 48 P INT8 results: for each position p in order, the
-48 channels in order, eight a beat, 6 P beats. Byte i of beat m of position p
-is channel 8 (m mod 6) + i. ``out_tlast`` marks the last beat of the output
+48 channels in order, eight a beat, 6 P beats. Beat m (0 to 5) of a position
+carries channels 8m to 8m+7, byte i channel 8m+i. ``out_tlast`` marks the last beat of the output
 tile.
 
 Registers
@@ -272,11 +278,11 @@ Requests that meet
      - the layer ends, then the new one launches
    * - an APB write of a staging register and a launch in one cycle
      - the launch copies the old value; the write lands in staging
-   * - CLEAR and a new parity error in one cycle
+      * - CLEAR and a new parity, framing or format error in one cycle
      - the flag ends set
-   * - out_tready low
-     - the requantizer and drain stall; the array stops only when the drain
-       of the next output tile would need the banks
+      * - out_tready low
+     - the requantizer and the drain stall, and the next output tile waits
+       until the drain has finished
 
 Tile ports
 ==========

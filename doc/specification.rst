@@ -182,8 +182,9 @@ each 64-bit word over its drain port. The drain arbiter takes three words
 from tile 0, then three from tile 1 and so on to tile 7, for each position in
 turn, so the results leave in position order and, within a position, in
 channel order. The first vector of the next output tile waits until every
-tile has drained, because the bank's one read port is shared and the next
-tile's first set overwrites the entries.
+tile has drained, that is until the arbiter has taken all 24 P words and so
+every bank read is done, because the bank's one read port is shared and the
+next tile's first set overwrites the entries.
 
 Fence between layers
 --------------------
@@ -223,8 +224,9 @@ given by the RTL, 30 cycles or less):
 
    layer-level rate = 192 S P / (S max(P, 4) + 24 P + L)     MACs a cycle
 
-and longer while ``out_tready`` is low. Two lanes keep up with the array only
-for S of 24 or more. A streamed layer carries 48 words a set at two words a
+and longer while ``out_tready`` is low. The drain costs less than the compute
+window only for S of 24 or more, since the drain and the next output tile's
+compute never overlap. A streamed layer carries 48 words a set at two words a
 beat, 24 beats a set, so it keeps full rate only when P is about 24 or more:
 its rate is bounded by ``192 P / max(P, 24)``. For example, K = 4,096 at P = 8
 runs at about 64 MACs a cycle.
@@ -281,9 +283,9 @@ no reset and read data captured on the APB side.
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in their own domain. Every other flop resets
-synchronously. The tiles get a registered copy of the core reset from the top.
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Every other flop resets
+synchronously, except the APB crossing's holding registers, which need no
+reset because a request or acknowledge always qualifies them. The tiles get a registered copy of the core reset from the top.
 Each handshake output is gated by its reset pin directly, so no port accepts
 a transfer from the moment the pin falls. Every clock gate is forced on during
 reset, so every flop sees the reset. With ``test_mode`` high the synchronized
@@ -299,14 +301,15 @@ Core reset alone
 
 While ``core_clk``'s logic is in reset, ``act_tready``, ``wgt_tready`` and
 ``out_tvalid`` are low. All core state is cleared: the layer in progress, the
-registers (to their reset values), the parity flags and the router's stream
-position. A layer must be started again, and both streams must restart at a
+registers (to their reset values), the dictionaries (to 0), the parity flags
+and the router's stream position. The weight banks keep their contents, which
+the next layer's stream overwrites before any reload reads them. A layer must be started again, and both streams must restart at a
 packet boundary. An APB access during core reset, or one under way when it
 is asserted, completes with ``apb_pslverr`` high, read data 0 and no effect.
 The APB side counts the core as in reset from the pin's fall until it has
 seen the synchronized release, up to 3 ``apb_clk`` cycles after the pin
-rises, and an access that starts in that time also gets an error. The streams'
-ready signals rise a few cycles after the pin, when the tiles have left reset.
+rises, and an access that starts in that time also gets an error. ``wgt_tready`` rises at most 8 ``core_clk`` cycles after the pin rises, once
+the tiles have left reset. ``act_tready`` stays low until a layer runs.
 
 APB reset alone
 ---------------
@@ -317,30 +320,35 @@ An access cut short by the reset may or may not have taken effect in the core,
 and the host must take it as lost. Reads have no side effects. After the
 reset, the APB side waits until the core has dropped its acknowledge of any
 cut access before it passes a new one, so an access in the first cycle after
-the reset completes normally, a few cycles later.
+the reset completes normally, within 8 ``apb_clk`` cycles.
 
 Modes and test
 ==============
 
 The modes are ``func`` and ``shift``. Every flop but the reset synchronizers'
 is a scan flop with a synchronous reset. The tile has 8 chains and the cluster
-4: chain j runs through the top's own segment j and then tile chains 2j and
-2j+1 of tiles 0 to 7, with a lockup latch wherever it passes from one clock or
-partition to the next. Clock gates are ICG cells with their test enable on
+4. Cluster chain j runs from ``scan_in[j]`` through the top's own segment j,
+then tile 0's chains 2j and 2j+1, then tile 1's, and so on to tile 7's chain
+2j+1 and ``scan_out[j]``, with a lockup latch wherever it passes from one clock
+or partition to the next. Clock gates are ICG cells with their test enable on
 ``scan_en``.
 
 Floorplan
 =========
 
-The tile is a rectangle of about 1.7:1, about 145 x 85 um at 52% utilization,
-on M1 to M6. Its nine macros stand in one row along the north edge in column
-order (weight banks 0 and 1, accumulator bank 0, weight banks 2 and 3, and so
+The tile is a rectangle of about 1.7:1, about 145 x 85 um at 52% utilization
+(standard cells and macros over the core, measured on the routed tile), on M1
+to M6, and the outline is set from the first synthesis. Its nine macros stand
+flush with the north edge in one row in column order (weight banks 0 and 1, accumulator bank 0, weight banks 2 and 3, and so
 on), 129 um of the 145, with about 6 um of channel on each pin side. The
 decoders sit under their banks and PE column c under weight bank c. Row 0 is
 at the north, so weight groups enter at the top of each column, and sums leave
 at the south end and turn back to their accumulator bank's pins. The port
-edge is the south edge. The spine registers and row skew sit at its west end,
-the drain along its east part.
+edge is the south edge, and its pins follow the spine's bit order from west to
+east (``sp_`` with the activation bits from 0 up, then ``wb_``, then ``dr_``).
+Clock, reset, scan and ``ctl_`` pins are on the west edge in its southern
+third, next to the port edge. The spine registers and row skew sit at the west
+end of the port edge, the drain along its east part.
 
 The cluster is a rectangle of about 2:1 (about 616 x 308 um) on M1 to M7, with
 M8 and M9 for power. The tiles stand in two rows of four with plain channels
@@ -355,7 +363,8 @@ Power and IR drop
 -----------------
 
 The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6; the
-top joins them on M7 and has its own grid on M8 and M9. The package feeds the
+top joins them on M7 and has its own grid on M8 and M9, whose straps are sized
+for about 3 W/mm2. The package feeds the
 cluster at bumps on a 50 um grid for each rail, the two rails offset by half a
 pitch, each bump's 16 um pad the feed area on M9. The 2% static drop is split
 0.4% to the tile and 1.6% to the top, because the two drops add. For IR drop a
@@ -375,6 +384,14 @@ Hold uncertainty is 5 ps in A0 and 10 ps in B0. The systolic and spine shifts
 carry no logic and need hold buffers first. The SRAMs' inputs have 50 ps of
 hold.
 
+Signals use LVT and SLVT cells, with SLVT at most 32% of the cells at each
+level, and flops and the clock tree in LVT. Transitions are at most 150 ps
+(100 ps in B0) and 100 ps on clock nets in both. Each spine stage spans at most
+about 200 um.
+
+Clock trees
+===========
+
 The SRAMs' clock pins hang on the register tree and are clocked a little
 early, as far as their input setup allows. An early SRAM clock shortens the
 hold that their inputs need (at 40 ps early, an input must be stable for 15 ps
@@ -382,3 +399,31 @@ after the launch edge, against 55 ps at equal latency) and lengthens the read
 paths. A late clock would do the opposite: at 40 ps late the inputs need 95 ps,
 about five hold buffers each on some 480 inputs a tile, and the frozen tree
 could not be mended in B0.
+
+Delay cells may serve as hold buffers. The SRAM inputs' hold and scan take
+their share of the 8% hold-buffer area before B0 starts.
+
+The tile's timing views are written from the routed tile, one corner a
+session, from an SDC without ``set_driving_cell``, because the driving cell
+would count into every arc and hide about 23 ps of hold at the top. The top's
+tree starts at the west clock pin, runs along the strip to the eight tile clock
+pins and the top's registers, and is balanced against the latency in those
+views. Flat timing across both levels checks the boundary paths before the top
+is routed.
+
+Revision B0
+===========
+
+A0 closes at 5 ps hold uncertainty and 150 ps maximum transition. B0 takes
+10 ps and 100 ps as a scripted ECO on each routed database, tile and top, with
+the clock tree, macros, pins and tile placement frozen. The ECO may add,
+resize or Vt-swap cells, touching at most 5% of the instances at each level,
+and hold buffers stay at most 8% of the cell area. Setup keeps zero WNS and
+TNS at SS, and B0 is proved equivalent to A0's netlist.
+
+The top's zero-logic boundary paths (spine, weight writes, drain) and long
+strip nets need the most B0 changes, more than 5% of the top's instances if A0
+is closed right at its limits. So A0's flow carries a hold margin and a
+transition target below 150 ps, chosen so that a dry run of the B0 script on
+the A0 databases stays inside both budgets. A0 still signs off at its own
+limits.

@@ -1,0 +1,257 @@
+==========================
+Snowfall-MXU design review
+==========================
+
+The plan of Snowfall-MXU was reviewed before any design work, by reviewers
+who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it, step by step, and reported only the
+faults that they could show with a failing case. Each fault was fixed in the
+plan, stated there as a bound, or left with the reason given below. Rows R1
+to R12 come from that review, and S1 to S4 from a second review of the plan.
+Later changes to the architecture are reviewed the same way and add rows
+here.
+
+Findings
+========
+
+Bench runs are plusargs of the cluster testbench. Assertions in the RTL are
+checked in every bench run. A layout run or sign-off check marked
+"(not yet run)" is the one that will cover the case once the layout reaches
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - K = 256, P = 64. The drain of an output tile moves 24 P = 1,536 words
+       at one a cycle, and the next output tile's first set starts writing
+       the same accumulator entries before tile 7 has read them out. Nothing
+       held the next tile back.
+     - serious
+     - The next output tile's first vector waits until every tile has
+       drained. A tile starts its drain once the last set's writes have
+       landed. The specification gives the compute-window rate and the
+       layer-level rate side by side.
+     - ``+test=workload`` over three or more output tiles, printing both
+       rates. Tile assertions that no first-set write meets an undrained
+       entry, no drain read comes before the last-set write, and a bank is
+       never read twice in one cycle. The layer-level rate is in
+       ``model/tests/test_timing.py::test_layer_rate``.
+   * - R2
+     - K = 4,096, P = 8. Every set needs 48 bank words, which is 24 beats of
+       the 64-bit weight stream, but serves only 8 vectors, so the array
+       runs at a third of full rate.
+     - bound of the requirements
+     - None possible, because the stream width and bank depth are fixed. The
+       specification states that a streamed layer keeps full rate only at P
+       of about 24 or more, and that the throughput target applies to
+       resident weights.
+     - ``+test=streamed`` at K = 4,096 with P = 8 and P = 24, with the
+       measured rate against the stated bound, and
+       ``model/tests/test_timing.py::test_streamed_bound``.
+   * - R3
+     - A packet that sends both words of a beat to one tile and column
+       puts two writes a cycle into a single-port bank. The tile had a
+       one-word wait register without back-pressure, so a two-beat burst
+       lost a word.
+     - moderate
+     - The two words of a beat always go to two different tiles. Each tile's
+       ``wb_`` port takes one word a cycle into a two-entry buffer and
+       returns a credit. The sequencer counts the writes that landed.
+     - ``+test=streamed`` and ``+test=random`` with back-to-back bursts that
+       meet reload reads. Tile assertions of one access per bank a cycle and
+       no lost word. The beat layout is in
+       ``model/tests/test_stream.py::test_set_beat_layout``.
+   * - R4
+     - Layer L then layer L+1 with new dictionaries, at P = 64. The last
+       reload of L and the first of L+1 are one set (64 cycles) apart, but
+       48 dictionaries take at least 96 beats to rewrite, so one of the two
+       sets decodes with the wrong dictionary and parity does not notice.
+     - moderate
+     - The router holds the next layer's dictionary writes until the
+       sequencer signals that the current layer's last reload has passed
+       the decoders. Every layer starts with a preload wave. S2 widens the
+       hold to every beat of the next layer.
+     - ``+test=layers``, back-to-back layers with different dictionaries
+       and weights at P = 4 and P = 64, checked on L's last set and on L+1's
+       first.
+   * - R5
+     - Streamed K = 2,048, P = 8. The read of set s+1 follows set s's swap,
+       but set s was released when only its own words had landed, so most
+       columns read the previous occupant of the slot. Set 0 after a reset
+       ran on reset shadow weights, and the read past a layer's last set
+       hit an unwritten word, which flags a false parity error in about 94%
+       of cases.
+     - serious
+     - Set s starts only when set s+1 has landed in every tile's bank,
+       counted at the bank write. A slot is refilled only after its set's
+       reload has read it. A preload wave starts every layer, and nothing is
+       read ahead of a layer's last set.
+     - ``+test=streamed`` at K = 1,028 and K = 4,096, P = 4, 8, 24 and 64,
+       with random ``wgt_tvalid`` gaps, and the first layer after reset in
+       ``+test=workload``. Tile assertion that every reload read returns the
+       word written for its set. PARITY stays clear in every run without
+       injected errors. In the model,
+       ``model/tests/test_stream.py::test_read_ahead_rides_with_the_set`` and
+       ``test_reloads_return_the_streamed_words``.
+   * - R6
+     - ``core_rst_n`` falls between two edges. The synchronously reset flops
+       keep ``act_tready`` high until the next edge, so the source counts a
+       vector that the reset then drops. A flop behind a closed clock gate
+       never sees the reset, so an old ``out_tvalid`` beat survives it.
+     - serious
+     - Every handshake output is gated by its domain's reset pin, which is
+       asserted asynchronously. Every clock gate is forced on during reset.
+     - ``+test=resets``, with resets asserted at random points within a
+       cycle in mid-traffic and an assertion that no handshake completes
+       while a reset pin is low, and a run from a random start state with
+       ``out_tready`` held low across the reset.
+   * - R7
+     - ``core_rst_n`` is asserted during an APB read after the core has
+       raised its acknowledge. The holding register is cleared, and the read
+       completes with ``apb_pslverr`` low and zero or mixed data.
+     - moderate
+     - A four-phase request and acknowledge, holding registers without
+       reset, read data captured on the APB side, and an error response when
+       the core enters reset during the access.
+     - ``+test=resets``, with ``core_rst_n`` asserted in each core cycle
+       from the request to ``apb_pready``. Every read returns the value from
+       before the reset with OKAY, or an error.
+   * - R8
+     - K = 1,028, P = 4. The ring streams all 257 sets again for every
+       output tile, though 253 of them could stay resident in the banks.
+     - moderate
+     - Not adopted. Keeping most sets resident and streaming only the rest
+       moves the full-rate bound at P = 4 only to about K = 1,200, and needs
+       a harder sequencer. The specification states the ring's bound.
+     - ``+test=streamed``, with the runs of R2.
+   * - R9
+     - The cluster draws 2 to 3 W/mm2, the SRAMs alone about 1 W/mm2 and
+       4 W/mm2 within their bands. At the kit's reference point (1.6 W/mm2,
+       each rail's bumps 50 um apart, one feed point a bump) the static drop
+       was 2.7%, against 1.5% left for the top.
+     - serious
+     - The 2% is split 0.4% to the tile and 1.6% to the top. Each rail's
+       bumps lie on a 50 um grid, offset from the other rail's by half a
+       pitch, and each bump's 16 um pad is the feed area on M9. The M8 and
+       M9 straps are sized for about 3 W/mm2.
+     - Static IR-drop check of sign-off on the tile and on an early top
+       database with the bump map (not yet run).
+   * - R10
+     - B0 at the top, with A0 closed right at its limits. About 1,300
+       zero-logic boundary paths and long strip nets pass at 150 ps but not
+       at 100 ps, and mending them needs far more than the 750 instances
+       (5%) that B0 may touch.
+     - serious
+     - A0's flow carries a hold margin and a transition target below
+       150 ps, chosen so that the B0 ECO fits its budgets. A0 still signs
+       off at its own limits.
+     - Dry run of the B0 script on the A0 routed databases before A0 is
+       handed off, reporting instances touched and hold-buffer area at each
+       level (not yet run).
+   * - R11
+     - The tile's 486 timed SRAM inputs each need about 50 ps of hold, about
+       five buffers, and scan adds about one hold buffer for every three
+       flops. That is about 7% of cell area before B0 starts, against a cap
+       of 8%.
+     - moderate
+     - Delay cells are allowed for hold. The SRAM clock pins hang on the
+       register tree, clocked early as S3 corrected.
+     - Hold-buffer area share on the A0 routed tile and again after B0
+       (not yet run).
+   * - R12
+     - Tile timing views written with ``set_driving_cell`` fold the driver
+       into every arc. On 528 drain paths the top then sees about 23 ps more
+       hold slack than flat timing does, and a top tree balanced to those
+       views fails hold when timed flat.
+     - moderate
+     - The views are written from the routed tile, one corner a session,
+       from an SDC without ``set_driving_cell``. The top's tree is balanced
+       to them, and flat timing checks the boundary paths before the top is
+       routed.
+     - Flat hold report on the boundary paths at the fast corner, against
+       the top's own sign-off hold (not yet run).
+   * - S1
+     - P = 2. Vector 0 of set s is taken in cycle 0, ``act_tvalid`` is low
+       in cycles 1 and 2, and vector 1 is taken in cycle 3. The set has then
+       lasted 4 cycles, and set s+1 sends its vectors in cycles 4 and 5, so
+       position 1 reaches its accumulator entry twice, two cycles apart.
+       With a three-cycle loop, set s's sum for it is lost without any
+       error.
+     - serious
+     - Every set has max(P, 4) issue slots, with position p in slot p. A
+       missing vector holds the slot counter, and unused slots advance one a
+       cycle (specification, Set slots).
+     - ``+test=random`` with the P = 2 gap pattern, the tile assertion that
+       one accumulator entry is never accessed twice within 4 cycles, and
+       ``model/tests/test_timing.py::test_two_cycle_gap_after_first_vector``
+       and ``test_spacing_with_random_gaps``.
+   * - S2
+     - Layer A with K = 1,024 (all 256 slots) and four output tiles, then
+       layer B with the same dictionary, or with its weight beats ahead of
+       its dictionary. Only dictionary writes were held, so B's set 0 lands
+       in slot 0 during A's first output tile, and A's output tiles 1 to 3
+       compute with B's weights while parity stays good.
+     - serious
+     - Each layer's weight stream is one packet, ended by ``wgt_tlast``.
+       The router holds every later beat, weights and dictionary alike,
+       until the sequencer signals that the last reload of the layer's last
+       output tile has passed the decoders (specification, Fence between
+       layers).
+     - ``+test=layers``, with a layer without dictionaries (``DICT`` = 0)
+       sent early.
+   * - S3
+     - An SRAM clocked 40 ps after the flops that drive it needs its inputs
+       held 95 ps after the launch edge at A0, against 55 ps at equal
+       latency and 15 ps with the SRAM 40 ps early. On about 480 SRAM inputs
+       a tile the buffers use up the 8% budget, the late clock takes 40 ps
+       from the bank read and accumulator read paths, and B0 cannot change
+       it with the tree frozen.
+     - moderate
+     - The SRAM clock pins hang on the register tree but are clocked early,
+       by as much as their input setup allows, instead of late
+       (specification, Timing budgets). This is applied in the clock tree
+       step, which is not built yet.
+     - The tile's clock tree and hold reports (not yet run).
+   * - S4
+     - A streamed layer with K = 1,152 (S = 288) and two output tiles. The
+       first output tile uses slots 0 to 255 and then 0 to 31, and nothing
+       said whether the second one's set 0 is in slot 0 or slot 32. A router
+       that freed slots in counts of 256 sets could also overwrite set 256
+       before its reload.
+     - serious
+     - The packet carries no bank address. Stream set g, counted over the
+       whole layer across output tiles, goes to slot g mod 256, and the
+       router writes set g only after set g-256 has been read
+       (specification, Resident and streamed layers).
+     - ``+test=streamed`` at K = 1,152 with two output tiles, and
+       ``model/tests/test_stream.py::test_streamed_slots`` and
+       ``test_ring_rule_holds``.
+
+Checked and found sound
+=======================
+
+The reviewers also worked the following through and found no fault:
+
+* the swap and shadow-weight load in every PE(r, c), down to P = 1
+* the one-cycle delay that aligns each column pair at its accumulator bank
+* the three-cycle accumulator loop against reuse of an entry every four
+  cycles
+* the 18-bit column sum and the 28-bit accumulator at K = 4,096
+* the tile latency of 12 cycles, or 14 with a product register and a
+  registered bank read, against the budget of 16
+* the spine's longest reach, about 525 um over its four stages
+* the macros' sizes, pins and timing, compared with the kit
+* the row of nine macros, 129 um of the tile's 145 um
+* the cluster outline of 616 x 308 um with a 138 um strip
+* the tracks for the stream wires in the 12 um channel
+* the estimated stage timing at the slow corner
+* the scan chain lengths, about 440 flops in a tile chain and 7,500 in a
+  cluster chain
+* the parity code, which catches a word of all zeros and one of all ones

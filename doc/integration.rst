@@ -1,0 +1,355 @@
+==============================
+Snowfall-MXU integration notes
+==============================
+
+Snowfall-MXU is the INT8 inference cluster of the NPU, and the NPU places four
+of them. Each is a hardened block of about 616 x 308 um. It takes activation
+vectors and compressed weights from the NPU's shared buffer on two AXI4-Stream
+ports, returns INT8 results on a third, and is set up through an APB4 slave.
+These notes give what the NPU must provide to a cluster and what it may
+assume about one. Ports, registers and stream formats are defined in the
+Snowfall-MXU interface, and the arithmetic and layer schedule in the
+Snowfall-MXU specification.
+
+Clocks
+======
+
+The cluster needs two clocks. In functional mode they are asynchronous to
+each other, and the only crossing between them is inside the APB slave, so
+the NPU needs no phase or frequency relation between them. In scan shift the
+tester drives both at 100 MHz, in phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - frequency
+     - what it clocks
+   * - ``core_clk``
+     - func
+     - 1.0 GHz
+     - the three streams and everything else but the APB slave
+   * - ``apb_clk``
+     - func
+     - 200 MHz
+     - the APB slave
+   * - ``core_clk`` and ``apb_clk``
+     - shift
+     - 100 MHz, in phase
+     - the scan chains
+
+The cluster is designed for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low. The NPU may assert either of
+them at any time, with no relation to a clock edge. Each is released inside
+the cluster through a synchronizer in its own domain, so the NPU need not
+align the release either.
+
+Each reset must be held low for at least 20 ``core_clk`` cycles and 4
+``apb_clk`` cycles, which is 20 ns at the nominal clocks. Both clocks must run
+during that time, because every flop other than the reset synchronizers
+resets synchronously, and because the APB crossing must see the other
+domain's reset too. The two resets may be asserted alone or together, and
+together they clear the whole cluster.
+
+A stream port stops taking transfers the moment its reset pin falls, so no
+vector, weight beat or result is counted by one side and dropped by the
+other. What each reset does alone is set out in the specification (Resets),
+and summarized here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while it is low
+     - after it is released
+   * - ``core_rst_n``
+     - ``act_tready``, ``wgt_tready`` and ``out_tvalid`` are low. The running
+       layer, the registers, the parity flags and the router's place in the
+       weight stream are cleared. Every APB access completes with
+       ``apb_pslverr`` high, read data 0 and no effect.
+     - An APB access that starts within 3 ``apb_clk`` cycles of the release
+       still gets an error and can be repeated. ``wgt_tready`` rises a few
+       cycles after the pin, and ``act_tready`` once a layer runs.
+   * - ``apb_rst_n``
+     - ``apb_pready`` is low and the core sees no request. The core, its
+       registers and its streams carry on.
+     - An access that the reset cut short may or may not have taken effect,
+       and the host must treat it as lost. An access in the first cycle after
+       the release completes normally, a few cycles later.
+
+A core reset ends the running layer and drops a queued START. The host then
+starts again at a layer boundary. It writes the layer's registers and START
+again and sends the layer's whole weight stream from its header, with its
+dictionaries (``DICT`` set), because they are core state, which the reset
+clears. The activation stream starts again at the layer's first vector. Note
+that ``out_tvalid`` falls without a transfer when ``core_rst_n`` falls, and
+a result beat on offer is then lost.
+
+Reads have no side effects and can simply be repeated after an APB reset.
+For a write of START that an APB reset cut short, the host should read
+STATUS (BUSY, PENDING and LAYERS_DONE) before it writes START again.
+
+With ``test_mode`` high the synchronized resets follow the reset pins
+directly, so the tester controls them without the synchronizers' delay.
+
+Streams and the order the host keeps
+====================================
+
+A layer is described by its staged registers, one weight-stream packet, and
+its activation vectors. The host must keep the following order:
+
+#. A layer's staging registers (SHAPE, TILES, REQUANT and the SCALE table)
+   are written before its START. They may be written while the previous
+   layer runs, since a layer copies them when it is launched.
+#. The STARTs come in the same order as the layers' weight streams. Each
+   START uses the next weight-stream packet, which ends with ``wgt_tlast``.
+#. The weight stream of a layer is its header, then the 96 dictionary beats
+   when ``DICT`` is set, then the weight sets at 24 beats each. A resident
+   layer (S up to 256) carries its S sets once. A streamed layer carries them
+   once for every output tile, T S sets in the order of use.
+#. The activation vectors follow the layers in START order. For each output
+   tile, and within it for each weight set s from 0 to S-1, the host sends
+   the P vectors of positions 0 to P-1. ``act_tlast`` is set on the last
+   vector of each output tile.
+
+The router holds every beat after a layer's ``wgt_tlast`` until that layer's
+last reload has passed the decoders, so ``wgt_tready`` stays low for a while
+after each packet. This fence keeps a later layer from overwriting weights or
+dictionaries that are still in use. The next layer's stream normally flows
+during the drain of the current one.
+
+For example, a resident layer with K = 512 (S = 128), P = 16 and T = 3, with
+its dictionaries, looks as follows on the three streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - count for a layer
+     - example
+   * - weight beats
+     - 1 + 96 (with ``DICT``) + 24 S (resident) or 24 T S (streamed)
+     - 1 + 96 + 3,072 = 3,169
+   * - activation vectors
+     - T S P
+     - 6,144, with ``act_tlast`` on every 2,048th
+   * - result beats
+     - 6 T P
+     - 288, with ``out_tlast`` on every 96th
+
+The three streams must be served independently of each other, because the
+cluster can hold any one of them while it waits for another. Vectors wait
+until their weights have landed, the next output tile's vectors wait until
+the current tile's results have left through ``out_tready``, and a streamed
+layer's weight stream stops 256 sets ahead of the layer's reloads. For the
+same reason the host must not delay a streamed layer's START until its whole
+weight stream has been taken, because that stream cannot finish before the
+layer runs.
+
+With resident weights and P of 4 or more, the array takes one vector a cycle
+while an output tile computes, which is 192 MACs a cycle. The rate over a
+whole layer, with the drain and a streamed layer's weight traffic, is given
+in the specification (Throughput).
+
+Pins
+====
+
+All signal pins are on the west and south edges. The south edge carries the
+three streams in the pin order of the NPU's shared buffer, which is frozen
+from the previous generation. From west to east come the activation, weight
+and output streams, each with its ``tdata`` from bit 0 up, then ``tvalid``,
+``tlast`` and ``tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - south-edge position, from the west
+     - pin
+   * - 0 to 31
+     - ``act_tdata[0]`` to ``act_tdata[31]``
+   * - 32, 33, 34
+     - ``act_tvalid``, ``act_tlast``, ``act_tready``
+   * - 35 to 98
+     - ``wgt_tdata[0]`` to ``wgt_tdata[63]``
+   * - 99, 100, 101
+     - ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``
+   * - 102 to 165
+     - ``out_tdata[0]`` to ``out_tdata[63]``
+   * - 166, 167, 168
+     - ``out_tvalid``, ``out_tlast``, ``out_tready``
+
+The 169 stream pins are grouped at the middle of the south edge (about
+x = 308 um), where the channel between bottom tiles 1 and 2 leads up to the
+cluster's central strip.
+
+The west edge takes the rest. Their order along the edge is not frozen and is
+set by the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - clocks and resets
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+   * - APB4 slave
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+
+Outline and layers
+==================
+
+The cluster's outline follows from its eight tiles. They stand in two rows of
+four, with 12 um channels between them, one row on each side of a central
+strip that holds the top logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - width
+     - 616 um
+     - 4 tiles of 145 um and 3 channels of 12 um
+   * - height
+     - 308 um
+     - 2 tiles of 85 um and a strip of 138 um
+   * - signal layers
+     - M1 to M7
+     - the tiles use M1 to M6
+   * - power layers
+     - M8 and M9
+     - the cluster's own grid
+
+The cluster claims every layer up to M9 over its whole outline, so the NPU
+must route around it. These are the plan's sizes. The tile's outline is being
+set from its first synthesis, and the cluster's outline will change with it.
+
+Power and IR drop
+=================
+
+The cluster has one supply pair, and its grid is fed from the package's bumps
+on M9. For the static IR drop we assume that each rail's bumps lie on a 50 um
+grid, that the two rails' grids are offset from each other by half a pitch,
+and that each bump's 16 um pad is the feed area on M9. The NPU's bump plan
+must be at least that dense over the cluster, or the drop has to be computed
+again.
+
+The static drop is limited to 2% per rail. Since the drops of the tile and
+the top add, the budget is split 0.4% to the tile and 1.6% to the top. The
+cluster draws about 2 to 3 W/mm2, most of it in the SRAM bands. For IR drop
+each weight bank counts 2.5 mW and each accumulator bank 3 mW. A tile is
+expected to take about 24 mW of SRAM power and 10 mW of logic at the typical
+corner. These power figures are estimates until the first power run.
+
+Scan
+====
+
+The cluster has four scan chains, shifted at 100 MHz with both clocks in
+phase and with ``scan_en`` and ``test_mode`` high. Each tile has eight chains
+of its own, and each cluster chain strings two of them from every tile
+behind a segment of the top's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain j
+     - from ``scan_in[j]`` to ``scan_out[j]``
+   * - 0 to 3
+     - the top's segment j, then tile chains 2j and 2j+1 of tiles 0 to 7
+
+A lockup latch sits wherever a chain passes from one clock or one partition
+to the next, to keep the shift safe against the clock skew between them. A
+cluster chain is expected to hold about 7,500 flops (about 440 in each tile
+chain), and the netlist gives the exact order. The clock gates take
+their test enable from ``scan_en``.
+
+Port timing budgets
+===================
+
+The NPU's side of each stream or APB path may use the budget below. It is
+counted from the mean clock arrival at the cluster's port registers, and the
+NPU's registers at the other end of each path should see the same clock edge
+at that time. For an input, the NPU's launch and wire may take up to the
+budget after the edge. For an output, the NPU has the budget for its wire and
+capture before the next edge. Every pin of an interface is held to its
+budget, in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock
+     - budget outside the cluster
+   * - activation stream
+     - ``act_*``
+     - ``core_clk``, 1.0 ns
+     - 400 ps
+   * - weight stream
+     - ``wgt_*``
+     - ``core_clk``, 1.0 ns
+     - 450 ps
+   * - output stream
+     - ``out_*``
+     - ``core_clk``, 1.0 ns
+     - 400 ps
+   * - APB4 slave
+     - ``apb_p*``
+     - ``apb_clk``, 5.0 ns
+     - 2.5 ns
+
+The minimum delay is 0 ps on every pin, so an input from the NPU must not
+change before the clock edge, counted the same way.
+
+Revisions and hand-off views
+============================
+
+Two revisions are delivered. A0 is closed at 5 ps of hold uncertainty and
+150 ps maximum transition. B0 takes 10 ps and 100 ps, following the foundry's
+aging guidance, and is made from A0 by a scripted ECO on each routed
+database. B0 keeps A0's outline, pins, macros, tile placement and clock tree,
+so it fits the same place in the NPU.
+
+The following views are handed over for each revision, for the cluster
+(``mxu_cluster``) and for the tile (``mxu_tile``). They are produced by the
+hand-off targets of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout
+   * - LEF
+     - the abstract, with outline, pins and blockages
+   * - Liberty
+     - the timing view at the slow and fast corners
+   * - netlist
+     - the routed Verilog netlist, with scan
+   * - SPEF
+     - the extracted parasitics
+   * - SDC
+     - the constraints, in functional and scan shift mode
+
+The accumulator banks' register-file macro has no layout in the kit, so the
+GDS holds no shapes for it and LVS treats it as a black box. The SRAM macros
+have typical timing only, so every figure on their paths is an estimate.
+
+What is not built yet
+=====================
+
+The layout has not gone past placement, and there are no sign-off figures
+yet. The hand-off targets of the Makefile are not built, so none of the views
+above exists. The IR-drop and power figures in these notes are plan
+estimates, and no B0 database has been made.
