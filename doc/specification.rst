@@ -75,7 +75,7 @@ set s. All values are signed two's complement. The sum is exact in 28 bits.
 The requantizer turns each sum into an INT8 result with the channel's scale
 ``m`` (16 bits, unsigned) and the layer's shift ``k`` (0 to 31):
 
-#. ``y = acc * m``, exact (45 bits signed).
+#. ``y = acc * m``, exact (44 bits signed).
 #. If k > 0, ``y`` is divided by 2^k and rounded to the nearest integer, ties
    to even. With ``q = floor(y / 2^k)`` and ``rem = y - q 2^k``, the result is
    q + 1 when rem > 2^(k-1), or when rem = 2^(k-1) and q is odd; else q.
@@ -129,7 +129,8 @@ Set slots
 
 Each set occupies ``max(P, 4)`` issue slots, and position p goes in slot p.
 A slot with a position waits for its activation vector, and the slot counter
-stays where it is while ``act_tvalid`` is low. Slots beyond P (when P is below
+stays where it is while no vector is waiting at the sequencer (the stream's
+input register sits between the pins and the sequencer). Slots beyond P (when P is below
 4) advance one a cycle with no vector. So the same position is issued at least
 4 cycles apart, which the accumulator's read-add-write loop of 3 cycles
 needs, whatever gaps the activation stream has. The swap to the set's weights
@@ -147,8 +148,8 @@ right behind the swap, and each PE takes its byte into its shadow weight.
 The read of set s+1 rides behind set s's swap, so set s may start only when
 set s+1 has landed in every bank of every tile (counted at the bank write).
 The last set of a layer reads nothing ahead. A layer starts with a preload
-wave, a reload with no vector, which puts set 0 into the shadow weights. The
-preload waits until set 0 has landed. So no vector ever meets a reset or stale
+wave, a reload with no vector, which puts set 0 into the shadow weights. The preload waits until set 0 has landed, and occupies one set of 4 slots with
+no vectors. So no vector ever meets a reset or stale
 weight. Within a layer, the last set of output tile t reads ahead set 0 of
 output tile t+1.
 
@@ -168,7 +169,13 @@ output tile 0 uses slots 0 to 255 and then 0 to 31 again, and output tile 1's
 set 0 is stream set 288 in slot 32.
 
 The interface description gives the stream format. The router places each
-word; the packet carries no bank address.
+word, and the packet carries no bank address. A packet must carry exactly S
+sets (resident) or T S sets (streamed), and the router does not count them. A
+short packet leaves the layer waiting for weights with BUSY high, and a longer
+one stalls the weight stream. The words of a set cut short by ``wgt_tlast``
+are written to their slot, and the next packet starts again at stream set 0.
+Without DICT the dictionaries keep the entries of the last packet that carried
+them. A header with a reserved bit set is handled as if the bit were 0.
 
 Drain and the drain interlock
 -----------------------------
@@ -207,7 +214,8 @@ preload usually finds set 0 and set 1 landed.
 Throughput
 ==========
 
-The compute window of an output tile runs from its first vector to its last.
+The compute window of an output tile is its S max(P, 4) set slots, counted
+from its first vector.
 In it the array takes one vector a cycle whenever P is 4 or more and the
 weights have landed, which is 192 MACs a cycle:
 
@@ -224,9 +232,9 @@ given by the RTL, 30 cycles or less):
 
    layer-level rate = 192 S P / (S max(P, 4) + 24 P + L)     MACs a cycle
 
-and longer while ``out_tready`` is low. The drain costs less than the compute
-window only for S of 24 or more, since the drain and the next output tile's
-compute never overlap. A streamed layer carries 48 words a set at two words a
+and longer while ``out_tready`` is low. The drain adds 24 P cycles to every
+output tile, because it never overlaps the next output tile's compute. At S of
+24 and P of 4 or more it takes as long as the compute window. A streamed layer carries 48 words a set at two words a
 beat, 24 beats a set, so it keeps full rate only when P is about 24 or more:
 its rate is bounded by ``192 P / max(P, 24)``. For example, K = 4,096 at P = 8
 runs at about 64 MACs a cycle.

@@ -1,0 +1,234 @@
+"""Weight stream packets, slots and the ring rule."""
+
+import numpy as np
+import pytest
+
+import model.mxu_model as mxu
+
+MASK = 0xFFFF_FFFF
+
+
+def random_words(sets, seed):
+    generator = np.random.default_rng(seed)
+    return generator.integers(0, 1 << 32, size=(sets, mxu.TILES, mxu.COLUMNS), dtype=np.int64)
+
+
+def random_dictionaries(seed):
+    generator = np.random.default_rng(seed)
+    return generator.integers(-128, 128, size=(mxu.TILES, mxu.COLUMNS, 16))
+
+
+# Beat layout
+
+@pytest.mark.parametrize("beat, pair, column, group", [
+    (0, 0, 0, 0),
+    (5, 1, 1, 0),
+    (23, 3, 5, 0),
+    (24, 0, 0, 1),
+    (29, 1, 1, 1),
+    (95, 3, 5, 3),
+])
+def test_dictionary_beat_layout(beat, pair, column, group):
+    dictionaries = random_dictionaries(3)
+    packet = mxu.build_packet(random_words(1, 4), dictionaries)
+    data = packet[1 + beat][0]
+    entries = slice(4 * group, 4 * group + 4)
+    assert data & MASK == mxu.pack_bytes(dictionaries[2 * pair, column, entries])
+    assert data >> 32 == mxu.pack_bytes(dictionaries[2 * pair + 1, column, entries])
+
+
+def test_dictionary_byte_order():
+    dictionaries = np.zeros((mxu.TILES, mxu.COLUMNS, 16), dtype=np.int64)
+    dictionaries[1, 0, 4:8] = [-1, 2, -128, 127]
+    data = mxu.build_packet(random_words(1, 5), dictionaries)[1 + 24][0]
+    assert data >> 32 == 0x7F80_02FF
+
+
+@pytest.mark.parametrize("beat, pair, column", [(0, 0, 0), (3, 3, 0), (13, 1, 3), (23, 3, 5)])
+def test_set_beat_layout(beat, pair, column):
+    words = random_words(3, 6)
+    packet = mxu.build_packet(words)
+    data = packet[1 + 2 * mxu.BEATS_PER_SET + beat][0]
+    assert data & MASK == words[2, 2 * pair, column]
+    assert data >> 32 == words[2, 2 * pair + 1, column]
+
+
+# Packet round trip
+
+@pytest.mark.parametrize("sets, tiles", [(1, 1), (1, 3), (100, 2), (256, 3)])
+def test_resident_round_trip(sets, tiles):
+    words = random_words(sets, sets)
+    dictionaries = random_dictionaries(sets)
+    beats = mxu.build_packet(words, dictionaries, tiles)
+    assert len(beats) == 1 + 96 + 24 * sets
+    assert [number for number, (_, last) in enumerate(beats) if last] == [len(beats) - 1]
+
+    packet = mxu.parse_packet(beats)
+    assert not packet.format_error
+    assert packet.beat_count == len(beats)
+    assert np.array_equal(packet.dictionaries, dictionaries)
+    assert np.array_equal(packet.sets, words)
+
+    banks = mxu.bank_image(packet)
+    for number in range(sets):
+        assert np.array_equal(banks[:, :, number], words[number])
+    assert (banks[:, :, sets:] == -1).all()
+
+
+def test_packet_without_dictionary():
+    words = random_words(5, 7)
+    beats = mxu.build_packet(words)
+    assert beats[0] == (0, False)
+    assert len(beats) == 1 + 24 * 5
+    packet = mxu.parse_packet(beats)
+    assert packet.dictionaries is None
+    assert np.array_equal(packet.sets, words)
+
+
+@pytest.mark.parametrize("depth, tiles", [(1028, 2), (1152, 2), (4096, 2)])
+def test_streamed_round_trip(depth, tiles):
+    sets = depth // 4
+    words = random_words(sets, depth)
+    dictionaries = random_dictionaries(depth)
+    beats = mxu.build_packet(words, dictionaries, tiles)
+    assert len(beats) == 1 + 96 + 24 * tiles * sets
+
+    packet = mxu.parse_packet(beats)
+    assert not packet.format_error
+    assert np.array_equal(packet.dictionaries, dictionaries)
+    assert len(packet.sets) == tiles * sets
+    for stream_set in range(tiles * sets):
+        assert np.array_equal(packet.sets[stream_set], words[stream_set % sets])
+
+
+def test_packets_back_to_back():
+    first = mxu.build_packet(random_words(3, 8), random_dictionaries(8))
+    second = mxu.build_packet(random_words(2, 9))
+    packet = mxu.parse_packet(first + second)
+    assert packet.beat_count == len(first)
+    assert mxu.parse_packet((first + second)[packet.beat_count:]).dictionaries is None
+
+
+# Format errors
+
+def test_reserved_header_bit():
+    beats = mxu.build_packet(random_words(2, 10))
+    beats[0] = (beats[0][0] | 1 << 7, False)
+    assert mxu.parse_packet(beats).format_error
+
+
+def test_last_inside_a_set():
+    words = random_words(4, 11)
+    beats = mxu.build_packet(words)[:1 + 24 * 2 + 9]
+    beats[-1] = (beats[-1][0], True)
+    packet = mxu.parse_packet(beats)
+    assert packet.format_error
+    assert np.array_equal(packet.sets, words[:2])
+    assert packet.partial_set[2, 1] == words[2, 2, 1]
+    assert packet.partial_set[1, 2] == words[2, 1, 2]
+    assert packet.partial_set[3, 2] == -1
+
+
+def test_last_inside_dictionary():
+    beats = mxu.build_packet(random_words(1, 12), random_dictionaries(12))[:40]
+    beats[-1] = (beats[-1][0], True)
+    packet = mxu.parse_packet(beats)
+    assert packet.format_error
+    assert len(packet.sets) == 0
+
+
+def test_last_on_header():
+    assert mxu.parse_packet([(0, True)]).format_error
+
+
+def test_missing_last():
+    beats = [(data, False) for data, _ in mxu.build_packet(random_words(2, 13))]
+    with pytest.raises(ValueError):
+        mxu.parse_packet(beats)
+
+
+# Slots
+
+def test_streamed_slots():
+    sets = 1152 // 4
+    tile_zero = [mxu.stream_slot(mxu.stream_set_of(sets, 0, number)) for number in range(sets)]
+    assert tile_zero == list(range(256)) + list(range(32))
+    assert mxu.stream_set_of(sets, 1, 0) == 288
+    assert mxu.stream_slot(288) == 32
+
+
+def test_resident_slots():
+    for tile in range(4):
+        slots = [mxu.stream_slot(mxu.stream_set_of(200, tile, number)) for number in range(200)]
+        assert slots == list(range(200))
+
+
+# Ring rule
+
+LAYERS = [(1, 3), (4, 2), (200, 2), (256, 2), (257, 2), (288, 2), (1024, 2)]
+
+
+@pytest.mark.parametrize("sets, tiles", LAYERS)
+@pytest.mark.parametrize("router_share", [0.1, 0.5, 0.95])
+def test_ring_rule_holds(sets, tiles, router_share):
+    for seed in range(3):
+        events = mxu.weight_schedule(sets, tiles, seed, router_share)
+        assert mxu.check_ring(events) == []
+
+        starts = [event[1:] for event in events if event[0] == "start"]
+        assert starts == [(tile, number) for tile in range(tiles) for number in range(sets)]
+
+
+@pytest.mark.parametrize("sets, tiles", LAYERS)
+def test_read_ahead_rides_with_the_set(sets, tiles):
+    events = mxu.weight_schedule(sets, tiles, seed=5)
+    uses = [mxu.stream_set_of(sets, tile, number) for tile in range(tiles) for number in range(sets)]
+    landed = set()
+    use = 0
+    for number, event in enumerate(events):
+        if event[0] == "write":
+            landed.add(event[1])
+        elif event[0] == "start":
+            if use + 1 < len(uses):
+                assert uses[use + 1] in landed
+                assert events[number + 1] == ("read", uses[use + 1])
+            else:
+                assert number == len(events) - 1
+            use += 1
+
+    reads = [event[1] for event in events if event[0] == "read"]
+    assert reads == uses
+
+
+@pytest.mark.parametrize("sets, tiles", [(257, 2), (1024, 2)])
+def test_reloads_return_the_streamed_words(sets, tiles):
+    words = random_words(sets, 14)
+    packet = mxu.parse_packet(mxu.build_packet(words, tiles=tiles))
+    ring = mxu.WeightRing()
+    uses = iter([(tile, number) for tile in range(tiles) for number in range(sets)])
+    for event in mxu.weight_schedule(sets, tiles, seed=6, router_share=0.9):
+        if event[0] == "write":
+            ring.write(event[1], packet.sets[event[1]])
+        elif event[0] == "read":
+            _, number = next(uses)
+            assert np.array_equal(ring.read(event[1]), words[number])
+    assert ring.violations == []
+
+
+def test_ring_check_catches_early_write():
+    events = mxu.weight_schedule(288, 2, seed=7, router_share=0.95)
+    write = events.index(("write", 256))
+    read = events.index(("read", 0))
+    assert read < write
+    events.insert(read, events.pop(write))
+    violations = mxu.check_ring(events)
+    assert any("overwrites set 0" in violation for violation in violations)
+
+
+def test_ring_check_catches_early_read():
+    events = mxu.weight_schedule(288, 2, seed=8, router_share=0.05)
+    write = events.index(("write", 300))
+    read = events.index(("read", 300))
+    assert write < read
+    events.insert(write, events.pop(read))
+    assert "reload of set 300 finds set 44 in slot 44" in mxu.check_ring(events)
