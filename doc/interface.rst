@@ -127,9 +127,9 @@ Weight stream
 -------------
 
 A layer's weight stream is one packet, ended by ``wgt_tlast`` on its last
-beat. Beat 0 is a header. Bit 0 of the header (``DICT``) says that 96
+beat. Beat 0 is a header. Bit 0 of the header (``DICT``) says that 128
 dictionary beats follow; the other bits are reserved and must be 0. Then come
-the weight sets, 24 beats each: S sets for a resident layer (S up to 256),
+the weight sets, 32 beats each: S sets for a resident layer (S up to 256),
 T S sets in the order of use for a streamed layer (see the specification,
 Resident and streamed layers).
 
@@ -143,11 +143,11 @@ j (tiles 2j and 2j+1): the low word goes to tile 2j and the high word to tile
    * - beats
      - beat b within the part
      - low word (tile 2j) and high word (tile 2j+1)
-   * - weight set, 24 beats
+      * - weight set, 32 beats
      - pair j = b mod 4, column c = b div 4
      - the bank word of column c for this set
-   * - dictionary, 96 beats
-     - pair j = b mod 4, column c = (b div 4) mod 6, group g = b div 24
+      * - dictionary, 128 beats
+     - pair j = b mod 4, column c = (b div 4) mod 8, group g = b div 32
      - entries 4g to 4g+3 of column c's dictionary, byte i is entry 4g+i
 
 A ``wgt_tlast`` anywhere but on the last beat of a set, or a header with a
@@ -166,8 +166,8 @@ waits when either of its tiles is full.
 Output stream
 -------------
 
-Each output tile gives 48 P INT8 results: for each position p in order, the
-48 channels in order, eight a beat, 6 P beats. Beat m (0 to 5) of a position
+Each output tile gives 64 P INT8 results: for each position p in order, the
+64 channels in order, eight a beat, 8 P beats. Beat m (0 to 7) of a position
 carries channels 8m to 8m+7, byte i channel 8m+i. ``out_tlast`` marks the last beat of the output
 tile.
 
@@ -190,8 +190,8 @@ nothing; so does any access while the core is in reset.
    * - 0x000
      - ID
      - RO
-     - 0x4D58_0406
-     - [31:16] 0x4D58, [15:8] rows 4, [7:0] columns 6
+     - 0x4D58_0408
+     - [31:16] 0x4D58, [15:8] rows 4, [7:0] columns 8
    * - 0x004
      - CTRL
      - WO, reads 0
@@ -222,17 +222,17 @@ nothing; so does any access while the core is in reset.
      - PARITY_LO
      - RO
      - 0
-     - bit 6t+c: parity flag of tile t (0 to 3), column c
+     - bit 8t+c: parity flag of tile t (0 to 3), column c
    * - 0x024
      - PARITY_HI
      - RO
      - 0
-     - bit 6(t-4)+c: parity flag of tile t (4 to 7), column c
+     - bit 8(t-4)+c: parity flag of tile t (4 to 7), column c
    * - 0x100 + 4n
      - SCALE[n]
      - RW
      - 0
-     - [15:0] scale m of channel n (0 to 47)
+     - [15:0] scale m of channel n (0 to 63)
 
 Unused bits read 0 and ignore writes.
 
@@ -240,7 +240,7 @@ BUSY is high from a layer's launch until its last result has left the output
 stream. PENDING is high from START until the layer is launched. A START while
 PENDING is high completes with an error and is dropped. START and CLEAR act
 only with ``apb_pstrb[0]`` set. LAYERS_DONE counts finished layers and wraps.
-PARITY is the OR of the 48 flags. CLEAR clears PARITY, ACT_FRAMING,
+PARITY is the OR of the 64 flags. CLEAR clears PARITY, ACT_FRAMING,
 WGT_FORMAT and every tile's flags.
 
 SHAPE, TILES, REQUANT and SCALE are staging registers: a layer uses the values
@@ -315,7 +315,7 @@ sideband on ``sp_`` travels with the vector.
      - clear the sticky parity flags
    * - ``ctl_parity_error``
      - out
-     - 6
+     - 8
      - sticky parity flag of each column
    * - ``sp_act``
      - in

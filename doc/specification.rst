@@ -5,11 +5,11 @@ Snowfall-MXU specification
 Snowfall-MXU is the INT8 systolic inference cluster of an edge NPU, built in
 ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The cluster
 (``mxu_cluster``) holds eight copies of one hardened tile partition
-(``mxu_tile``) and a top level that feeds them. Each tile is a 4 x 6 array of
-weight-stationary multiply-accumulate units, so the cluster does 192 MACs a
+(``mxu_tile``) and a top level that feeds them. Each tile is a 4 x 8 array of
+weight-stationary multiply-accumulate units, so the cluster does 256 MACs a
 cycle. Weights arrive compressed, as a trim code and a dictionary index for
 each weight, and are expanded in the tile just ahead of the array. The NPU
-carries four clusters, about 1.5 INT8 TOPS.
+carries four clusters, about 2 INT8 TOPS.
 
 Ports, registers and stream formats are in the interface description
 (Snowfall-MXU interface, all sections). What the NPU must provide is in the
@@ -18,8 +18,13 @@ integration notes.
 Sizes
 =====
 
-The column count of a tile sets the size. It is 6, and the RTL keeps it as
-``COLUMNS`` in ``mxu_pkg``. Rows are fixed at 4, tiles at 8.
+The column count of a tile sets the size. The plan put it at 6 and accepts 4
+to 8, and the count is chosen so that a tile comes nearest 26,000 cells. The
+first synthesis of a six-column tile gave 15,282 cells, and the cells grow with
+the columns (PEs, decoders, banks and accumulators), so eight columns come
+nearest, at about 20,000. The RTL keeps the count as ``COLUMNS`` in
+``mxu_pkg``. Rows are fixed at 4, tiles at 8. The tables below are for eight
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +32,21 @@ The column count of a tile sets the size. It is 6, and the RTL keeps it as
    * - quantity
      - value
      - derivation
-   * - MACs a cycle
-     - 192
-     - 4 rows x 6 columns x 8 tiles, or 32 x columns
+      * - MACs a cycle
+     - 256
+     - 4 rows x 8 columns x 8 tiles, or 32 x columns
    * - output channels
-     - 48
-     - 8 tiles x 6 columns, channel ``6 t + c`` for tile t, column c
+     - 64
+     - 8 tiles x 8 columns, channel ``8 t + c`` for tile t, column c
    * - weight banks a tile
-     - 6
+     - 8
      - one 256 x 32 bank a column, one weight set (4 weights) a word
-   * - accumulator banks a tile
-     - 3
+      * - accumulator banks a tile
+     - 4
      - one 64 x 64 bank a column pair, 64 output positions
-   * - SRAMs in the cluster
-     - 72
-     - 9 a tile
+      * - SRAMs in the cluster
+     - 96
+     - 12 a tile
    * - column sum
      - 18 bits
      - 4 products of at most 2^14 in magnitude
@@ -115,7 +120,7 @@ even parity, so an erased or unwritten word is caught.
 Layer schedule
 ==============
 
-A layer is cut into T output tiles of P positions each and all 48 channels.
+A layer is cut into T output tiles of P positions each and all 64 channels.
 For each output tile the sequencer walks the S weight sets. For each set it
 sends the P activation vectors of that set down the spine to all tiles at
 once. Every PE multiplies its row's value by its stationary weight and adds
@@ -184,12 +189,12 @@ After the last set, the sequencer sends a drain command down the spine right
 behind the last vector, with the position count. It follows the data through
 the same delay lines, and each tile starts reading its accumulator banks
 3 cycles after it arrives, when the last set's writes have landed. A tile
-reads position 0 of banks 0, 1 and 2, then position 1, and so on, and sends
-each 64-bit word over its drain port. The drain arbiter takes three words
-from tile 0, then three from tile 1 and so on to tile 7, for each position in
+reads position 0 of banks 0 to 3, then position 1, and so on, and sends
+each 64-bit word over its drain port. The drain arbiter takes four words
+from tile 0, then four from tile 1 and so on to tile 7, for each position in
 turn, so the results leave in position order and, within a position, in
 channel order. The first vector of the next output tile waits until every
-tile has drained, that is until the arbiter has taken all 24 P words and so
+tile has drained, that is until the arbiter has taken all 32 P words and so
 every bank read is done, because the bank's one read port is shared and the
 next tile's first set overwrites the entries.
 
@@ -217,27 +222,28 @@ Throughput
 The compute window of an output tile is its S max(P, 4) set slots, counted
 from its first vector.
 In it the array takes one vector a cycle whenever P is 4 or more and the
-weights have landed, which is 192 MACs a cycle:
+weights have landed, which is 256 MACs a cycle:
 
 .. code-block:: text
 
-   compute-window rate = 192 P / max(P, 4)       MACs a cycle
+   compute-window rate = 256 P / max(P, 4)       MACs a cycle
 
-So P of 1, 2 and 3 give 48, 96 and 144. An output tile costs the compute
-window, the drain of 24 P words through the two requantizer lanes at one word
+So P of 1, 2 and 3 give 64, 128 and 192. An output tile costs the compute
+window, the drain of 32 P words through the two requantizer lanes at one word
 a cycle, and the pipeline latency L (spine, tile, drain and requantizer,
 given by the RTL, 30 cycles or less):
 
 .. code-block:: text
 
-   layer-level rate = 192 S P / (S max(P, 4) + 24 P + L)     MACs a cycle
+   layer-level rate = 256 S P / (S max(P, 4) + 32 P + L)     MACs a cycle
 
-and longer while ``out_tready`` is low. The drain adds 24 P cycles to every
+and longer while ``out_tready`` is low. The drain adds 32 P cycles to every
 output tile, because it never overlaps the next output tile's compute. At S of
-24 and P of 4 or more it takes as long as the compute window. A streamed layer carries 48 words a set at two words a
-beat, 24 beats a set, so it keeps full rate only when P is about 24 or more:
-its rate is bounded by ``192 P / max(P, 24)``. For example, K = 4,096 at P = 8
-runs at about 64 MACs a cycle.
+32 and P of 4 or more it takes as long as the compute window. A streamed layer
+carries 64 words a set at two words a beat, 32 beats a set, so it keeps full
+rate only when P is about 32 or more: its rate is bounded by
+``256 P / max(P, 32)``. For example, K = 4,096 at P = 8 runs at about 64 MACs a
+cycle.
 
 Pipeline and latencies
 ======================
@@ -250,10 +256,9 @@ sideband in the same cycle.
 In the tile, PE(r, c) takes the vector at cycle t + r + c when the tile's
 input register took it at t. A PE registers its product and then its sum. The
 even column of each pair is delayed one cycle so the pair reaches its bank
-together. The bank reads the entry, adds both sums and writes it back: read,
-add, write, 3 cycles from read to write. From the tile's input pins to the
-accumulator write of the last column is 15 cycles or fewer, against a budget
-of 16. The RTL states its own count as ``TILE_LATENCY`` in ``mxu_pkg`` and
+together. The bank reads the entry, adds both sums and writes it back, at most
+3 cycles from read to write. From the tile's input pins to the accumulator
+write of the last column is 16 cycles or fewer, the budget. The RTL states its own count as ``TILE_LATENCY`` in ``mxu_pkg`` and
 asserts it.
 
 The column decoder reads the bank, checks parity, decodes the trim code and
@@ -344,11 +349,13 @@ or partition to the next. Clock gates are ICG cells with their test enable on
 Floorplan
 =========
 
-The tile is a rectangle of about 1.7:1, about 145 x 85 um at 52% utilization
+The tile is a rectangle of about 1.7:1, about 172 x 100 um at 52% utilization
 (standard cells and macros over the core, measured on the routed tile), on M1
-to M6, and the outline is set from the first synthesis. Its nine macros stand
-flush with the north edge in one row in column order (weight banks 0 and 1, accumulator bank 0, weight banks 2 and 3, and so
-on), 129 um of the 145, with about 6 um of channel on each pin side. The
+to M6, and the outline is set from the first synthesis. Its twelve macros
+stand flush with the north edge in one row in column order (weight banks 0
+and 1, accumulator bank 0, weight banks 2 and 3, accumulator bank 1, and so
+on), each with about 6 um of channel on its pin side, so the row takes
+12 x (8.36 + 6), about 172 um, and sets the tile's width. The
 decoders sit under their banks and PE column c under weight bank c. Row 0 is
 at the north, so weight groups enter at the top of each column, and sums leave
 at the south end and turn back to their accumulator bank's pins. The port
@@ -358,14 +365,14 @@ Clock, reset, scan and ``ctl_`` pins are on the west edge in its southern
 third, next to the port edge. The spine registers and row skew sit at the west
 end of the port edge, the drain along its east part.
 
-The cluster is a rectangle of about 2:1 (about 616 x 308 um) on M1 to M7, with
+The cluster is a rectangle of about 2:1 (about 716 x 358 um) on M1 to M7, with
 M8 and M9 for power. The tiles stand in two rows of four with plain channels
 of at most 12 um, and the bottom row is mirrored about the x axis, so every
-tile's port edge faces a central horizontal strip of about 138 um. The strip
+tile's port edge faces a central horizontal strip of about 158 um. The strip
 holds the spine, router, drain arbiter, requantizer, sequencer and APB logic.
 APB, clock, reset and scan pins are on the west edge. The stream pins are at
 the middle of the south edge, and reach the strip through the channel between
-bottom tiles 1 and 2.
+bottom tiles 5 and 6 (the second and third of the south row).
 
 Power and IR drop
 -----------------
@@ -405,7 +412,7 @@ early, as far as their input setup allows. An early SRAM clock shortens the
 hold that their inputs need (at 40 ps early, an input must be stable for 15 ps
 after the launch edge, against 55 ps at equal latency) and lengthens the read
 paths. A late clock would do the opposite: at 40 ps late the inputs need 95 ps,
-about five hold buffers each on some 480 inputs a tile, and the frozen tree
+about five hold buffers each on some 620 inputs a tile, and the frozen tree
 could not be mended in B0.
 
 Delay cells may serve as hold buffers. The SRAM inputs' hold and scan take

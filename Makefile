@@ -1,0 +1,78 @@
+# Snowfall-MXU build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES    ?= 8
+
+# Tile sources and results
+TILE_BUILD   ?= $(CURDIR)/build/tile
+TILE_RTL     ?= $(if $(wildcard rtl/mxu_tile.f),$(shell sed -e 's|//.*||' rtl/mxu_tile.f),$(wildcard rtl/*.sv))
+TILE_SDC     := constraints/mxu_tile/mxu_tile.sdc
+TILE_NETLIST := $(TILE_BUILD)/synth/mxu_tile.v
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/mxu_tile/base
+TILE_SCRIPTS := flow/mxu_tile
+
+# Tile outline, from the first synthesis: 2,215 um2 of cells, 2,478 with scan flops, and 2,809 um2 of
+# SRAMs. About 15% more for the tree, repair and hold buffers gives 52% of a 137.70 x 81.00 um core
+# (1.70:1), whose ninths leave each macro a 6.9 um channel. The core's top must sit on the M4 grid
+# (0.048 um) and on the rows (0.27 um) at once, which a 1.08 um margin and 8k+4 rows (here 300) give.
+TILE_CORE_AREA ?= 1.08 1.08 138.78 82.08
+TILE_DIE_AREA  ?= 0 0 139.86 83.16
+
+# DFFHQx4 has no scan twin, and the platform sets this list itself, so it is given here.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+include tools/tools.mk
+
+TILE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TILE_SCRIPTS)/config.mk \
+            WORK_HOME=$(TILE_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+            TILE_NETLIST=$(TILE_NETLIST) TILE_CORE_AREA="$(TILE_CORE_AREA)" TILE_DIE_AREA="$(TILE_DIE_AREA)" \
+            DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_FLOORPLAN_INPUTS = $(addprefix $(TILE_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
+TILE_PLACE_INPUTS = $(TILE_SCRIPTS)/scan_stitch.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-ir tile-picture tile-checks tile-ci
+
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_SCRIPTS)/config.mk
+	$(TILE_FLOW) clean_synth synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
+	$(TILE_FLOW) do-floorplan
+	DEF_INPUT=$@ DEF_OUTPUT=$(@:.odb=.def) $(LAYOUT_SHELL) $(TILE_SCRIPTS)/write_def.tcl
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
+	$(TILE_FLOW) do-place
+	DEF_INPUT=$(TILE_RESULTS)/3_3_place_gp.odb DEF_OUTPUT=$(TILE_RESULTS)/3_3_place_gp.def \
+	  $(LAYOUT_SHELL) $(TILE_SCRIPTS)/write_def.tcl
+	DEF_INPUT=$@ DEF_OUTPUT=$(@:.odb=.def) $(LAYOUT_SHELL) $(TILE_SCRIPTS)/write_def.tcl
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+# Reports and checks on the placed tile
+TILE_RUN = $(TILE_FLOW) run
+TILE_MODE_SDCS = $(TILE_SDC) constraints/mxu_tile/func.sdc constraints/mxu_tile/shift.sdc
+tile_check = CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(2) \
+  $(TILE_RUN) RUN_SCRIPT=$(CURDIR)/$(TILE_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(basename $(notdir $(2)))
+
+tile-timing: $(TILE_RESULTS)/3_place.odb
+	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/$(TILE_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+tile-ir: $(TILE_RESULTS)/3_place.odb
+	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/$(TILE_SCRIPTS)/report_ir.tcl RUN_LOG_NAME_STEM=report_ir
+
+tile-checks: $(TILE_RESULTS)/3_place.odb
+	$(foreach sdc,$(TILE_MODE_SDCS),$(call tile_check,check_sdc,$(sdc)) && $(call tile_check,check_endpoints,$(sdc)) &&) \
+	$(call tile_check,check_macros,$(TILE_SDC)) && $(call tile_check,check_supply,$(TILE_SDC))
+
+tile-picture: $(TILE_BUILD)/mxu_tile_place.png
+
+$(TILE_BUILD)/mxu_tile_place.png: $(TILE_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init $(TILE_SCRIPTS)/picture.tcl
+
+# CI: the tile from a clean folder through placement, then the checks
+tile-ci:
+	rm -rf $(CURDIR)/build/tile/ci
+	$(MAKE) TILE_BUILD=$(CURDIR)/build/tile/ci tile-checks
