@@ -143,10 +143,10 @@ j (tiles 2j and 2j+1): the low word goes to tile 2j and the high word to tile
    * - beats
      - beat b within the part
      - low word (tile 2j) and high word (tile 2j+1)
-      * - weight set, 32 beats
+   * - weight set, 32 beats
      - pair j = b mod 4, column c = b div 4
      - the bank word of column c for this set
-      * - dictionary, 128 beats
+   * - dictionary, 128 beats
      - pair j = b mod 4, column c = (b div 4) mod 8, group g = b div 32
      - entries 4g to 4g+3 of column c's dictionary, byte i is entry 4g+i
 
@@ -265,7 +265,7 @@ Requests that meet
      - cannot meet: the drain starts after the last set's writes have landed,
        and the next output tile waits until every tile has drained
    * - two accesses of one accumulator entry
-     - at least 4 cycles apart (set slots), against a loop of 3
+     - at least 4 cycles apart (set slots), against a loop of 2
    * - a dictionary write and a reload through the same decoder
      - cannot meet in a correct stream: the fence holds the next layer's
        dictionary until the last reload has passed; were they to meet, a
@@ -278,9 +278,9 @@ Requests that meet
      - the layer ends, then the new one launches
    * - an APB write of a staging register and a launch in one cycle
      - the launch copies the old value; the write lands in staging
-      * - CLEAR and a new parity, framing or format error in one cycle
+   * - CLEAR and a new parity, framing or format error in one cycle
      - the flag ends set
-      * - out_tready low
+   * - out_tready low
      - the requantizer and the drain stall, and the next output tile waits
        until the drain has finished
 
@@ -337,10 +337,11 @@ sideband on ``sp_`` travels with the vector.
      - in
      - 6
      - position; with ``sp_drain``, the position count less one
-   * - ``sp_first``, ``sp_last``
+   * - ``sp_first``
      - in
      - 1
-     - vector of the first (write) and last weight set
+     - vector of the first weight set, which writes the accumulator instead
+       of adding to it
    * - ``sp_drain``
      - in
      - 1

@@ -32,7 +32,7 @@ columns.
    * - quantity
      - value
      - derivation
-      * - MACs a cycle
+   * - MACs a cycle
      - 256
      - 4 rows x 8 columns x 8 tiles, or 32 x columns
    * - output channels
@@ -41,10 +41,10 @@ columns.
    * - weight banks a tile
      - 8
      - one 256 x 32 bank a column, one weight set (4 weights) a word
-      * - accumulator banks a tile
+   * - accumulator banks a tile
      - 4
      - one 64 x 64 bank a column pair, 64 output positions
-      * - SRAMs in the cluster
+   * - SRAMs in the cluster
      - 96
      - 12 a tile
    * - column sum
@@ -137,8 +137,8 @@ A slot with a position waits for its activation vector, and the slot counter
 stays where it is while no vector is waiting at the sequencer (the stream's
 input register sits between the pins and the sequencer). Slots beyond P (when P is below
 4) advance one a cycle with no vector. So the same position is issued at least
-4 cycles apart, which the accumulator's read-add-write loop of 3 cycles
-needs, whatever gaps the activation stream has. The swap to the set's weights
+4 cycles apart, which keeps the accumulator's read-add-write loop (2 cycles,
+3 allowed) safe, whatever gaps the activation stream has. The swap to the set's weights
 travels with the vector in slot 0.
 
 Reloads, read-ahead and the preload wave
@@ -187,8 +187,10 @@ Drain and the drain interlock
 
 After the last set, the sequencer sends a drain command down the spine right
 behind the last vector, with the position count. It follows the data through
-the same delay lines, and each tile starts reading its accumulator banks
-3 cycles after it arrives, when the last set's writes have landed. A tile
+the same delay lines and reaches the drain unit as the last vector's last pair
+is read, so each bank's first drain read comes after that bank's last write
+has landed (bank k is first read one cycle after the command arrives plus k
+cycles, and the first drain word is ready 3 cycles after it arrives). A tile
 reads position 0 of banks 0 to 3, then position 1, and so on, and sends
 each 64-bit word over its drain port. The drain arbiter takes four words
 from tile 0, then four from tile 1 and so on to tile 7, for each position in
@@ -253,12 +255,16 @@ to every tile's ``sp_`` pins: the stream's input register, the sequencer's
 issue register and two fan-out stages. Every tile sees each vector and its
 sideband in the same cycle.
 
-In the tile, PE(r, c) takes the vector at cycle t + r + c when the tile's
-input register took it at t. A PE registers its product and then its sum. The
+In the tile, PE(r, c) takes the vector at cycle t + 2 + r + c when the
+tile's input register took it at t. The extra entry stage gives the banks a
+cycle to read ahead, so every PE loads its shadow weight one cycle after its
+swap. A PE registers its product and then its sum. The
 even column of each pair is delayed one cycle so the pair reaches its bank
-together. The bank reads the entry, adds both sums and writes it back, at most
-3 cycles from read to write. From the tile's input pins to the accumulator
-write of the last column is 16 cycles or fewer, the budget. The RTL states its own count as ``TILE_LATENCY`` in ``mxu_pkg`` and
+together. The bank reads the entry, adds both sums and writes the result straight
+from the adder in the next cycle, 2 cycles from read to write. From the tile's
+input pins to the accumulator write of the last column is 16 cycles at eight
+columns (14 at six), exactly the budget, counting the edge that samples the
+pins and the edge that writes. The RTL states its own count as ``TILE_LATENCY`` in ``mxu_pkg`` and
 asserts it.
 
 The column decoder reads the bank, checks parity, decodes the trim code and

@@ -1,6 +1,7 @@
 // Accumulator bank of one column pair: reads the entry of the arriving position, adds the
-// two column sums and writes the entry back two cycles after the read. The first weight set
-// skips the read and adds to zero. The drain borrows the read port once the loop is idle.
+// two column sums to it in the next cycle and writes the result back at the end of that
+// cycle. The first weight set skips the read and adds to zero. The drain borrows the read
+// port once the loop is idle.
 
 module mxu_acc_bank
   import mxu_pkg::*;
@@ -34,30 +35,9 @@ module mxu_acc_bank
 
   assign loop_read = valid && !first;
 
-  // Add
-  logic                      add_valid;
-  logic                      add_first;
-  logic [POSITION_WIDTH-1:0] add_position;
-  logic [ACC_WIDTH-1:0]      even_total;
-  logic [ACC_WIDTH-1:0]      odd_total;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      add_valid <= 1'b0;
-      add_first <= 1'b0;
-      add_position <= '0;
-    end else begin
-      add_valid <= valid;
-      add_first <= first;
-      add_position <= position;
-    end
-  end
-
-  assign even_total = (add_first ? '0 : read_data[ACC_WIDTH-1:0]) + ACC_WIDTH'($signed(even_delay));
-  assign odd_total = (add_first ? '0 : read_data[32 +: ACC_WIDTH]) + ACC_WIDTH'($signed(odd_sum));
-
-  // Write
+  // Add and write
   logic                      write_valid;
+  logic                      write_first;
   logic [POSITION_WIDTH-1:0] write_position;
   logic [ACC_WIDTH-1:0]      write_even;
   logic [ACC_WIDTH-1:0]      write_odd;
@@ -65,17 +45,20 @@ module mxu_acc_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_first <= 1'b0;
       write_position <= '0;
     end else begin
-      write_valid <= add_valid;
-      write_position <= add_position;
+      write_valid <= valid;
+      write_first <= first;
+      write_position <= position;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_even <= even_total;
-    write_odd <= odd_total;
-  end
+  // The sums go from the adders straight into the write port, so an entry is written one
+  // cycle after its read. The read data arrives about 240 ps after the edge at SS with the
+  // macro derate, which leaves the 28-bit add and the 50 ps write setup just inside the cycle.
+  assign write_even = (write_first ? '0 : read_data[ACC_WIDTH-1:0]) + ACC_WIDTH'($signed(even_delay));
+  assign write_odd = (write_first ? '0 : read_data[32 +: ACC_WIDTH]) + ACC_WIDTH'($signed(odd_sum));
 
   // Each half is stored sign-extended to 32 bits, so a drain word is the entry as read.
   fakeregfile_64x64 u_ram (
@@ -92,19 +75,20 @@ module mxu_acc_bank
   );
 
   // Read port and entry reuse
+  // The loop itself needs only two cycles between accesses of an entry, but the set slots
+  // space them at least four apart, and that is what is checked.
   single_reader: assert property (@(posedge clk) disable iff (!rst_n)
                                   !(loop_read && drain_read))
     else $error("accumulator loop and drain read in one cycle");
 
   entry_reuse: assert property (@(posedge clk) disable iff (!rst_n)
-                                valid |-> !(add_valid && add_position == position)
-                                       && !(write_valid && write_position == position)
-                                       && !($past(write_valid) && $past(write_position) == position))
+                                valid |-> !(write_valid && write_position == position)
+                                       && !($past(write_valid) && $past(write_position) == position)
+                                       && !($past(write_valid, 2) && $past(write_position, 2) == position))
     else $error("accumulator entry accessed twice within 4 cycles");
 
   drain_after_write: assert property (@(posedge clk) disable iff (!rst_n)
                                       drain_read |-> !(valid && position == drain_position)
-                                                  && !(add_valid && add_position == drain_position)
                                                   && !(write_valid && write_position == drain_position))
     else $error("drain read before the entry's last write");
 

@@ -30,8 +30,10 @@ package mxu_pkg;
   localparam int PAIR_READ_STAGE = ARRAY_ENTRY + ROWS + 1;
   localparam int LAST_READ_STAGE = PAIR_READ_STAGE + 2 * (PAIRS - 1);
 
-  // Tile pins to the last pair's accumulator write, counting the input register's edge
-  localparam int TILE_LATENCY = LAST_READ_STAGE + 4;
+  // Edges from the one that samples the tile pins to the one that writes the last pair's
+  // accumulator entry, both counted. The entry is written at the end of the cycle after
+  // its read is presented.
+  localparam int TILE_LATENCY = LAST_READ_STAGE + 3;
 
   // Cluster pins to every tile's sp_ pins
   localparam int SPINE_LATENCY = 4;

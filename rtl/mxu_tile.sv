@@ -1,7 +1,7 @@
-// Tile: a 4 x 6 weight-stationary array with its weight banks, decoders, accumulator banks
-// and drain. Activations enter at the west and move east a column a cycle, partial sums move
-// down a row a cycle, and each column pair adds its two sums into its accumulator bank. New
-// weights are read and decoded a set ahead and follow the swap wave down each column.
+// Tile: a ROWS x COLUMNS weight-stationary array with its weight banks, decoders, accumulator
+// banks and drain. Activations enter at the west and move east a column a cycle, partial sums
+// move down a row a cycle, and each column pair adds its two sums into its accumulator bank.
+// New weights are read and decoded a set ahead and follow the swap wave down each column.
 
 module mxu_tile
   import mxu_pkg::*;
@@ -23,7 +23,6 @@ module mxu_tile
   input  logic [SLOT_WIDTH-1:0]     sp_slot,
   input  logic [POSITION_WIDTH-1:0] sp_pos,
   input  logic                      sp_first,
-  input  logic                      sp_last,
   input  logic                      sp_drain,
 
   input  logic                      wb_valid,
@@ -45,10 +44,10 @@ module mxu_tile
   assign rst_n = core_rst_n;
 
   // Scan chains are stitched after synthesis, and the tile has no reset synchronizer for
-  // test_mode to bypass. The last-set flag is not needed inside the tile.
+  // test_mode to bypass.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{test_mode, scan_in, sp_last};
+  assign unused_inputs = ^{test_mode, scan_in};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
@@ -111,77 +110,36 @@ module mxu_tile
     .write_data    (write_data)
   );
 
-  // Column decoders
-  // Each column is instantiated by name so that its bank keeps the name u_col<c> in the
-  // floorplan.
-  logic [GROUP_WIDTH-1:0] group [COLUMNS];
-  logic                   group_load [COLUMNS];
-
-  mxu_column_decoder u_col0 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[0]), .read_slot (bank_slot[0]),
-    .write (bank_write[0]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[0]),
-    .group (group[0]), .group_load (group_load[0]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[0])
-  );
-
-  mxu_column_decoder u_col1 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[1]), .read_slot (bank_slot[1]),
-    .write (bank_write[1]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[1]),
-    .group (group[1]), .group_load (group_load[1]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[1])
-  );
-
-  mxu_column_decoder u_col2 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[2]), .read_slot (bank_slot[2]),
-    .write (bank_write[2]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[2]),
-    .group (group[2]), .group_load (group_load[2]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[2])
-  );
-
-  mxu_column_decoder u_col3 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[3]), .read_slot (bank_slot[3]),
-    .write (bank_write[3]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[3]),
-    .group (group[3]), .group_load (group_load[3]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[3])
-  );
-
-  mxu_column_decoder u_col4 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[4]), .read_slot (bank_slot[4]),
-    .write (bank_write[4]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[4]),
-    .group (group[4]), .group_load (group_load[4]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[4])
-  );
-
-  mxu_column_decoder u_col5 (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .read (bank_read[5]), .read_slot (bank_slot[5]),
-    .write (bank_write[5]), .write_address (write_address), .write_data (write_data),
-    .dict_write (dict_write[5]),
-    .group (group[5]), .group_load (group_load[5]),
-    .parity_clear (parity_clear), .parity_error (ctl_parity_error[5])
-  );
-
-  // Weight relay
-  // Stage r of a column holds the bytes of rows r to 3, with row r in the low byte, one cycle
-  // behind stage r - 1.
+  // Columns
+  // Stage r of a column's weight relay holds the bytes of rows r to 3, with row r in the low
+  // byte, one cycle behind stage r - 1. Stage 0 is the decoder's group register.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [GROUP_WIDTH-1:0] group;
+    logic                   group_load;
+
+    mxu_column_decoder u_column (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read          (bank_read[c]),
+      .read_slot     (bank_slot[c]),
+      .write         (bank_write[c]),
+      .write_address (write_address),
+      .write_data    (write_data),
+      .dict_write    (dict_write[c]),
+      .group         (group),
+      .group_load    (group_load),
+      .parity_clear  (parity_clear),
+      .parity_error  (ctl_parity_error[c])
+    );
+
     for (genvar r = 0; r < ROWS; r++) begin : g_stage
       logic [WEIGHT_WIDTH*(ROWS-r)-1:0] weights;
       logic                             load;
 
       if (r == 0) begin : g_head
-        assign weights = group[c];
-        assign load = group_load[c];
+        assign weights = group;
+        assign load = group_load;
       end else begin : g_next
         always_ff @(posedge clk) begin
           weights <= g_stage[r-1].weights[WEIGHT_WIDTH*(ROWS-r+1)-1:WEIGHT_WIDTH];
@@ -232,26 +190,20 @@ module mxu_tile
   logic [POSITION_WIDTH-1:0] drain_position;
   logic [DRAIN_WIDTH-1:0]    acc_data [PAIRS];
 
-  mxu_acc_bank u_acc0 (
-    .clk (clk), .rst_n (rst_n),
-    .even_sum (sum[ROWS][0]), .odd_sum (sum[ROWS][1]),
-    .valid (pair_valid[0]), .first (pair_first[0]), .position (pair_position[0]),
-    .drain_read (drain_read[0]), .drain_position (drain_position), .read_data (acc_data[0])
-  );
-
-  mxu_acc_bank u_acc1 (
-    .clk (clk), .rst_n (rst_n),
-    .even_sum (sum[ROWS][2]), .odd_sum (sum[ROWS][3]),
-    .valid (pair_valid[1]), .first (pair_first[1]), .position (pair_position[1]),
-    .drain_read (drain_read[1]), .drain_position (drain_position), .read_data (acc_data[1])
-  );
-
-  mxu_acc_bank u_acc2 (
-    .clk (clk), .rst_n (rst_n),
-    .even_sum (sum[ROWS][4]), .odd_sum (sum[ROWS][5]),
-    .valid (pair_valid[2]), .first (pair_first[2]), .position (pair_position[2]),
-    .drain_read (drain_read[2]), .drain_position (drain_position), .read_data (acc_data[2])
-  );
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    mxu_acc_bank u_acc (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .even_sum       (sum[ROWS][2*k]),
+      .odd_sum        (sum[ROWS][2*k+1]),
+      .valid          (pair_valid[k]),
+      .first          (pair_first[k]),
+      .position       (pair_position[k]),
+      .drain_read     (drain_read[k]),
+      .drain_position (drain_position),
+      .read_data      (acc_data[k])
+    );
+  end
 
   // Drain
   mxu_tile_drain u_drain (
@@ -277,11 +229,14 @@ module mxu_tile
   // Latency
   // A vector sampled at the pins on one edge is written by the last pair TILE_LATENCY - 1
   // edges later, and the entry holds the new sum from the cycle after that write.
+  /* verilator lint_off TICKCOUNT */
   tile_latency: assert property (@(posedge clk) disable iff (!rst_n)
                                  $past(rst_n, TILE_LATENCY - 1)
-                                 |-> u_acc2.write_valid == $past(sp_valid, TILE_LATENCY - 1)
-                                     && (!u_acc2.write_valid
-                                         || u_acc2.write_position == $past(sp_pos, TILE_LATENCY - 1)))
+                                 |-> g_pair[PAIRS-1].u_acc.write_valid == $past(sp_valid, TILE_LATENCY - 1)
+                                     && (!g_pair[PAIRS-1].u_acc.write_valid
+                                         || g_pair[PAIRS-1].u_acc.write_position
+                                            == $past(sp_pos, TILE_LATENCY - 1)))
     else $error("vector did not reach the last accumulator write in TILE_LATENCY cycles");
+  /* verilator lint_on TICKCOUNT */
 
 endmodule

@@ -1,7 +1,7 @@
 // Tile drain: after the last weight set, reads every position of the accumulator banks in
-// the order position 0 of banks 0 to 2, then position 1, and so on, and sends each entry on
-// the dr_ port. Reads are issued only while the three-word output buffer has room for them,
-// so the read latency never costs a word when dr_ready falls.
+// the order position 0 of every bank from bank 0 up, then position 1, and so on, and sends
+// each entry on the dr_ port. Reads are issued only while the three-word output buffer has
+// room for them, so the read latency never costs a word when dr_ready falls.
 
 module mxu_tile_drain
   import mxu_pkg::*;
