@@ -76,3 +76,6 @@ $(TILE_BUILD)/mxu_tile_place.png: $(TILE_RESULTS)/3_place.odb
 tile-ci:
 	rm -rf $(CURDIR)/build/tile/ci
 	$(MAKE) TILE_BUILD=$(CURDIR)/build/tile/ci tile-checks
+
+# Cluster top
+include flow/mxu_cluster/targets.mk

@@ -1,0 +1,99 @@
+# mxu_cluster targets: top synthesis with the tiles as black boxes, floorplan and placement
+CLUSTER_BUILD     ?= $(CURDIR)/build/top
+CLUSTER_CORES     ?= 4
+CLUSTER_RTL       ?= $(if $(wildcard rtl/mxu_cluster.f),$(shell sed -e 's|//.*||' rtl/mxu_cluster.f))
+CLUSTER_SDC       := constraints/mxu_cluster/mxu_cluster.sdc
+CLUSTER_SDC_FILES := $(wildcard constraints/mxu_cluster/*.sdc)
+CLUSTER_NETLIST   := $(CLUSTER_BUILD)/synth/mxu_cluster.v
+CLUSTER_SCRIPTS   := flow/mxu_cluster
+CLUSTER_RESULTS   := $(CLUSTER_BUILD)/orfs/results/asap7/mxu_cluster/base
+CLUSTER_REPORTS   := $(CLUSTER_BUILD)/reports
+
+# Tile views
+# Written from the tile's own database, one corner a session. Until the routed tile exists this is
+# the placed one, so every figure of the top that rests on them is an estimate.
+CLUSTER_TILE_DB  ?= $(TILE_RESULTS)/3_place.odb
+CLUSTER_VIEWS    := $(CLUSTER_BUILD)/tile_views
+CLUSTER_TILE_LEF := $(CLUSTER_VIEWS)/mxu_tile.lef
+CLUSTER_TILE_LIB := $(CLUSTER_VIEWS)/mxu_tile_ss.lib
+
+# Cluster outline
+# Four tiles across, as wide as their abstract says, with 36 um of margins and channels (4, 8, 12,
+# 8 and 4 um), and half as high, rounded up to whole rows (0.27 um). The strip is what the two
+# tile rows leave. A 145 x 85 um tile, for example, gives 616 x 308 um and a 138 um strip.
+CLUSTER_HEIGHT   = $(shell awk '$$1 == "SIZE" { rows = (4 * $$2 + 36) / 2 / 0.27; \
+                     printf "%.3f", (int(rows) < rows ? int(rows) + 1 : rows) * 0.27; exit }' $(CLUSTER_TILE_LEF))
+CLUSTER_WIDTH    = $(shell awk 'BEGIN { printf "%.3f", 2 * $(CLUSTER_HEIGHT) }')
+CLUSTER_DIE_AREA = 0 0 $(CLUSTER_WIDTH) $(CLUSTER_HEIGHT)
+
+include tools/cluster_tools.mk
+
+CLUSTER_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_SCRIPTS)/config.mk \
+               WORK_HOME=$(CLUSTER_BUILD)/orfs NUM_CORES=$(CLUSTER_CORES) \
+               CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_DIE_AREA="$(CLUSTER_DIE_AREA)" \
+               CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) \
+               DONT_USE_CELLS="$(TILE_DONT_USE)"
+CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl)
+CLUSTER_DEF = DEF_INPUT=$(1) DEF_OUTPUT=$(basename $(1)).def $(CLUSTER_SHELL) $(TILE_SCRIPTS)/write_def.tcl
+
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-timing cluster-picture \
+        cluster-checks cluster-ci
+
+# Tile views at the slow, typical and fast corners
+$(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIB) $(CLUSTER_VIEWS)/mxu_tile_tt.lib $(CLUSTER_VIEWS)/mxu_tile_ff.lib &: \
+    $(CLUSTER_TILE_DB) $(CLUSTER_SCRIPTS)/tile_views.tcl $(TILE_SDC)
+	mkdir -p $(CLUSTER_VIEWS)
+	$(foreach corner,SS TT FF,TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$(corner) \
+	  VIEW_DIR=$(CLUSTER_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CLUSTER_SHELL) $(CLUSTER_SCRIPTS)/tile_views.tcl > $(CLUSTER_VIEWS)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(CLUSTER_VIEWS)/views_$(corner).log; exit 1; };)
+
+cluster-views: $(CLUSTER_TILE_LEF)
+cluster-synth: $(CLUSTER_NETLIST)
+
+# Layout
+$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_NETLIST) $(CLUSTER_SDC_FILES) $(CLUSTER_SCRIPTS)/config.mk
+	$(CLUSTER_FLOW) clean_synth synth
+
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_FLOORPLAN_INPUTS)
+	$(CLUSTER_FLOW) do-floorplan
+	$(call CLUSTER_DEF,$@)
+
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb
+	$(CLUSTER_FLOW) do-place
+	$(call CLUSTER_DEF,$(CLUSTER_RESULTS)/3_3_place_gp.odb)
+	$(call CLUSTER_DEF,$@)
+
+cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
+cluster-place: $(CLUSTER_RESULTS)/3_place.odb
+
+# Reports and checks on the placed top
+CLUSTER_RUN = $(CLUSTER_FLOW) run
+CLUSTER_CHECKS = $(TILE_SCRIPTS)/check_sdc $(CLUSTER_SCRIPTS)/check_endpoints $(TILE_SCRIPTS)/check_supply
+
+# Placed timing under the flow's own constraints and in each sign-off mode
+CLUSTER_REPORT = REPORT_SDC=$(2) $(CLUSTER_RUN) RUN_SCRIPT=$(CURDIR)/$(CLUSTER_SCRIPTS)/report_place.tcl \
+                 RUN_LOG_NAME_STEM=report_place_$(1) && \
+                 cp $(CLUSTER_BUILD)/orfs/logs/asap7/mxu_cluster/base/report_place_$(1).log \
+                 $(CLUSTER_REPORTS)/place_timing_$(1).txt
+
+cluster-timing: $(CLUSTER_RESULTS)/3_place.odb
+	mkdir -p $(CLUSTER_REPORTS)
+	$(call CLUSTER_REPORT,flow,$(CLUSTER_RESULTS)/3_place.sdc)
+	$(call CLUSTER_REPORT,func,$(CURDIR)/constraints/mxu_cluster/func.sdc)
+	$(call CLUSTER_REPORT,shift,$(CURDIR)/constraints/mxu_cluster/shift.sdc)
+
+cluster-picture: $(CLUSTER_RESULTS)/3_place.odb
+	mkdir -p $(CLUSTER_REPORTS)
+	PICTURE_DEF=$(CLUSTER_RESULTS)/3_place.def PICTURE_PNG=$(CLUSTER_REPORTS)/mxu_cluster_place.png \
+	  PICTURE_LEFS="$(CLUSTER_TILE_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CLUSTER_SCRIPTS)/picture.tcl
+
+cluster-checks: $(CLUSTER_RESULTS)/3_place.odb
+	$(foreach check,$(CLUSTER_CHECKS),CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(CLUSTER_SDC) \
+	  $(CLUSTER_RUN) RUN_SCRIPT=$(CURDIR)/$(check).tcl RUN_LOG_NAME_STEM=$(notdir $(check)) &&) true
+
+# CI: the tile views and the top's netlist made afresh, in the places that the early sign-off run reads
+cluster-ci:
+	rm -rf $(CLUSTER_VIEWS) $(dir $(CLUSTER_NETLIST))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) cluster-synth
