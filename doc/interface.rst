@@ -123,6 +123,14 @@ layer. ``act_tlast`` marks the last vector of each output tile. A vector with
 STATUS and changes nothing else. The cluster takes vectors only while a layer
 is running and its weights have landed.
 
+``act_tready`` is low from the cycle after an output tile's last vector (its
+S P-th) is taken until the first cycle in which the next output tile's first
+vector can be issued, that is, once every tile has drained the previous output
+tile, or for a layer's first output tile once the preload has been issued and
+set 1 has landed (set 0 in a one-set layer). So the first vector of an output
+tile is issued in the cycle after its handshake, and within an output tile the
+stream still takes one vector a cycle when P is 4 or more.
+
 Weight stream
 -------------
 
@@ -238,7 +246,8 @@ Unused bits read 0 and ignore writes.
 
 BUSY is high from a layer's launch until its last result has left the output
 stream. PENDING is high from START until the layer is launched. A START while
-PENDING is high completes with an error and is dropped. START and CLEAR act
+PENDING is high completes with an error, and the whole write is dropped,
+CLEAR included. START and CLEAR act
 only with ``apb_pstrb[0]`` set. LAYERS_DONE counts finished layers and wraps.
 PARITY is the OR of the 64 flags. CLEAR clears PARITY, ACT_FRAMING,
 WGT_FORMAT and every tile's flags.

@@ -302,9 +302,11 @@ no reset and read data captured on the APB side.
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Every other flop resets
-synchronously, except the APB crossing's holding registers, which need no
-reset because a request or acknowledge always qualifies them. The tiles get a registered copy of the core reset from the top.
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Every other flop that holds
+control or architectural state resets synchronously. Pure data registers
+(pipeline and slice data, weights, sums, the crossing's holding registers)
+have no reset, because a valid, request or acknowledge that does reset always
+qualifies them. The tiles get a registered copy of the core reset from the top.
 Each handshake output is gated by its reset pin directly, so no port accepts
 a transfer from the moment the pin falls. Every clock gate is forced on during
 reset, so every flop sees the reset. With ``test_mode`` high the synchronized
@@ -324,7 +326,11 @@ registers (to their reset values), the dictionaries (to 0), the parity flags
 and the router's stream position. The weight banks keep their contents, which
 the next layer's stream overwrites before any reload reads them. A layer must be started again, and both streams must restart at a
 packet boundary. An APB access during core reset, or one under way when it
-is asserted, completes with ``apb_pslverr`` high, read data 0 and no effect.
+is asserted, completes with ``apb_pslverr`` high, read data 0 and no effect,
+unless the core had already acknowledged it. An access whose acknowledge
+reached the APB side before the reset did (a window of about one
+``core_clk`` cycle and two ``apb_clk`` cycles after the pin falls) completes
+normally, with the value from before the reset.
 The APB side counts the core as in reset from the pin's fall until it has
 seen the synchronized release, up to 3 ``apb_clk`` cycles after the pin
 rises, and an access that starts in that time also gets an error. ``wgt_tready`` rises at most 8 ``core_clk`` cycles after the pin rises, once

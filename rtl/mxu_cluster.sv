@@ -91,7 +91,6 @@ module mxu_cluster
   logic [7:0]        issue_slot;
   logic [5:0]        issue_pos;
   logic              issue_first;
-  logic              issue_last;
   logic              issue_drain;
 
   // Drain and output
@@ -111,7 +110,6 @@ module mxu_cluster
   logic [TILES-1:0][7:0]        sp_slot;
   logic [TILES-1:0][5:0]        sp_pos;
   logic [TILES-1:0]             sp_first;
-  logic [TILES-1:0]             sp_last;
   logic [TILES-1:0]             sp_drain;
   logic [TILES-1:0]             wb_valid;
   logic [TILES-1:0]             wb_dict;
@@ -230,7 +228,6 @@ module mxu_cluster
     .issue_slot       (issue_slot),
     .issue_pos        (issue_pos),
     .issue_first      (issue_first),
-    .issue_last       (issue_last),
     .issue_drain      (issue_drain)
   );
 
@@ -244,7 +241,6 @@ module mxu_cluster
     .issue_slot  (issue_slot),
     .issue_pos   (issue_pos),
     .issue_first (issue_first),
-    .issue_last  (issue_last),
     .issue_drain (issue_drain),
     .sp_act      (sp_act),
     .sp_valid    (sp_valid),
@@ -253,7 +249,6 @@ module mxu_cluster
     .sp_slot     (sp_slot),
     .sp_pos      (sp_pos),
     .sp_first    (sp_first),
-    .sp_last     (sp_last),
     .sp_drain    (sp_drain)
   );
 

@@ -3,7 +3,8 @@
 // stage 2). Each set has max(P, 4) slots, and slot 0 carries the swap and the
 // reload of the next set, so it waits until that set has landed. After the
 // last set of an output tile we issue a drain, and the next tile's first
-// vector waits for drain_done.
+// vector waits for drain_done. The stream input closes after an output tile's
+// last vector and opens again when the next tile's first vector can issue.
 module mxu_sequencer
   import mxu_pkg::*;
 (
@@ -38,7 +39,6 @@ module mxu_sequencer
   output logic [SLOT_WIDTH-1:0]     issue_slot,
   output logic [POSITION_WIDTH-1:0] issue_pos,
   output logic                      issue_first,
-  output logic                      issue_last,
   output logic                      issue_drain
 );
 
@@ -65,12 +65,24 @@ module mxu_sequencer
   logic                    vector_last;
   logic [VECTOR_WIDTH-1:0] vector_data;
 
+  // Activation gate
+  logic                      act_transfer;
+  logic                      act_tile_end;
+  logic                      act_open;
+  logic                      act_open_next;
+  logic                      act_armed;
+  logic                      act_release;
+  logic [POSITION_WIDTH-1:0] pin_position;
+  logic                      pin_final_position;
+  logic [9:0]                pin_set;
+  logic                      pin_set_last;
+
   mxu_skid_buffer #(
     .WIDTH (VECTOR_WIDTH + 1)
   ) u_act_input (
     .clk       (core_clk),
     .reset_n   (core_reset_n),
-    .enable    (streams_enable & busy),
+    .enable    (streams_enable & act_open_next),
     .in_valid  (act_tvalid),
     .in_ready  (act_tready),
     .in_data   ({act_tlast, act_tdata}),
@@ -351,6 +363,54 @@ module mxu_sequencer
     end
   end
 
+  // Vectors taken at the pins
+  assign act_transfer = act_tvalid & act_tready;
+  assign act_tile_end = act_transfer & pin_final_position & pin_set_last;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      pin_position       <= '0;
+      pin_final_position <= 1'b0;
+      pin_set            <= '0;
+      pin_set_last       <= 1'b0;
+    end else if (state == SETUP) begin
+      pin_position       <= '0;
+      pin_final_position <= cfg_positions_m1 == '0;
+      pin_set            <= '0;
+      pin_set_last       <= cfg_sets_m1 == 10'd0;
+    end else if (act_transfer) begin
+      if (pin_final_position) begin
+        pin_position       <= '0;
+        pin_final_position <= cfg_positions_m1 == '0;
+        pin_set            <= pin_set_last ? '0 : pin_set + 10'd1;
+        pin_set_last       <= pin_set_last ? single_set : pin_set + 10'd1 == cfg_sets_m1;
+      end else begin
+        pin_position       <= pin_position + 1'b1;
+        pin_final_position <= pin_position + 1'b1 == cfg_positions_m1;
+      end
+    end
+  end
+
+  // Activation gate
+  // The input closes on the last vector of an output tile, so that no vector
+  // of the next tile is taken before it can issue. We arm the gate when the
+  // sequencer moves to a new output tile and open it one cycle before that
+  // tile's first slot is ready, which lets act_tready rise with the slot.
+  assign act_release = (act_armed | preload_go)
+                     & (!drain_wait | drain_done)
+                     & (!slot_landing | (landed_next != '0));
+  assign act_open_next = (act_open & !act_tile_end) | act_release;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      act_armed <= 1'b0;
+      act_open  <= 1'b0;
+    end else begin
+      act_armed <= ((act_armed | preload_go) & !act_release) | (drain_go & !tile_last);
+      act_open  <= act_open_next;
+    end
+  end
+
   // Output tiles done
   // tile_out_done crosses the strip from the output packer, so we register it
   // before it reaches the count.
@@ -408,7 +468,6 @@ module mxu_sequencer
       issue_slot   <= '0;
       issue_pos    <= '0;
       issue_first  <= 1'b0;
-      issue_last   <= 1'b0;
     end else begin
       issue_valid  <= vector_take;
       issue_swap   <= slot_go & slot_zero;
@@ -420,7 +479,6 @@ module mxu_sequencer
       if (slot_go) begin
         issue_pos   <= slot;
         issue_first <= set_zero;
-        issue_last  <= set_last;
       end else if (drain_go) begin
         issue_pos <= cfg_positions_m1;
       end
@@ -439,6 +497,10 @@ module mxu_sequencer
     landed_count <= 9'(BANK_DEPTH));
   a_drain_alone : assert property (@(posedge core_clk) disable iff (!core_reset_n)
     !issue_drain || (!issue_valid && !issue_reload));
+  a_first_vector_ready : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !((state == RUN) && slot_zero && set_zero && vector_valid) || slot_ready);
+  a_gate_closed : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(act_open && act_armed));
   a_position_bound : assert property (@(posedge core_clk) disable iff (!core_reset_n)
     !issue_valid || (issue_pos <= cfg_positions_m1));
 

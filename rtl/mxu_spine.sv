@@ -12,7 +12,6 @@ module mxu_spine
   input  logic [SLOT_WIDTH-1:0]                 issue_slot,
   input  logic [POSITION_WIDTH-1:0]             issue_pos,
   input  logic                                  issue_first,
-  input  logic                                  issue_last,
   input  logic                                  issue_drain,
 
   output logic [TILES-1:0][ROWS*ACT_WIDTH-1:0]  sp_act,
@@ -22,7 +21,6 @@ module mxu_spine
   output logic [TILES-1:0][SLOT_WIDTH-1:0]      sp_slot,
   output logic [TILES-1:0][POSITION_WIDTH-1:0]  sp_pos,
   output logic [TILES-1:0]                      sp_first,
-  output logic [TILES-1:0]                      sp_last,
   output logic [TILES-1:0]                      sp_drain
 );
 
@@ -36,7 +34,6 @@ module mxu_spine
   logic [TILE_ROWS-1:0][SLOT_WIDTH-1:0]     row_slot;
   logic [TILE_ROWS-1:0][POSITION_WIDTH-1:0] row_pos;
   logic [TILE_ROWS-1:0]                     row_first;
-  logic [TILE_ROWS-1:0]                     row_last;
 
   // Stage 3 controls, one copy per tile
   logic [TILES-1:0] fan_valid;
@@ -50,7 +47,6 @@ module mxu_spine
       row_slot[r]  <= issue_slot;
       row_pos[r]   <= issue_pos;
       row_first[r] <= issue_first;
-      row_last[r]  <= issue_last;
     end
   end
 
@@ -86,7 +82,6 @@ module mxu_spine
       sp_slot[t]  <= row_slot[R];
       sp_pos[t]   <= row_pos[R];
       sp_first[t] <= row_first[R];
-      sp_last[t]  <= row_last[R];
     end
 
     // Equal latency for every tile
