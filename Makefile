@@ -22,6 +22,7 @@ TILE_DIE_AREA  ?= 0 0 139.86 83.16
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 include tools/tools.mk
+include tools/equiv.mk
 
 TILE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TILE_SCRIPTS)/config.mk \
             WORK_HOME=$(TILE_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
@@ -79,3 +80,37 @@ tile-ci:
 
 # Cluster top
 include flow/mxu_cluster/targets.mk
+
+# Continuous integration
+# The README's test command. Every step fails the target on its own failure.
+CI_TILE_BUILD := $(CURDIR)/build/tile/ci
+CI_TILE_RESULTS := $(CI_TILE_BUILD)/orfs/results/asap7/mxu_tile/base
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-tile ci-floorplan ci-cluster
+
+ci: ci-model ci-function ci-tile ci-floorplan ci-cluster
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-function:
+	$(SIGNOFF) run signoff/mxu_tile.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/mxu_cluster.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_cluster_function
+
+ci-tile:
+	$(MAKE) tile-ci
+	$(MAKE) TILE_BUILD=$(CI_TILE_BUILD) tile-equiv
+	$(SIGNOFF) run signoff/mxu_tile.toml --early $(CI_TILE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_tile_early
+
+# The floorplan check must pass on the placed tile and fail on a copy with its macros turned over.
+ci-floorplan:
+	python3 scripts/check_floorplan.py --level mxu_tile --def $(CI_TILE_RESULTS)/3_place.def --config flow/mxu_tile/config.mk
+	sed -e '/fakeram7_256x32\|fakeregfile_64x64/s/ N ;/ S ;/' $(CI_TILE_RESULTS)/3_place.def > $(CI_TILE_BUILD)/bad_orientation.def
+	! python3 scripts/check_floorplan.py --level mxu_tile --def $(CI_TILE_BUILD)/bad_orientation.def --config flow/mxu_tile/config.mk > $(CI_TILE_BUILD)/bad_orientation.log
+	grep -q "FAIL macro_orientation" $(CI_TILE_BUILD)/bad_orientation.log
+
+ci-cluster:
+	$(MAKE) cluster-ci CLUSTER_TILE_DB=$(CI_TILE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/mxu_cluster.toml --early $(CLUSTER_NETLIST) -j $(NUM_CORES) --out build/signoff/ci_cluster_early

@@ -12,7 +12,7 @@ TARGETS = {
     "mxu_tile": {
         "aspect": (1.5, 1.9),
         "utilization_pct": (40.0, 60.0),
-        "macro_count": 9,
+        "macro_count": 12,
         "macro_masters": ("fakeram7_256x32", "fakeregfile_64x64"),
         "macro_row": "north",
         "macro_orient": ("N", "FN"),
@@ -204,7 +204,7 @@ def check(level, design, settings, sizes):
         record("macro_row_north", flush, f"macro tops {min(tops):.2f} to {max(tops):.2f} um, die top {y1:.2f}")
         order = sorted(boxes, key=lambda box: box[0])
         expected = []
-        for pair in range(3):
+        for pair in range(len(order) // 3):
             expected += [("fakeram7_256x32", 2 * pair), ("fakeram7_256x32", 2 * pair + 1), ("fakeregfile_64x64", pair)]
         found = []
         for box in order:

@@ -28,7 +28,7 @@ proc ordered_ports {block bases} {
 
 # South edge: spine, weight writes, drain
 set south [ordered_ports $block {
-    sp_act sp_valid sp_swap sp_reload sp_slot sp_pos sp_first sp_last sp_drain
+    sp_act sp_valid sp_swap sp_reload sp_slot sp_pos sp_first sp_drain
     wb_valid wb_dict wb_column wb_addr wb_data wb_credit
     dr_data dr_valid dr_ready
 }]
