@@ -11,12 +11,13 @@ TILE_NETLIST := $(TILE_BUILD)/synth/mxu_tile.v
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/mxu_tile/base
 TILE_SCRIPTS := flow/mxu_tile
 
-# Tile outline, from the first synthesis: 2,215 um2 of cells, 2,478 with scan flops, and 2,809 um2 of
-# SRAMs. About 15% more for the tree, repair and hold buffers gives 52% of a 137.70 x 81.00 um core
-# (1.70:1), whose ninths leave each macro a 6.9 um channel. The core's top must sit on the M4 grid
-# (0.048 um) and on the rows (0.27 um) at once, which a 1.08 um margin and 8k+4 rows (here 300) give.
-TILE_CORE_AREA ?= 1.08 1.08 138.78 82.08
-TILE_DIE_AREA  ?= 0 0 139.86 83.16
+# Tile outline, from the eight-column synthesis: 2,798 um2 of cells (about 3,130 with scan flops) and
+# 3,745 um2 of SRAMs. About 15% more for the tree, repair and hold buffers gives 52% of a 156.06 x
+# 91.80 um core (1.70:1). The twelve SRAMs take 100 um of its width, which leaves each a channel of
+# about 4.6 um. The core's top must sit on the M4 grid (0.048 um) and on the rows (0.27 um) at once,
+# which a 1.08 um margin and 8k+4 rows (here 340) give.
+TILE_CORE_AREA ?= 1.08 1.08 157.14 92.88
+TILE_DIE_AREA  ?= 0 0 158.22 93.96
 
 # DFFHQx4 has no scan twin, and the platform sets this list itself, so it is given here.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*

@@ -4,7 +4,7 @@ package mxu_pkg;
 
   // Array and cluster
   localparam int ROWS = 4;
-  localparam int COLUMNS = 6;
+  localparam int COLUMNS = 8;
   localparam int TILES = 8;
   localparam int PAIRS = COLUMNS / 2;
 
