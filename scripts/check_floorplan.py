@@ -12,6 +12,7 @@ TARGETS = {
     "mxu_tile": {
         "aspect": (1.5, 1.9),
         "utilization_pct": (40.0, 60.0),
+        "utilization_over": "core",
         "macro_count": 12,
         "macro_masters": ("fakeram7_256x32", "fakeregfile_64x64"),
         "macro_row": "north",
@@ -27,7 +28,8 @@ TARGETS = {
     },
     "mxu_cluster": {
         "aspect": (1.8, 2.2),
-        "utilization_pct": (20.0, 95.0),
+        "utilization_pct": (1.0, 70.0),
+        "utilization_over": "rows",
         "macro_count": 8,
         "macro_masters": ("mxu_tile",),
         "macro_row": "two_rows",
@@ -167,10 +169,15 @@ def check(level, design, settings, sizes):
         row_height = sizes.get("__row_height__", 0.27)
         core_y1 = max(row[1] for row in design["rows"]) + row_height
         core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-        unknown = sorted({component["master"] for component in design["components"] if component["master"] not in sizes})
+        counted = [component for component in design["components"]
+                   if not component["master"].startswith(("FILLER", "DECAP"))]
+        # The top's rows cover only the strip, so its utilization counts standard cells over the rows.
+        if target["utilization_over"] == "rows":
+            core_area = sum((row[2] - row[0]) * row_height * row[3] for row in design["rows"])
+            counted = [component for component in counted if component["master"] not in target["macro_masters"]]
+        unknown = sorted({component["master"] for component in counted if component["master"] not in sizes})
         used = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
-                   for component in design["components"]
-                   if component["master"] in sizes and not component["master"].startswith(("FILLER", "DECAP")))
+                   for component in counted if component["master"] in sizes)
         percent = 100.0 * used / core_area
         low, high = target["utilization_pct"]
         detail = f"{percent:.1f}% of a {core_area:.0f} um2 core, wanted {low} to {high}"
