@@ -70,7 +70,7 @@ module mxu_registers
   logic [15:0]           scale_value;
 
   // Decode
-  assign scale_selected = (bus_address[9:6] == ADDRESS_SCALE[9:6]) && (bus_address[5:0] < 6'(CHANNELS));
+  assign scale_selected = (bus_address[9:6] == ADDRESS_SCALE[9:6]) && ({1'b0, bus_address[5:0]} < 7'(CHANNELS));
   assign scale_index    = bus_address[5:0];
 
   always_comb begin
