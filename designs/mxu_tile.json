@@ -52,7 +52,16 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=streamed +seed=2",
+      "+test=sequence +seed=3",
+      "+test=parity +seed=4",
+      "+test=stall +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_apb +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=random_start +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
