@@ -13,3 +13,8 @@ $(TILE_NETLIST): tools/synth.tcl $(TILE_RTL) $(TILE_SDC)
 # Layout: the ORFS flow runs on the router's own executable
 LAYOUT_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
 LAYOUT_SHELL = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
+
+# The cluster testbench in the four-state simulator
+.PHONY: bench-poppy
+bench-poppy:
+	tools/bench_poppy.sh
