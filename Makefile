@@ -91,7 +91,7 @@ CI_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-model ci-function ci-tile ci-floorplan ci-cluster
 
-ci: ci-model ci-function ci-tile ci-floorplan ci-cluster
+ci: ci-model ci-function bench-poppy ci-tile ci-floorplan ci-cluster
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests

@@ -52,16 +52,17 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=streamed +seed=2",
-      "+test=sequence +seed=3",
-      "+test=parity +seed=4",
-      "+test=stall +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_apb +seed=7",
-      "+test=reset_both +seed=8",
-      "+test=random_start +seed=9"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=streamed +seed=4",
+      "+test=sequence +seed=5",
+      "+test=parity +seed=6",
+      "+test=stall +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_apb +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random_start +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
