@@ -22,7 +22,17 @@ foreach inst [$block getInsts] {
     lassign [$inst getOrigin] x y
     if {$x % $grid || $y % $grid} { lappend faults "$name is off the manufacturing grid" }
 }
-if {[llength $macros] != 9} { lappend faults "[llength $macros] macros, not nine" }
+set weight_banks 0
+set accumulator_banks 0
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x32 { incr weight_banks }
+        fakeregfile_64x64 { incr accumulator_banks }
+    }
+}
+if {$weight_banks == 0 || $weight_banks != 2 * $accumulator_banks || [llength $macros] != $weight_banks + $accumulator_banks} {
+    lappend faults "[llength $macros] macros: $weight_banks weight banks and $accumulator_banks accumulator banks"
+}
 
 # Macros against each other
 foreach first $macros {
@@ -39,4 +49,4 @@ if {[llength $faults]} { error "macro faults:\n[join $faults \n]" }
 
 # Standard cells against rows, sites, macros and each other
 check_placement -verbose
-puts "Placement: nine macros and all cells legal"
+puts "Placement: [llength $macros] macros and all cells legal"
