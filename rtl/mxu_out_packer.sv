@@ -31,13 +31,19 @@ module mxu_out_packer (
   assign beat_take  = beat_valid && out_tready;
 
   // Beat assembly
+  // Each pair has a fixed slice. Yosys turns a part-select at a variable offset into a shift
+  // by a negative amount, and Verilator simulates that netlist as if the shift were zero.
   always_ff @(posedge core_clk) begin
-    if (result_take && pair_count != 2'd3) begin
-      assembly[16*pair_count +: 16] <= result_pair;
-    end
-    if (result_take && pair_count == 2'd3) begin
-      out_tdata <= {result_pair, assembly};
-      out_tlast <= result_last;
+    if (result_take) begin
+      case (pair_count)
+        2'd0: assembly[15:0] <= result_pair;
+        2'd1: assembly[31:16] <= result_pair;
+        2'd2: assembly[47:32] <= result_pair;
+        2'd3: begin
+          out_tdata <= {result_pair, assembly};
+          out_tlast <= result_last;
+        end
+      endcase
     end
   end
 
