@@ -79,6 +79,52 @@ tile-ci:
 	rm -rf $(CURDIR)/build/tile/ci
 	$(MAKE) TILE_BUILD=$(CURDIR)/build/tile/ci tile-checks
 
+# Clock tree, routing, fill and GDS
+# These stages read their own settings on top of the placement's, so a change to them restarts at the tree.
+TILE_BACKEND_FLOW = $(TILE_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TILE_SCRIPTS)/config_backend.mk
+TILE_CTS_INPUTS = $(addprefix $(TILE_SCRIPTS)/,config_backend.mk cts_pre.tcl cts_post.tcl)
+tile_def = DEF_INPUT=$(TILE_RESULTS)/$(1).odb DEF_OUTPUT=$(TILE_RESULTS)/$(1).def $(LAYOUT_SHELL) $(TILE_SCRIPTS)/write_def.tcl
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-route-timing tile-route-picture
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
+	$(TILE_BACKEND_FLOW) do-cts
+	$(call tile_def,4_cts)
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_BACKEND_FLOW) do-grt
+	$(call tile_def,5_1_grt)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile_def,5_2_route)
+	$(call tile_def,5_route)
+
+# Sign-off reads this DEF, written from the database that the final report saves ahead of its extraction.
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_BACKEND_FLOW) do-finish
+	$(call tile_def,6_final)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_BACKEND_FLOW) do-gds
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+tile-gds: $(TILE_RESULTS)/6_final.gds
+
+# Timing, clock tree and hold buffers of the routed tile on extracted parasitics, one corner a session
+tile-route-timing: $(TILE_RESULTS)/6_final.odb
+	$(foreach corner,slow fast,$(TILE_BACKEND_FLOW) CORNERS=$(corner) run \
+	  RUN_SCRIPT=$(CURDIR)/$(TILE_SCRIPTS)/report_route.tcl RUN_LOG_NAME_STEM=report_route_$(corner) &&) true
+
+tile-route-picture: $(TILE_BUILD)/mxu_tile_route.png
+
+$(TILE_BUILD)/mxu_tile_route.png: $(TILE_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init $(TILE_SCRIPTS)/picture.tcl
+
 # Cluster top
 include flow/mxu_cluster/targets.mk
 
@@ -92,6 +138,7 @@ CI_CHECKS ?= lock,design,bench
 .PHONY: ci ci-model ci-function ci-tile ci-floorplan ci-cluster
 
 ci: ci-model ci-function bench-poppy ci-tile ci-floorplan ci-cluster
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
