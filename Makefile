@@ -133,7 +133,7 @@ include flow/mxu_cluster/targets.mk
 CI_TILE_BUILD := $(CURDIR)/build/tile/ci
 CI_TILE_RESULTS := $(CI_TILE_BUILD)/orfs/results/asap7/mxu_tile/base
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-model ci-function ci-tile ci-floorplan ci-cluster
 
