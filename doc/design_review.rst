@@ -9,15 +9,19 @@ faults that they could show with a failing case. Each fault was fixed in the
 plan, stated there as a bound, or left with the reason given below. Rows R1
 to R12 come from that review, and S1 to S4 from a second review of the plan.
 Later changes to the architecture are reviewed the same way and add rows
-here.
+here. The design now has eight columns, which scales the figures (drain
+32 P words, 32 beats a set, 128 dictionary beats) without changing any
+finding.
 
 Findings
 ========
 
-Bench runs are plusargs of the cluster testbench. Assertions in the RTL are
-checked in every bench run. A layout run or sign-off check marked
-"(not yet run)" is the one that will cover the case once the layout reaches
-it.
+Bench runs are plusargs of the cluster testbench, which checks every result
+and, at the end of each run, STATUS and the parity flags against the model.
+Assertions in the RTL are checked in every bench run and are named here by
+module. Model tests are named as in the reference model's test suite. A run
+or check marked "(not yet run)" is the one that will cover the case once the
+design reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -38,23 +42,26 @@ it.
        drained. A tile starts its drain once the last set's writes have
        landed. The specification gives the compute-window rate and the
        layer-level rate side by side.
-     - ``+test=workload`` over three or more output tiles, printing both
-       rates. Tile assertions that no first-set write meets an undrained
-       entry, no drain read comes before the last-set write, and a bank is
-       never read twice in one cycle. The layer-level rate is in
-       ``model/tests/test_timing.py::test_layer_rate``.
+     - ``+test=workload`` over four output tiles (P = 32, S = 64), printing
+       both rates, and ``+test=stall``, with ``out_tready`` held low for
+       hundreds of cycles at a time. In ``mxu_acc_bank`` the assertions that
+       the loop and the drain never read a bank in one cycle and that no
+       drain read comes before the entry's last write, and in ``mxu_tile``
+       that no accumulator is written while its tile drains. Model test
+       ``test_layer_rate``.
    * - R2
      - K = 4,096, P = 8. Every set needs 48 bank words, which is 24 beats of
        the 64-bit weight stream, but serves only 8 vectors, so the array
        runs at a third of full rate.
      - bound of the requirements
      - None possible, because the stream width and bank depth are fixed. The
-       specification states that a streamed layer keeps full rate only at P
-       of about 24 or more, and that the throughput target applies to
-       resident weights.
-     - ``+test=streamed`` at K = 4,096 with P = 8 and P = 24, with the
-       measured rate against the stated bound, and
-       ``model/tests/test_timing.py::test_streamed_bound``.
+       specification states that a streamed layer keeps full rate only when
+       P is about the number of beats a set or more (32 at eight columns),
+       and that the throughput target applies to resident weights.
+     - ``+test=streamed`` at K = 1,028, 1,152 and 4,096 with P from 4 to 64,
+       printing each rate against the bound and failing a layer without
+       stream gaps that falls below 95% of it. K = 4,096 runs at P = 32 only.
+       Model test ``test_streamed_bound``.
    * - R3
      - A packet that sends both words of a beat to one tile and column
        puts two writes a cycle into a single-port bank. The tile had a
@@ -64,10 +71,10 @@ it.
      - The two words of a beat always go to two different tiles. Each tile's
        ``wb_`` port takes one word a cycle into a two-entry buffer and
        returns a credit. The sequencer counts the writes that landed.
-     - ``+test=streamed`` and ``+test=random`` with back-to-back bursts that
-       meet reload reads. Tile assertions of one access per bank a cycle and
-       no lost word. The beat layout is in
-       ``model/tests/test_stream.py::test_set_beat_layout``.
+     - ``+test=streamed`` and ``+test=random``, with weight bursts that meet
+       reload reads. The overflow assertion of ``mxu_write_buffer`` and the
+       one-access-a-cycle assertion of ``mxu_column_decoder``. Model test
+       ``test_set_beat_layout``.
    * - R4
      - Layer L then layer L+1 with new dictionaries, at P = 64. The last
        reload of L and the first of L+1 are one set (64 cycles) apart, but
@@ -78,9 +85,9 @@ it.
        sequencer signals that the current layer's last reload has passed
        the decoders. Every layer starts with a preload wave. S2 widens the
        hold to every beat of the next layer.
-     - ``+test=layers``, back-to-back layers with different dictionaries
-       and weights at P = 4 and P = 64, checked on L's last set and on L+1's
-       first.
+     - ``+test=sequence``, back-to-back layers with different dictionaries
+       and weights at P = 4 and P = 64, each packet sent ahead of its
+       layer.
    * - R5
      - Streamed K = 2,048, P = 8. The read of set s+1 follows set s's swap,
        but set s was released when only its own words had landed, so most
@@ -93,12 +100,14 @@ it.
        counted at the bank write. A slot is refilled only after its set's
        reload has read it. A preload wave starts every layer, and nothing is
        read ahead of a layer's last set.
-     - ``+test=streamed`` at K = 1,028 and K = 4,096, P = 4, 8, 24 and 64,
-       with random ``wgt_tvalid`` gaps, and the first layer after reset in
-       ``+test=workload``. Tile assertion that every reload read returns the
-       word written for its set. PARITY stays clear in every run without
-       injected errors. In the model,
-       ``model/tests/test_stream.py::test_read_ahead_rides_with_the_set`` and
+     - ``+test=streamed`` at K = 1,028 (P = 4, 8 and 64), 1,152 (P = 8 and
+       32) and 4,096 (P = 32), with random ``wgt_tvalid`` gaps on four of
+       the six layers, and the first layer after reset in every run. The
+       assertions of ``mxu_sequencer`` that no reload reads a set before it
+       has landed, and of ``mxu_weight_router`` that no slot is taken before
+       it is free. PARITY stays clear in every run without injected errors,
+       and ``+test=parity`` sets exactly the expected flags. Model tests
+       ``test_read_ahead_rides_with_the_set`` and
        ``test_reloads_return_the_streamed_words``.
    * - R6
      - ``core_rst_n`` falls between two edges. The synchronously reset flops
@@ -108,9 +117,12 @@ it.
      - serious
      - Every handshake output is gated by its domain's reset pin, which is
        asserted asynchronously. Every clock gate is forced on during reset.
-     - ``+test=resets``, with resets asserted at random points within a
-       cycle in mid-traffic and an assertion that no handshake completes
-       while a reset pin is low, and a run from a random start state with
+     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both``,
+       with each reset asserted at random points within a cycle in
+       mid-traffic (a core reset while weights stream, during compute,
+       during the drain and with the output stalled). The assertions of
+       ``mxu_cluster`` that every handshake output is closed while its reset
+       pin is low. ``+test=random_start``, from a random start state with
        ``out_tready`` held low across the reset.
    * - R7
      - ``core_rst_n`` is asserted during an APB read after the core has
@@ -120,9 +132,10 @@ it.
      - A four-phase request and acknowledge, holding registers without
        reset, read data captured on the APB side, and an error response when
        the core enters reset during the access.
-     - ``+test=resets``, with ``core_rst_n`` asserted in each core cycle
-       from the request to ``apb_pready``. Every read returns the value from
-       before the reset with OKAY, or an error.
+     - ``+test=reset_core``, with ``core_rst_n`` asserted in each core cycle
+       from the request to ``apb_pready`` over 60 reads and writes, and
+       ``+test=reset_both``. Every read returns the value from before the
+       reset with OKAY, or an error with read data 0.
    * - R8
      - K = 1,028, P = 4. The ring streams all 257 sets again for every
        output tile, though 253 of them could stay resident in the banks.
@@ -188,10 +201,10 @@ it.
      - Every set has max(P, 4) issue slots, with position p in slot p. A
        missing vector holds the slot counter, and unused slots advance one a
        cycle (specification, Set slots).
-     - ``+test=random`` with the P = 2 gap pattern, the tile assertion that
-       one accumulator entry is never accessed twice within 4 cycles, and
-       ``model/tests/test_timing.py::test_two_cycle_gap_after_first_vector``
-       and ``test_spacing_with_random_gaps``.
+     - ``+test=random`` with the P = 2 gap pattern, and the entry spacing
+       assertion of ``mxu_acc_bank`` (no entry accessed twice within 4
+       cycles). Model tests ``test_two_cycle_gap_after_first_vector`` and
+       ``test_spacing_with_random_gaps``.
    * - S2
      - Layer A with K = 1,024 (all 256 slots) and four output tiles, then
        layer B with the same dictionary, or with its weight beats ahead of
@@ -204,8 +217,9 @@ it.
        until the sequencer signals that the last reload of the layer's last
        output tile has passed the decoders (specification, Fence between
        layers).
-     - ``+test=layers``, with a layer without dictionaries (``DICT`` = 0)
-       sent early.
+     - ``+test=sequence``, in which the next packet waits behind a resident
+       layer of three output tiles (S = 200), and a layer without
+       dictionaries (``DICT`` = 0) is sent early and held by the fence.
    * - S3
      - An SRAM clocked 40 ps after the flops that drive it needs its inputs
        held 95 ps after the launch edge at A0, against 55 ps at equal
@@ -230,14 +244,15 @@ it.
        whole layer across output tiles, goes to slot g mod 256, and the
        router writes set g only after set g-256 has been read
        (specification, Resident and streamed layers).
-     - ``+test=streamed`` at K = 1,152 with two output tiles, and
-       ``model/tests/test_stream.py::test_streamed_slots`` and
+     - ``+test=streamed`` at K = 1,152 with two output tiles (P = 8 and
+       P = 32). Model tests ``test_streamed_slots`` and
        ``test_ring_rule_holds``.
 
 Checked and found sound
 =======================
 
-The reviewers also worked the following through and found no fault:
+The reviewers also worked the following through at six columns, the plan's
+count, and found no fault:
 
 * the swap and shadow-weight load in every PE(r, c), down to P = 1
 * the one-cycle delay that aligns each column pair at its accumulator bank
@@ -255,3 +270,32 @@ The reviewers also worked the following through and found no fault:
 * the scan chain lengths, about 440 flops in a tile chain and 7,500 in a
   cluster chain
 * the parity code, which catches a word of all zeros and one of all ones
+
+At eight columns the following figures changed. They come from the
+specification and the placement runs, and were not worked through again in
+a review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - six columns (plan)
+     - eight columns
+   * - macro row
+     - nine macros, 129 um of a 145 um tile
+     - twelve macros in a 156 um core, with channels of about 4.6 um
+   * - tile latency
+     - 12 cycles, or 14 with a product register and a registered bank
+       read, against 16
+     - 16 against 16, asserted in ``mxu_tile``
+   * - cluster outline
+     - 616 x 308 um with a 138 um strip
+     - 669.06 x 334.53 um with a strip of about 147 um, as placed
+   * - scan chains
+     - about 440 flops in a tile chain and 7,500 in a cluster chain
+     - 547 in a chain of the placed tile, and about 10,000 in a cluster
+       chain (an estimate, because the top's own flops are not stitched
+       yet)
+
+The spine's reach grows with the wider outline and has not been worked out
+again at eight columns.

@@ -3,7 +3,7 @@ Snowfall-MXU integration notes
 ==============================
 
 Snowfall-MXU is the INT8 inference cluster of the NPU, and the NPU places four
-of them. Each is a hardened block of about 616 x 308 um. It takes activation
+of them. Each is a hardened block of about 669 x 335 um. It takes activation
 vectors and compressed weights from the NPU's shared buffer on two AXI4-Stream
 ports, returns INT8 results on a third, and is set up through an APB4 slave.
 These notes give what the NPU must provide to a cluster and what it may
@@ -69,9 +69,9 @@ and summarized here.
      - after it is released
    * - ``core_rst_n``
      - ``act_tready``, ``wgt_tready`` and ``out_tvalid`` are low. The running
-       layer, the registers, the parity flags and the router's place in the
-       weight stream are cleared. Every APB access completes with
-       ``apb_pslverr`` high, read data 0 and no effect.
+       layer, the registers, the dictionaries, the parity flags and the
+       router's place in the weight stream are cleared. Every APB access
+       completes with ``apb_pslverr`` high, read data 0 and no effect.
      - An APB access that starts within 3 ``apb_clk`` cycles of the release
        still gets an error and can be repeated. ``wgt_tready`` rises a few
        cycles after the pin, and ``act_tready`` once a layer runs.
@@ -108,8 +108,8 @@ its activation vectors. The host must keep the following order:
    layer runs, since a layer copies them when it is launched.
 #. The STARTs come in the same order as the layers' weight streams. Each
    START uses the next weight-stream packet, which ends with ``wgt_tlast``.
-#. The weight stream of a layer is its header, then the 96 dictionary beats
-   when ``DICT`` is set, then the weight sets at 24 beats each. A resident
+#. The weight stream of a layer is its header, then the 128 dictionary beats
+   when ``DICT`` is set, then the weight sets at 32 beats each. A resident
    layer (S up to 256) carries its S sets once. A streamed layer carries them
    once for every output tile, T S sets in the order of use.
 #. The activation vectors follow the layers in START order. For each output
@@ -123,8 +123,10 @@ after each packet. This fence keeps a later layer from overwriting weights or
 dictionaries that are still in use. The next layer's stream normally flows
 during the drain of the current one.
 
-For example, a resident layer with K = 512 (S = 128), P = 16 and T = 3, with
-its dictionaries, looks as follows on the three streams.
+Each output tile returns its 64 channels for each of its P positions, eight
+results a beat, so it gives 8 P result beats. For example, a resident layer
+with K = 512 (S = 128), P = 16 and T = 3, with its dictionaries, looks as
+follows on the three streams.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +135,14 @@ its dictionaries, looks as follows on the three streams.
      - count for a layer
      - example
    * - weight beats
-     - 1 + 96 (with ``DICT``) + 24 S (resident) or 24 T S (streamed)
-     - 1 + 96 + 3,072 = 3,169
+     - 1 + 128 (with ``DICT``) + 32 S (resident) or 32 T S (streamed)
+     - 1 + 128 + 4,096 = 4,225
    * - activation vectors
      - T S P
      - 6,144, with ``act_tlast`` on every 2,048th
    * - result beats
-     - 6 T P
-     - 288, with ``out_tlast`` on every 96th
+     - 8 T P
+     - 384, with ``out_tlast`` on every 128th
 
 The three streams must be served independently of each other, because the
 cluster can hold any one of them while it waits for another. Vectors wait
@@ -152,9 +154,11 @@ weight stream has been taken, because that stream cannot finish before the
 layer runs.
 
 With resident weights and P of 4 or more, the array takes one vector a cycle
-while an output tile computes, which is 192 MACs a cycle. The rate over a
-whole layer, with the drain and a streamed layer's weight traffic, is given
-in the specification (Throughput).
+while an output tile computes, which is 256 MACs a cycle. The first result of
+an output tile with a single weight set leaves at most 35 cycles after its
+vector was taken (L in the specification, Throughput). The rate over a whole
+layer, with the drain and a streamed layer's weight traffic, is given in the
+same section.
 
 Pins
 ====
@@ -183,12 +187,13 @@ and output streams, each with its ``tdata`` from bit 0 up, then ``tvalid``,
    * - 166, 167, 168
      - ``out_tvalid``, ``out_tlast``, ``out_tready``
 
-The 169 stream pins are grouped at the middle of the south edge (about
-x = 308 um), where the channel between bottom tiles 1 and 2 leads up to the
-cluster's central strip.
+The 169 stream pins are grouped at the middle of the south edge, where the
+12 um channel between south-row tiles 5 and 6 leads up to the cluster's
+central strip. In the placed cluster they lie on M3 and M5 in turn, 0.064 um
+apart, from x = 329.0 um to x = 339.8 um.
 
-The west edge takes the rest. Their order along the edge is not frozen and is
-set by the floorplan.
+The west edge takes the rest, along its stretch beside the strip. Their order
+there is not frozen and is set by the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +213,11 @@ Outline and layers
 ==================
 
 The cluster's outline follows from its eight tiles. They stand in two rows of
-four, with 12 um channels between them, one row on each side of a central
-strip that holds the top logic.
+four, one row on each side of a central strip that holds the top logic.
+Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each from west
+to east, and the south row is mirrored so that every tile's port edge faces
+the strip. The channels between the tiles of a row are 8, 12 and 8 um wide,
+and the middle one carries the stream wires.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +225,19 @@ strip that holds the top logic.
    * - quantity
      - value
      - derivation
+   * - tile
+     - 158.22 x 93.96 um
+     - a core of 156.06 x 91.80 um with 1.08 um margins
    * - width
-     - 616 um
-     - 4 tiles of 145 um and 3 channels of 12 um
+     - 669.06 um
+     - twice the height, for a 2:1 outline
    * - height
-     - 308 um
-     - 2 tiles of 85 um and a strip of 138 um
+     - 334.53 um
+     - half of 4 tiles, the three channels and two 4 um margins
+       (668.88 um), rounded up to whole 0.27 um rows
+   * - strip
+     - about 147 um
+     - the height less two tile rows (146.57 um as placed)
    * - signal layers
      - M1 to M7
      - the tiles use M1 to M6
@@ -230,9 +245,10 @@ strip that holds the top logic.
      - M8 and M9
      - the cluster's own grid
 
-The cluster claims every layer up to M9 over its whole outline, so the NPU
-must route around it. These are the plan's sizes. The tile's outline is being
-set from its first synthesis, and the cluster's outline will change with it.
+These are the sizes of the placed tile and the placed cluster (runs
+tile-8col-place and cluster-8col-place in the runs table). Neither level has
+been routed, so they can still change. The cluster claims every layer up to
+M9 over its whole outline, so the NPU must route around it.
 
 Power and IR drop
 =================
@@ -247,9 +263,11 @@ again.
 The static drop is limited to 2% per rail. Since the drops of the tile and
 the top add, the budget is split 0.4% to the tile and 1.6% to the top. The
 cluster draws about 2 to 3 W/mm2, most of it in the SRAM bands. For IR drop
-each weight bank counts 2.5 mW and each accumulator bank 3 mW. A tile is
-expected to take about 24 mW of SRAM power and 10 mW of logic at the typical
-corner. These power figures are estimates until the first power run.
+each weight bank counts 2.5 mW and each accumulator bank 3 mW, so a tile's
+eight weight banks and four accumulator banks take about 32 mW. Its logic is
+expected to take about 13 mW at the typical corner, which is the plan's
+10 mW for six columns scaled with the cell count. These power figures are
+estimates until the first power run.
 
 Scan
 ====
@@ -268,10 +286,11 @@ behind a segment of the top's flops.
      - the top's segment j, then tile chains 2j and 2j+1 of tiles 0 to 7
 
 A lockup latch sits wherever a chain passes from one clock or one partition
-to the next, to keep the shift safe against the clock skew between them. A
-cluster chain is expected to hold about 7,500 flops (about 440 in each tile
-chain), and the netlist gives the exact order. The clock gates take
-their test enable from ``scan_en``.
+to the next, to keep the shift safe against the clock skew between them. Each
+chain of the placed tile holds 546 or 547 flops. The top's own flops are not
+stitched yet, but its synthesis gives 5,214 registers, so a cluster chain
+should hold about 10,000 flops. The netlist will give the exact order. The
+clock gates take their test enable from ``scan_en``.
 
 Port timing budgets
 ===================
@@ -349,7 +368,14 @@ have typical timing only, so every figure on their paths is an estimate.
 What is not built yet
 =====================
 
-The layout has not gone past placement, and there are no sign-off figures
-yet. The hand-off targets of the Makefile are not built, so none of the views
+The layout has not gone past placement at either level, and there are no
+sign-off figures yet. The top's timing at placement rests on views of the
+placed tile and is an estimate. In it the three stream handshake outputs
+(``out_tvalid``, ``act_tready`` and ``wgt_tready``) miss their output budgets
+by up to 110 ps, because they are gated by the ``core_rst_n`` pin on the west
+edge. The budgets above stay as they are, and the layout has to meet them.
+
+The hand-off targets of the Makefile are not built, so none of the views
 above exists. The IR-drop and power figures in these notes are plan
-estimates, and no B0 database has been made.
+estimates, the top's own flops have no scan yet, and no B0 database has been
+made.

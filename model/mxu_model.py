@@ -8,11 +8,14 @@ import numpy as np
 
 # Sizes
 ROWS = 4
-COLUMNS = 6
+COLUMNS = 8
 TILES = 8
 PAIRS = TILES // 2
 CHANNELS = TILES * COLUMNS
 MACS_PER_CYCLE = ROWS * COLUMNS * TILES
+WEIGHT_BANKS = COLUMNS
+ACCUMULATOR_BANKS = COLUMNS // 2
+SRAMS_PER_TILE = WEIGHT_BANKS + ACCUMULATOR_BANKS
 DICTIONARY_ENTRIES = 16
 BANK_DEPTH = 256
 POSITIONS_MAX = 64
@@ -30,18 +33,33 @@ DICTIONARY_GROUPS = DICTIONARY_ENTRIES // ROWS
 DICTIONARY_BEATS = DICTIONARY_GROUPS * BEATS_PER_SET
 RESULTS_PER_BEAT = 8
 BEATS_PER_POSITION = CHANNELS // RESULTS_PER_BEAT
-ACCUMULATOR_BANKS = COLUMNS // 2
 DRAIN_WORDS_PER_POSITION = TILES * ACCUMULATOR_BANKS
+
+# Registers
+ID_VALUE = 0x4D58 << 16 | ROWS << 8 | COLUMNS
 
 # Latencies in core_clk cycles
 SPINE_STAGES = 4
-TILE_LATENCY_MAX = 15
-TILE_LATENCY_BUDGET = 16
-ACCUMULATOR_LOOP = 3
+ARRAY_ENTRY = 2
+PE_STAGES = 2
+ACCUMULATOR_LOOP = 2
 SLOTS_PER_SET_MIN = 4
 DRAIN_START_DELAY = 3
 FENCE_DELAY = 16
-PIPELINE_LATENCY_MAX = 30
+
+
+def tile_latency(columns):
+    """Edges from the one that samples the tile pins to the one that writes the last column's sum, both counted."""
+    # The write comes one edge after the sum register of the last PE.
+    return 1 + ARRAY_ENTRY + (ROWS - 1) + (columns - 1) + PE_STAGES + 1
+
+
+TILE_LATENCY = tile_latency(COLUMNS)
+TILE_LATENCY_BUDGET = 16
+
+# Drain start, drain slice, five requantizer stages and the output packer
+DRAIN_TO_OUTPUT = 15
+PIPELINE_LATENCY_MAX = SPINE_STAGES + TILE_LATENCY + DRAIN_TO_OUTPUT
 
 # Trim codes
 TRIM_CODED = 0b00
@@ -184,7 +202,7 @@ def decode_layer(words, dictionaries):
 
 def parity_registers(flags):
     """PARITY_LO and PARITY_HI for the flags [tile][column]."""
-    bits = np.asarray(flags, dtype=bool).reshape(2, PAIRS * COLUMNS)
+    bits = np.asarray(flags, dtype=bool).reshape(2, TILES // 2 * COLUMNS)
     return tuple(sum(1 << int(bit) for bit in np.flatnonzero(half)) for half in bits)
 
 
@@ -227,7 +245,7 @@ def dictionary_beats(dictionaries):
 
 
 def set_beats(words):
-    """Beat data of bank words [set][tile][column], 24 beats a set."""
+    """Beat data of bank words [set][tile][column], BEATS_PER_SET beats a set."""
     words = np.asarray(words, dtype=np.int64).astype(np.uint64)
     low = words[:, 0::2, :]
     high = words[:, 1::2, :]
@@ -408,7 +426,7 @@ def accumulate(activations, weights):
     sets, positions, rows = activations.shape
     check_shape(sets, positions)
     if rows != ROWS or weights.shape != (sets, ROWS, CHANNELS):
-        raise ValueError("activations must be [S][P][4] and weights [S][4][48]")
+        raise ValueError(f"activations must be [S][P][{ROWS}] and weights [S][{ROWS}][{CHANNELS}]")
     check_int8(activations, "activations")
     check_int8(weights, "weights")
 

@@ -89,10 +89,10 @@ def test_requantizer_operands_checked():
 def test_sums_match_loops():
     generator = np.random.default_rng(10)
     activations = generator.integers(-128, 128, size=(3, 2, 4))
-    weights = generator.integers(-128, 128, size=(3, 4, 48))
+    weights = generator.integers(-128, 128, size=(3, 4, 64))
     sums = mxu.accumulate(activations, weights)
     for position in range(2):
-        for channel in range(48):
+        for channel in range(64):
             expected = sum(int(activations[number, position, row]) * int(weights[number, row, channel])
                            for number in range(3) for row in range(4))
             assert sums[position, channel] == expected
@@ -101,7 +101,7 @@ def test_sums_match_loops():
 @pytest.mark.parametrize("activation, weight", [(-128, -128), (-128, 127), (127, -128), (127, 127)])
 def test_widest_sums_fit(activation, weight):
     activations = np.full((1024, 64, 4), activation)
-    weights = np.full((1024, 4, 48), weight)
+    weights = np.full((1024, 4, 64), weight)
     sums = mxu.accumulate(activations, weights)
     assert (sums == 4096 * activation * weight).all()
     assert mxu.fits_signed(sums, 28)
@@ -119,7 +119,7 @@ def test_width_limits():
 
 def test_widths_are_tight(monkeypatch):
     activations = np.full((1024, 2, 4), -128)
-    weights = np.full((1024, 4, 48), -128)
+    weights = np.full((1024, 4, 64), -128)
 
     # One bit less than the specification on either width must overflow.
     monkeypatch.setattr(mxu, "ACCUMULATOR_BITS", 27)
@@ -133,11 +133,13 @@ def test_widths_are_tight(monkeypatch):
 
 def test_operands_checked():
     with pytest.raises(ValueError):
-        mxu.accumulate(np.zeros((1025, 1, 4)), np.zeros((1025, 4, 48)))
+        mxu.accumulate(np.zeros((1025, 1, 4)), np.zeros((1025, 4, 64)))
     with pytest.raises(ValueError):
-        mxu.accumulate(np.zeros((1, 65, 4)), np.zeros((1, 4, 48)))
+        mxu.accumulate(np.zeros((1, 65, 4)), np.zeros((1, 4, 64)))
     with pytest.raises(ValueError):
-        mxu.accumulate(np.full((1, 1, 4), 128), np.zeros((1, 4, 48)))
+        mxu.accumulate(np.full((1, 1, 4), 128), np.zeros((1, 4, 64)))
+    with pytest.raises(ValueError):
+        mxu.accumulate(np.zeros((1, 1, 4)), np.zeros((1, 4, 48)))
 
 
 # Streams at the ports
@@ -152,43 +154,46 @@ def test_activation_beats():
 
 
 def test_output_beats():
-    results = (np.arange(2 * 48).reshape(2, 48) % 256) - 128
+    results = (np.arange(2 * 64).reshape(2, 64) % 256) - 128
     beats = mxu.pack_output(results)
-    assert len(beats) == 12
-    assert [number for number, (_, last) in enumerate(beats) if last] == [11]
-    assert (beats[7][0] >> 40) & 0xFF == results[1, 13] & 0xFF
+    assert len(beats) == 16
+    assert [number for number, (_, last) in enumerate(beats) if last] == [15]
+    assert (beats[9][0] >> 40) & 0xFF == results[1, 13] & 0xFF
+    assert beats[7][0] >> 56 == results[0, 63] & 0xFF
     assert beats[0][0] & 0xFF == 0x80
     assert np.array_equal(mxu.unpack_output(beats), results)
 
 
 def test_output_last_checked():
-    beats = mxu.pack_output(np.zeros((1, 48), dtype=np.int64))
+    beats = mxu.pack_output(np.zeros((1, 64), dtype=np.int64))
     beats[2] = (beats[2][0], True)
     with pytest.raises(ValueError):
         mxu.unpack_output(beats)
 
 
 def test_drain_words():
-    sums = np.zeros((2, 48), dtype=np.int64)
+    sums = np.zeros((2, 64), dtype=np.int64)
     sums[0, 0] = -1
     sums[0, 1] = (1 << 27) - 1
-    sums[1, 47] = -(1 << 27)
+    sums[0, 14] = 5
+    sums[1, 63] = -(1 << 27)
     words = mxu.drain_words(sums)
-    assert len(words) == 2 * mxu.DRAIN_WORDS_PER_POSITION
-    assert [word[:3] for word in words[:4]] == [(0, 0, 0), (0, 0, 1), (0, 0, 2), (0, 1, 0)]
+    assert len(words) == 2 * 32
+    assert [word[:3] for word in words[:5]] == [(0, 0, 0), (0, 0, 1), (0, 0, 2), (0, 0, 3), (0, 1, 0)]
     assert words[0][3] == 0x07FF_FFFF_FFFF_FFFF
-    assert words[-1] == (1, 7, 2, 0xF800_0000_0000_0000)
+    assert words[7] == (0, 1, 3, 5)
+    assert words[-1] == (1, 7, 3, 0xF800_0000_0000_0000)
 
 
 def test_layer_from_packet():
     generator = np.random.default_rng(11)
     tiles, sets, positions = 2, 3, 5
-    dictionaries = generator.integers(-128, 128, size=(8, 6, 16))
-    indices = generator.integers(0, 16, size=(sets, 4, 48))
-    weights = np.array([[[dictionaries[channel // 6, channel % 6, indices[number, row, channel]]
-                          for channel in range(48)] for row in range(4)] for number in range(sets)])
+    dictionaries = generator.integers(-128, 128, size=(8, 8, 16))
+    indices = generator.integers(0, 16, size=(sets, 4, 64))
+    weights = np.array([[[dictionaries[channel // 8, channel % 8, indices[number, row, channel]]
+                          for channel in range(64)] for row in range(4)] for number in range(sets)])
     activations = generator.integers(-128, 128, size=(tiles, sets, positions, 4))
-    scales = generator.integers(0, 1 << 16, size=48)
+    scales = generator.integers(0, 1 << 16, size=64)
 
     packet = mxu.parse_packet(mxu.build_packet(mxu.encode_layer(weights, dictionaries), dictionaries))
     decoded, flags = mxu.decode_layer(packet.sets, packet.dictionaries)
@@ -197,7 +202,7 @@ def test_layer_from_packet():
 
     for tile in range(tiles):
         for position in range(positions):
-            for channel in range(48):
+            for channel in range(64):
                 total = sum(int(activations[tile, number, position, row]) * int(weights[number, row, channel])
                             for number in range(sets) for row in range(4))
                 expected = rounded(total, int(scales[channel]), 18, True)

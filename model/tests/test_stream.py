@@ -10,12 +10,12 @@ MASK = 0xFFFF_FFFF
 
 def random_words(sets, seed):
     generator = np.random.default_rng(seed)
-    return generator.integers(0, 1 << 32, size=(sets, mxu.TILES, mxu.COLUMNS), dtype=np.int64)
+    return generator.integers(0, 1 << 32, size=(sets, 8, 8), dtype=np.int64)
 
 
 def random_dictionaries(seed):
     generator = np.random.default_rng(seed)
-    return generator.integers(-128, 128, size=(mxu.TILES, mxu.COLUMNS, 16))
+    return generator.integers(-128, 128, size=(8, 8, 16))
 
 
 # Beat layout
@@ -23,10 +23,12 @@ def random_dictionaries(seed):
 @pytest.mark.parametrize("beat, pair, column, group", [
     (0, 0, 0, 0),
     (5, 1, 1, 0),
-    (23, 3, 5, 0),
-    (24, 0, 0, 1),
-    (29, 1, 1, 1),
-    (95, 3, 5, 3),
+    (24, 0, 6, 0),
+    (31, 3, 7, 0),
+    (32, 0, 0, 1),
+    (37, 1, 1, 1),
+    (98, 2, 0, 3),
+    (127, 3, 7, 3),
 ])
 def test_dictionary_beat_layout(beat, pair, column, group):
     dictionaries = random_dictionaries(3)
@@ -38,17 +40,17 @@ def test_dictionary_beat_layout(beat, pair, column, group):
 
 
 def test_dictionary_byte_order():
-    dictionaries = np.zeros((mxu.TILES, mxu.COLUMNS, 16), dtype=np.int64)
+    dictionaries = np.zeros((8, 8, 16), dtype=np.int64)
     dictionaries[1, 0, 4:8] = [-1, 2, -128, 127]
-    data = mxu.build_packet(random_words(1, 5), dictionaries)[1 + 24][0]
+    data = mxu.build_packet(random_words(1, 5), dictionaries)[1 + 32][0]
     assert data >> 32 == 0x7F80_02FF
 
 
-@pytest.mark.parametrize("beat, pair, column", [(0, 0, 0), (3, 3, 0), (13, 1, 3), (23, 3, 5)])
+@pytest.mark.parametrize("beat, pair, column", [(0, 0, 0), (3, 3, 0), (13, 1, 3), (26, 2, 6), (31, 3, 7)])
 def test_set_beat_layout(beat, pair, column):
     words = random_words(3, 6)
     packet = mxu.build_packet(words)
-    data = packet[1 + 2 * mxu.BEATS_PER_SET + beat][0]
+    data = packet[1 + 2 * 32 + beat][0]
     assert data & MASK == words[2, 2 * pair, column]
     assert data >> 32 == words[2, 2 * pair + 1, column]
 
@@ -60,7 +62,7 @@ def test_resident_round_trip(sets, tiles):
     words = random_words(sets, sets)
     dictionaries = random_dictionaries(sets)
     beats = mxu.build_packet(words, dictionaries, tiles)
-    assert len(beats) == 1 + 96 + 24 * sets
+    assert len(beats) == 1 + 128 + 32 * sets
     assert [number for number, (_, last) in enumerate(beats) if last] == [len(beats) - 1]
 
     packet = mxu.parse_packet(beats)
@@ -79,7 +81,7 @@ def test_packet_without_dictionary():
     words = random_words(5, 7)
     beats = mxu.build_packet(words)
     assert beats[0] == (0, False)
-    assert len(beats) == 1 + 24 * 5
+    assert len(beats) == 1 + 32 * 5
     packet = mxu.parse_packet(beats)
     assert packet.dictionaries is None
     assert np.array_equal(packet.sets, words)
@@ -91,7 +93,7 @@ def test_streamed_round_trip(depth, tiles):
     words = random_words(sets, depth)
     dictionaries = random_dictionaries(depth)
     beats = mxu.build_packet(words, dictionaries, tiles)
-    assert len(beats) == 1 + 96 + 24 * tiles * sets
+    assert len(beats) == 1 + 128 + 32 * tiles * sets
 
     packet = mxu.parse_packet(beats)
     assert not packet.format_error
@@ -119,7 +121,7 @@ def test_reserved_header_bit():
 
 def test_last_inside_a_set():
     words = random_words(4, 11)
-    beats = mxu.build_packet(words)[:1 + 24 * 2 + 9]
+    beats = mxu.build_packet(words)[:1 + 32 * 2 + 9]
     beats[-1] = (beats[-1][0], True)
     packet = mxu.parse_packet(beats)
     assert packet.format_error
@@ -130,7 +132,7 @@ def test_last_inside_a_set():
 
 
 def test_last_inside_dictionary():
-    beats = mxu.build_packet(random_words(1, 12), random_dictionaries(12))[:40]
+    beats = mxu.build_packet(random_words(1, 12), random_dictionaries(12))[:120]
     beats[-1] = (beats[-1][0], True)
     packet = mxu.parse_packet(beats)
     assert packet.format_error

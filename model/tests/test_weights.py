@@ -12,12 +12,12 @@ def covering_dictionaries():
 
 
 def random_layer(generator, sets):
-    dictionaries = generator.integers(-128, 128, size=(mxu.TILES, mxu.COLUMNS, 16))
-    weights = np.zeros((sets, mxu.ROWS, mxu.CHANNELS), dtype=np.int64)
-    for tile in range(mxu.TILES):
-        for column in range(mxu.COLUMNS):
+    dictionaries = generator.integers(-128, 128, size=(8, 8, 16))
+    weights = np.zeros((sets, 4, 64), dtype=np.int64)
+    for tile in range(8):
+        for column in range(8):
             choices = list(dictionaries[tile, column]) + [0, 1, -1]
-            weights[:, :, mxu.COLUMNS * tile + column] = generator.choice(choices, size=(sets, mxu.ROWS))
+            weights[:, :, 8 * tile + column] = generator.choice(choices, size=(sets, 4))
     return weights, dictionaries
 
 
@@ -33,10 +33,10 @@ def test_byte_layout():
 
 def test_trim_codes_take_precedence():
     dictionary = [0, 1, -1] + list(range(10, 23))
-    assert mxu.encode_weight(0, dictionary) & 0x3 == mxu.TRIM_ZERO
-    assert mxu.encode_weight(1, dictionary) & 0x3 == mxu.TRIM_PLUS_ONE
-    assert mxu.encode_weight(-1, dictionary) & 0x3 == mxu.TRIM_MINUS_ONE
-    assert mxu.encode_weight(12, dictionary) == mxu.encode_byte(mxu.TRIM_CODED, 5)
+    assert mxu.encode_weight(0, dictionary) & 0x3 == 0b01
+    assert mxu.encode_weight(1, dictionary) & 0x3 == 0b10
+    assert mxu.encode_weight(-1, dictionary) & 0x3 == 0b11
+    assert mxu.encode_weight(12, dictionary) == mxu.encode_byte(0b00, 5)
 
 
 def test_round_trip_every_int8_value():
@@ -100,8 +100,8 @@ def test_layer_round_trip():
     assert np.array_equal(decoded, weights)
     assert not flags.any()
 
-    for number, tile, column in [(0, 0, 0), (7, 3, 5), (39, 7, 2)]:
-        channel = mxu.COLUMNS * tile + column
+    for number, tile, column in [(0, 0, 0), (7, 3, 5), (21, 5, 7), (39, 7, 2)]:
+        channel = 8 * tile + column
         expected = mxu.encode_word(weights[number, :, channel], dictionaries[tile, column])
         assert words[number, tile, column] == expected
 
@@ -112,10 +112,16 @@ def test_layer_parity_flags():
     words = mxu.encode_layer(weights, dictionaries)
     words[5, 6, 4] ^= 1 << 19
     decoded, flags = mxu.decode_layer(words, dictionaries)
-    assert decoded[5, 2, mxu.COLUMNS * 6 + 4] == 0
+    assert decoded[5, 2, 52] == 0
     assert np.argwhere(flags).tolist() == [[6, 4]]
-    assert mxu.parity_registers(flags) == (0, 1 << 16)
+    assert mxu.parity_registers(flags) == (0, 1 << 20)
 
     flags[:] = False
     flags[2, 4] = True
-    assert mxu.parity_registers(flags) == (1 << 16, 0)
+    assert mxu.parity_registers(flags) == (1 << 20, 0)
+
+    flags[:] = False
+    flags[3, 7] = True
+    flags[4, 0] = True
+    flags[7, 7] = True
+    assert mxu.parity_registers(flags) == (1 << 31, 1 | 1 << 31)
