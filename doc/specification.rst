@@ -246,7 +246,7 @@ and longer while ``out_tready`` is low. The drain adds 32 P cycles to every
 output tile, because it never overlaps the next output tile's compute. At S of
 32 and P of 4 or more it takes as long as the compute window. A streamed layer
 carries 64 words a set at two words a beat, 32 beats a set, so it keeps full
-rate only when P is about 32 or more: its rate is bounded by
+rate only when P is 32 or more: its rate is bounded by
 ``256 P / max(P, 32)``. For example, K = 4,096 at P = 8 runs at about 64 MACs a
 cycle.
 
@@ -364,13 +364,16 @@ or partition to the next. Clock gates are ICG cells with their test enable on
 Floorplan
 =========
 
-The tile is a rectangle of about 1.7:1, about 172 x 100 um at 52% utilization
+The tile is a rectangle of about 1.7:1 at 52% utilization
 (standard cells and macros over the core, measured on the routed tile), on M1
 to M6, and the outline is set from the first synthesis. Its twelve macros
 stand flush with the north edge in one row in column order (weight banks 0
 and 1, accumulator bank 0, weight banks 2 and 3, accumulator bank 1, and so
-on), each with about 6 um of channel on its pin side, so the row takes
-12 x (8.36 + 6), about 172 um, and sets the tile's width. The
+on), each with a channel on its pin side. The eight-column synthesis gives
+about 3,100 um2 of cells with scan and 3,745 um2 of SRAMs, and with some 15%
+for the tree, repair and hold buffers that is 52% of a 156.06 x 91.80 um core
+(158.22 x 93.96 um die). The twelve macros take 100 um of the core's width,
+which leaves each a channel of about 4.6 um rather than the plan's 6 um. The
 decoders sit under their banks and PE column c under weight bank c. Row 0 is
 at the north, so weight groups enter at the top of each column, and sums leave
 at the south end and turn back to their accumulator bank's pins. The port
@@ -380,10 +383,10 @@ Clock, reset, scan and ``ctl_`` pins are on the west edge in its southern
 third, next to the port edge. The spine registers and row skew sit at the west
 end of the port edge, the drain along its east part.
 
-The cluster is a rectangle of about 2:1 (about 716 x 358 um) on M1 to M7, with
+The cluster is a rectangle of 2:1 (669.06 x 334.53 um as placed) on M1 to M7, with
 M8 and M9 for power. The tiles stand in two rows of four with plain channels
 of at most 12 um, and the bottom row is mirrored about the x axis, so every
-tile's port edge faces a central horizontal strip of about 158 um. The strip
+tile's port edge faces a central horizontal strip of about 147 um. The strip
 holds the spine, router, drain arbiter, requantizer, sequencer and APB logic.
 APB, clock, reset and scan pins are on the west edge. The stream pins are at
 the middle of the south edge, and reach the strip through the channel between

@@ -77,6 +77,6 @@ tile, so they are estimates.
      - estimate
      - 18,421 own
 
-The records beside this table give the cause and fix of each:
-``first_synthesis.rst`` (column count), ``tile_place.rst`` and
-``cluster_place.rst``.
+The records beside this table give the cause and fix of each: "First
+synthesis of the tile and the column count", "Tile through placement" and
+"Cluster top through placement".
