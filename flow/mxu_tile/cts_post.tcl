@@ -66,7 +66,16 @@ dict for {inst_name pin_names} $sram_pins {
     [$branch findITerm A] connect $feed
     [$branch findITerm Y] connect $branch_net
     foreach pin_name $pin_names { [$sram findITerm $pin_name] connect $branch_net }
-    $branch setLocation [expr {$x - 3 * $dbu}] $y
+    # The branch buffer stands halfway between the tree buffer that drives its feed and the SRAM's pins,
+    # so neither the tree net nor the branch net carries the whole wire up to the SRAM row.
+    set feed_driver [driver_of $feed]
+    set x [expr {$x - 3 * $dbu}]
+    if {$feed_driver ne "NULL"} {
+        lassign [[$feed_driver getInst] getLocation] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+    }
+    $branch setLocation $x $y
     $branch setPlacementStatus PLACED
     puts [format "SRAM clock %s on %s from %s" $inst_name [$branch getName] [$feed getName]]
     incr index
@@ -102,10 +111,13 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $new_net
     } else {
-        $bterm disconnect
-        $bterm connect $new_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $new_net
+        # The port keeps its own net, so the netlist's port and net names still agree.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $new_net
+        [$buffer findITerm Y] connect $net
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max([$pin_box xMin], 2 * $dbu), [[$block getDieArea] xMax] - 2 * $dbu)}]

@@ -21,4 +21,8 @@ add_pdn_connect -grid tile -layers {M5 M6}
 # Their supply pins are M4 bars across the whole macro, so the tile's M5 straps land on them directly.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_64x64} \
     -halo {1.0 1.0 1.0 1.0}
+# The first static drop runs showed the worst point at an accumulator bank, in the few M4 to M5 cuts on
+# its pin bars, so the SRAM grid doubles the M5 straps over the macros.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
