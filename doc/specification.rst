@@ -242,7 +242,10 @@ and the output packer:
 
    layer-level rate = 256 S P / (S max(P, 4) + 32 P + L)     MACs a cycle
 
-and longer while ``out_tready`` is low. The drain adds 32 P cycles to every
+and longer while ``out_tready`` is low. The output packer holds one beat
+waiting for ``out_tready`` while it assembles the next, so with
+``out_tready`` high in one cycle of every three a layer still reaches the
+layer-level rate. The drain adds 32 P cycles to every
 output tile, because it never overlaps the next output tile's compute. At S of
 32 and P of 4 or more it takes as long as the compute window. A streamed layer
 carries 64 words a set at two words a beat, 32 beats a set, so it keeps full

@@ -6,8 +6,8 @@ module mxu_cluster_tb;
   // Ports
   bit core_clk = 1'b0;
   bit apb_clk = 1'b0;
-  logic core_rst_n;
-  logic apb_rst_n;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
   logic apb_psel;
   logic apb_penable;
   logic apb_pwrite;
@@ -259,13 +259,14 @@ module mxu_cluster_tb;
   // ---------------------------------------------------------------------
   // Output sink and scoreboard
 
-  typedef enum {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_LOW} ready_mode_t;
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_LOW, READY_THIRD} ready_mode_t;
 
   output_entry_t expected[$];
   ready_mode_t ready_mode = READY_LOW;
   int ready_percent = 100;
   int stretch_left = 0;
   bit stretch_level = 1'b0;
+  int third_count = 0;
   longint beats_out = 0;
 
   function automatic void output_taken(bit [63:0] data, bit last);
@@ -302,6 +303,10 @@ module mxu_cluster_tb;
       READY_ALWAYS: return 1'b1;
       READY_LOW: return 1'b0;
       READY_RANDOM: return out_rng.chance(ready_percent);
+      READY_THIRD: begin
+        third_count = (third_count + 1) % 3;
+        return third_count == 0;
+      end
       default: begin
         if (stretch_left == 0) begin
           stretch_level = !stretch_level;
@@ -1273,6 +1278,8 @@ module mxu_cluster_tb;
     layer_spec previous;
     layer_spec layer;
     int shapes[4][3] = '{'{8, 64, 3}, '{30, 16, 2}, '{3, 3, 2}, '{20, 40, 2}};
+    longint span;
+    real rate;
     ready_mode = READY_STRETCH;
     stretch_level = 1'b1;
     stretch_left = 300;
@@ -1287,6 +1294,24 @@ module mxu_cluster_tb;
       previous = layer;
     end
     wait_outputs(5000);
+
+    // A beat may wait two cycles for out_tready without slowing the drain, so out_tready high in
+    // one cycle of three still gives the layer-level rate
+    ready_mode = READY_THIRD;
+    layer = make_layer(64, 4, 2, PROFILE_NORMAL);
+    finish_layer(layer);
+    send_weights(layer);
+    send_vectors(layer);
+    launch(layer);
+    wait_outputs();
+    span = layer_span(layer);
+    rate = span > 0 ? real'(layer.macs()) / real'(span) : 0.0;
+    note($sformatf("out_tready one cycle in three: %0.2f MACs a cycle over %0d cycles, formula %0.2f",
+                   rate, span, formula_rate(layer)));
+    if (rate < formula_rate(layer))
+      fail($sformatf("layer rate %0.2f with out_tready high one cycle in three is below the specification's %0.2f",
+                     rate, formula_rate(layer)));
+
     ready_mode = READY_ALWAYS;
     settle_and_check();
   endtask
@@ -1328,10 +1353,21 @@ module mxu_cluster_tb;
     longint beats_before;
     longint outputs_before;
     busy_layer = random_small_layer(4, 16, 8, 20, 2);
-    next_layer = random_small_layer(1, 12, 2, 8, 1 + int'(rng.chance(50)));
-    // Core reset clears the dictionaries, so a packet without DICT decodes coded weights to 0
+    next_layer = random_small_layer(phase == "weights" ? 8 : 1, 12, phase == "weights" ? 4 : 2, 8,
+                                    1 + int'(rng.chance(50)));
+    // Core reset clears the dictionaries, so a packet without DICT decodes coded weights to 0.
+    // Row r of set s reads entry 4 s + r in every column, ReLU is off and no scale is 0, so any
+    // entry that survived the reset shows in its channel.
     if (phase == "weights") begin
+      for (int set = 0; set < 4; set++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          for (int row = 0; row < ROWS; row++)
+            next_layer.bank_word[set * CHANNELS + channel][8*row +: 8] = weight_byte(2'b00, 4'(4 * set + row));
       next_layer.send_dictionary = 1'b0;
+      next_layer.relu = 1'b0;
+      foreach (next_layer.scale[n])
+        if (next_layer.scale[n] == 0)
+          next_layer.scale[n] = 16'd1;
       foreach (next_layer.dictionary[i])
         next_layer.dictionary[i] = 8'h00;
       finish_layer(next_layer);
@@ -1508,6 +1544,13 @@ module mxu_cluster_tb;
     core_reset_episode("compute", 1'b0);
     core_reset_episode("drain", 1'b0);
     core_reset_episode("stall", 1'b0);
+
+    // With test_mode high the core reset follows the pin
+    test_mode = 1'b1;
+    core_reset_episode("compute", 1'b0);
+    launch_and_wait(small_layer());
+    test_mode = 1'b0;
+
     core_reset_cuts(60);
     launch_and_wait(small_layer());
     settle_and_check();

@@ -1,0 +1,72 @@
+Tile through routing and the first whole sign-off
+=================================================
+
+The eight-column tile was taken from placement through the clock tree, global
+and detailed routing, fill and GDS, with the SS and FF corners loaded and a
+12 ps hold margin kept for B0. The clock tree uses LVT BUFx12 buffers with
+its wires estimated on M5. The SRAM clock pins are taken off before the tree
+is built and hung on it afterwards, each through a buffer of its own.
+
+First whole sign-off (run tile-route-1, commit 7dc6ce9): SIGNOFF FAIL. Timing,
+clocks, routing, DRC, LVS, equivalence, the RTL check, coverage, crossings and
+power passed. These failed:
+
+.. code-block:: text
+
+   FAIL  structure  unread_input: test_mode
+   FAIL  electrical port_buffers: scan_out[0], sp_slot[1], sp_slot[2], sp_slot[3]
+   FAIL  ir         drop/VDD: 0.42186 % (at most 0.4), 2.95 mV at g_pair[0].u_acc.u_ram
+   FAIL  gatesim    fails from seed3: mxu_sequencer.sv:498 a_drain_alone
+   ERROR record     runs/signoff.csv has no row for mxu_tile
+
+Causes and fixes, in the order they were applied:
+
+* The tile has no reset synchronizer, so ``test_mode`` is unread inside it.
+  It stays a port for the scan interface and is listed as allowed.
+* Four ports met logic with no buffer. A buffer now stands at every such
+  port. Its first version left an output port's name on the driver's net,
+  which sign-off read as three loops and three nets with two drivers, so the
+  port now keeps its own net.
+* The static drop peaked in the few M4 to M5 cuts on the first accumulator
+  bank's pin bars. Wider M6 straps made it worse (0.434%), because the drop
+  is below M5. M5 straps at half the pitch over the SRAMs brought it to
+  0.29%.
+* The denser grid moved the placement, and two of the SRAM clock buffers,
+  standing at their SRAMs, then loaded a tree net with the whole wire up to
+  the SRAM row (164 ps of slew against 150). Standing by the tree buffer
+  instead made the SRAMs late, and setup fell to -75.5 ps. Halfway between,
+  both hold.
+* The gate simulation fails at the first clock edge from a random start,
+  because the bench's reset pins start unknown. This is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - static drop
+     - hold buffers
+     - cells
+     - utilization
+   * - tile-route-1 (7dc6ce9)
+     - +49.7
+     - +9.6
+     - 0.42%
+     - 751, 1.70% of area
+     - 23,747
+     - 51.4%
+   * - tile-route-3 (a5d7746)
+     - +22.1
+     - +10.1
+     - 0.29%
+     - 2,035, 4.44% of area
+     - 25,028
+     - 52.2%
+
+Slack is sign-off's, with extracted parasitics; the hold-buffer figures are
+the flow's. The SRAMs are not yet clocked early, as the specification asks:
+they land between 7 ps ahead of and 20 ps behind the registers' mean at SS in
+the first run. The top's views have not been rewritten from this tile.
+
+.. image:: pictures/tile_routed_8col.png
