@@ -1,0 +1,60 @@
+Verification status
+===================
+
+The cluster testbench checks every output beat against a reference written
+from the specification, in eleven runs that take about 20 s in Verilator and
+17 s in Poppy (commit f9866ef). The tile is tested where it stands, as eight
+instances in the cluster's bench.
+
+Mutant check
+------------
+
+At the cluster (run before f9866ef) 26 of 30 mutants and 16 of 20 control
+mutants were caught; at the tile both bars were met. Better tests were then
+added for the survivors that a port can show (18, 22 and 32). The rest were
+worked through and change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 13
+     - ``mxu_apb_slave.sv:76``, bit 2 of the wait counter inverted
+     - the counter restarts at every wait and still reaches its end in 16
+       cycles, so the timeout error comes at the same time
+   * - 90
+     - ``mxu_requantizer.sv:48``, a stage's empty flag stuck in its ready
+     - it matters only with stage 2 empty, a word in stage 1 and stages 3
+       and 4 stalled, which a drain of whole four-word beats never produces
+   * - 106, 108, 109
+     - ``mxu_tile_control.sv:139``, the first-set delay line's reset
+     - the stale bit travels with a valid of 0, and no accumulator access
+       reads it
+   * - tile 15
+     - ``mxu_clock_gate.sv:10``, the clock of one column's dictionary gate
+       inverted
+     - the dictionary is written half a cycle off, with data that is stable
+       for the whole cycle
+   * - tile 27
+     - ``mxu_tile_drain.sv:139``, bit 30 of a drain word inverted
+     - bits 31 to 28 of a drain word only sign-extend the 28-bit sum, and the
+       requantizer reads bits 27 to 0
+
+Known weaknesses
+----------------
+
+* The gapped streamed layers throttle their own weight source, so their
+  rates are printed and not held to the bound; only the two gap-free ones
+  are held to 95% of it. That 95% check has not been seen to fail.
+* The RTL's assertions are written with ``disable iff`` on the reset. From a
+  random start they can fire before any reset has acted unless the bench
+  holds the reset pins low from time 0, which it now does.
+* Not checked by the bench: the wrap of LAYERS_DONE; same-cycle collisions
+  of CLEAR with a new error, of a staging write with a launch, and of START
+  with a layer's end; packets with the wrong number of sets; the exact cycle
+  in which ``act_tready`` rises between output tiles (only a lower bound);
+  scan.
+* The tile's write-buffer assertion that a bank is never read and written
+  in one cycle was seen to fail only with the buffer's block forced off.
