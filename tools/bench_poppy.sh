@@ -22,7 +22,7 @@ for run in "${runs[@]}"; do
         echo "pass $run"
     else
         failed=$((failed + 1))
-        echo "FAIL $run (exit $status): $(grep -m1 'BENCH FAIL\|rror' "$out/$name.log")"
+        echo "FAIL $run (exit $status): $(grep -m1 -i 'BENCH FAIL\|error' "$out/$name.log")"
     fi
 done
 echo "bench in Poppy: $passed passed, $failed failed"
