@@ -77,6 +77,47 @@ tile, so they are estimates.
      - estimate
      - 18,421 own
 
+Routed runs give sign-off's own figures, with extracted parasitics at every
+corner: setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - cells
+     - sign-off
+   * - tile-route-1
+     - 7dc6ce9
+     - tile
+     - GDS, whole sign-off
+     - +49.7
+     - +9.6
+     - 0
+     - 0
+     - 3,491
+     - 23,747
+     - FAIL: structure, electrical, ir, gatesim
+   * - tile-route-3
+     - a5d7746
+     - tile
+     - GDS, whole sign-off
+     - +22.1
+     - +10.1
+     - 0
+     - 0
+     - 3,610
+     - 25,028
+     - FAIL: gatesim (26 checks pass)
+
 The records beside this table give the cause and fix of each: "First
-synthesis of the tile and the column count", "Tile through placement" and
-"Cluster top through placement".
+synthesis of the tile and the column count", "Tile through placement",
+"Cluster top through placement" and "Tile through routing and the first
+whole sign-off".

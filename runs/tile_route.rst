@@ -36,8 +36,8 @@ Causes and fixes, in the order they were applied:
   the SRAM row (164 ps of slew against 150). Standing by the tree buffer
   instead made the SRAMs late, and setup fell to -75.5 ps. Halfway between,
   both hold.
-* The gate simulation fails at the first clock edge from a random start,
-  because the bench's reset pins start unknown. This is open.
+* The gate simulation fails at the first clock edge from a random start;
+  see below.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +63,23 @@ Causes and fixes, in the order they were applied:
      - 2,035, 4.44% of area
      - 25,028
      - 52.2%
+
+The whole sign-off of tile-route-3 (recorded in ``runs/signoff.csv``) passed
+26 checks, among them timing, clocks (clock-pin slew 29.9 ps at typical, skew
+35 ps), electrical, structure, IR drop (0.29%), routing, DRC, LVS,
+equivalence, the RTL check, coverage, crossings, mutants and power
+(87.1 mW). Only the gate simulation failed, from two of the three random
+starts and from all ones, at an assertion of the sequencer at the first clock
+edge:
+
+.. code-block:: text
+
+   FAIL  gatesim  fails from seed2, seed3, ones: mxu_sequencer.sv:496 a_landed_bound
+
+The bench's reset pins started low at their declaration, so the reset
+synchronizers' asynchronous clears saw no edge until the first clock edge,
+and the sequencer's assertions were judged on random state. The pins now
+start high and fall at time 0.
 
 Slack is sign-off's, with extracted parasitics; the hold-buffer figures are
 the flow's. The SRAMs are not yet clocked early, as the specification asks:

@@ -6,8 +6,8 @@ module mxu_cluster_tb;
   // Ports
   bit core_clk = 1'b0;
   bit apb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
   logic apb_psel;
   logic apb_penable;
   logic apb_pwrite;
@@ -1702,6 +1702,8 @@ module mxu_cluster_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    // The pins start high and fall here, at time 0, so the reset synchronizers' asynchronous
+    // clears see an edge even when every flop starts at a random value.
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     core_clk = 1'b0;

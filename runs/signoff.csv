@@ -1,0 +1,34 @@
+name,figure,value
+mxu_tile,bench_columns,8
+mxu_tile,bench_cycles,19340
+mxu_tile,bench_latency_cycles,35
+mxu_tile,bench_latency_layer_cycles,64
+mxu_tile,bench_layer_macs_per_cycle,169.37
+mxu_tile,bench_layer_macs_per_cycle_formula,168.74
+mxu_tile,bench_macs_per_cycle,256
+mxu_tile,bench_streamed_k1028_p4_bound,32
+mxu_tile,bench_streamed_k1028_p4_macs_per_cycle,18.6
+mxu_tile,bench_streamed_k1028_p64_bound,256
+mxu_tile,bench_streamed_k1028_p64_macs_per_cycle,241.76
+mxu_tile,bench_streamed_k1028_p8_bound,64
+mxu_tile,bench_streamed_k1028_p8_macs_per_cycle,72.37
+mxu_tile,bench_streamed_k1152_p32_bound,256
+mxu_tile,bench_streamed_k1152_p32_macs_per_cycle,204.6
+mxu_tile,bench_streamed_k1152_p8_bound,64
+mxu_tile,bench_streamed_k1152_p8_macs_per_cycle,36.51
+mxu_tile,bench_streamed_k4096_p32_bound,256
+mxu_tile,bench_streamed_k4096_p32_macs_per_cycle,256
+mxu_tile,bench_window_end_ns,19053
+mxu_tile,bench_window_start_ns,6671
+mxu_tile,cell_area_um2,3610.24
+mxu_tile,core_area_um2,14326.3
+mxu_tile,die_area_um2,14866.4
+mxu_tile,excepted_endpoints,0
+mxu_tile,exceptions,4
+mxu_tile,hold_slack_ns,0.010066
+mxu_tile,period_ns,1
+mxu_tile,power_mw,87.1121
+mxu_tile,setup_slack_ns,0.022061
+mxu_tile,synth_cells,19978
+mxu_tile,timed_endpoints,18976
+mxu_tile,wire_length_um,135386
