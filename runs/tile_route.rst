@@ -79,7 +79,8 @@ edge:
 The bench's reset pins started low at their declaration, so the reset
 synchronizers' asynchronous clears saw no edge until the first clock edge,
 and the sequencer's assertions were judged on random state. The pins now
-start high and fall at time 0.
+start high and fall at time 0, and the gate simulation alone then passed all
+22 items on the same layout (commit c8e9b87).
 
 Slack is sign-off's, with extracted parasitics; the hold-buffer figures are
 the flow's. The SRAMs are not yet clocked early, as the specification asks:

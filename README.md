@@ -35,7 +35,7 @@ commit; the run records are in [runs/](runs/runs.rst).
 | max transition | 150 ps (A0), clocks 100 ps | tile: every electrical item passes; the own clock-pin slew check is not written | tile-route-3, a5d7746 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top not run | tile-route-2, a5d7746 |
 | hold buffers | at most 8% of cell area after B0 | tile 4.44% at A0 (flow's count) | tile-route-3, a5d7746 |
-| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile: see runs/tile_route.rst; top: lock, design, bench, mutants and early only | |
+| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile: 26 checks pass in the whole run tile-route-3, gate simulation failed there and passed alone after the bench fix (c8e9b87); top: lock, design, bench, mutants and early only | tile-route-3, a5d7746 |
 
 ## What is closed and what is open
 
