@@ -116,6 +116,17 @@ corner: setup at SS and hold at FF.
      - 3,610
      - 25,028
      - FAIL: gatesim (26 checks pass)
+   * - tile-route-3b
+     - 47b4685
+     - tile
+     - whole sign-off, same layout
+     - +22.1
+     - +10.1
+     - 0
+     - 0
+     - 3,610
+     - 25,028
+     - SIGNOFF PASS (A0)
 
 The records beside this table give the cause and fix of each: "First
 synthesis of the tile and the column count", "Tile through placement",

@@ -82,6 +82,17 @@ and the sequencer's assertions were judged on random state. The pins now
 start high and fall at time 0, and the gate simulation alone then passed all
 22 items on the same layout (commit c8e9b87).
 
+A second whole sign-off on the same layout with the bench fix (run
+tile-route-3b, commit 47b4685) gave the tile's A0 verdict:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Slack is sign-off's, with extracted parasitics; the hold-buffer figures are
 the flow's. The SRAMs are not yet clocked early, as the specification asks:
 they land between 7 ps ahead of and 20 ps behind the registers' mean at SS in

@@ -11,8 +11,9 @@ expanded in the tile. The cluster does 256 MACs a cycle.
 
 ![Routed tile, eight columns (run tile-route-3)](runs/pictures/tile_small.png)
 
-The design is **not signed off**. The tile is routed and has had whole
-sign-off runs; the top has reached detailed placement. Revision A0 is in
+The design is **not signed off**. The tile's A0 layout passes sign-off
+(SIGNOFF PASS, run tile-route-3b); the top has reached detailed placement and
+has no sign-off yet. Revision A0 is in
 progress and the B0 ECO has not started. Each figure below names its run and
 commit; the run records are in [runs/](runs/runs.rst).
 
@@ -35,7 +36,7 @@ commit; the run records are in [runs/](runs/runs.rst).
 | max transition | 150 ps (A0), clocks 100 ps | tile: every electrical item passes; the own clock-pin slew check is not written | tile-route-3, a5d7746 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top not run | tile-route-2, a5d7746 |
 | hold buffers | at most 8% of cell area after B0 | tile 4.44% at A0 (flow's count) | tile-route-3, a5d7746 |
-| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile: 26 checks pass in the whole run tile-route-3, gate simulation failed there and passed alone after the bench fix (c8e9b87); top: lock, design, bench, mutants and early only | tile-route-3, a5d7746 |
+| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS, 28 checks; top: lock, design, bench, mutants and early only; B0 not started | tile-route-3b, 47b4685 |
 
 ## What is closed and what is open
 
