@@ -128,6 +128,10 @@ $(TILE_BUILD)/mxu_tile_route.png: $(TILE_RESULTS)/6_final.odb
 # Cluster top
 include flow/mxu_cluster/targets.mk
 
+# Own checks of the final layouts and netlists
+include flow/checks_targets.mk
+include tools/netlist_sim.mk
+
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.
 CI_TILE_BUILD := $(CURDIR)/build/tile/ci
