@@ -1,4 +1,4 @@
-include = "signoff/mxu_cluster.limits.toml"
+include = ["signoff/mxu_cluster.limits.toml", "signoff/mxu_cluster.bumps.toml"]
 design = "designs/mxu_cluster.json"
 
 [files]
@@ -62,3 +62,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores the protection type and the byte offset within a word"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock or partition to the next; their D pins see only scan data"

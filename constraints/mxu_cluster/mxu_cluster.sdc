@@ -2,6 +2,7 @@
 if {![info exists cluster_core_period]} { set cluster_core_period 1000 }
 if {![info exists cluster_apb_period]} { set cluster_apb_period 5000 }
 if {![info exists cluster_clocks_in_phase]} { set cluster_clocks_in_phase 0 }
+if {![info exists cluster_hold_across_clocks]} { set cluster_hold_across_clocks 1 }
 
 # core_clk
 create_clock -name core_clk -period $cluster_core_period [get_ports core_clk]
@@ -108,10 +109,14 @@ set_false_path -hold -from [get_ports apb_rst_n]
 if {!$cluster_clocks_in_phase} {
     # Request, address and write data into the core
     set_max_delay $cluster_core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-    # The clocks have no phase relation, so there is no hold edge into the core.
-    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
     # Acknowledge, alive flag and read data back to the APB side
     set_max_delay $cluster_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-    # No hold edge back to the APB side either.
+}
+
+# In functional mode the clocks have no phase relation, so there is no hold edge between them. The
+# layout flow keeps these hold checks, with the clocks aligned at their pins as in shift mode, so
+# that its hold repair covers the shift mode too.
+if {!$cluster_clocks_in_phase && !$cluster_hold_across_clocks} {
+    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 }

@@ -30,9 +30,11 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR_CLUSTER)/pins.tcl
 export MACRO_ROWS_HALO_X    = 6.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(FLOW_DIR_CLUSTER)/pdn.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR_CLUSTER)/scan_swap.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR_CLUSTER)/scan_stitch.tcl

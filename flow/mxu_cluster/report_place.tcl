@@ -1,15 +1,30 @@
-# Timing of the placed top at the slow corner under one mode's constraints: REPORT_SDC
+# Timing of a top stage (REPORT_STAGE, 3_place unless given) at one corner under one mode's constraints: REPORT_SDC
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage ne "3_place"} { set ::clock_tree_built 1 }
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+if {$stage ne "3_place"} {
+    set_propagated_clock [all_clocks]
+    report_clock_skew -digits 1
+}
+puts "Stage $stage, corner $::env(CORNERS)"
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_count 20 -format end
+report_checks -path_delay min -group_count 20 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # Worst path of each kind
 set tiles [get_cells -filter "ref_name == mxu_tile" *]

@@ -10,9 +10,10 @@ CLUSTER_RESULTS   := $(CLUSTER_BUILD)/orfs/results/asap7/mxu_cluster/base
 CLUSTER_REPORTS   := $(CLUSTER_BUILD)/reports
 
 # Tile views
-# Written from the tile's own database, one corner a session. Until the routed tile exists this is
-# the placed one, so every figure of the top that rests on them is an estimate.
-CLUSTER_TILE_DB  ?= $(TILE_RESULTS)/3_place.odb
+# Written from the routed tile and its extracted parasitics, one corner a session. CI's early run
+# writes them from the placed tile without parasitics, as an estimate.
+CLUSTER_TILE_DB   ?= $(TILE_RESULTS)/6_final.odb
+CLUSTER_TILE_SPEF ?= $(if $(filter %6_final.odb,$(CLUSTER_TILE_DB)),$(TILE_RESULTS)/6_final.spef)
 CLUSTER_VIEWS    := $(CLUSTER_BUILD)/tile_views
 CLUSTER_TILE_LEF := $(CLUSTER_VIEWS)/mxu_tile.lef
 CLUSTER_TILE_LIB := $(CLUSTER_VIEWS)/mxu_tile_ss.lib
@@ -33,17 +34,29 @@ CLUSTER_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_SCRIPTS)/config.
                CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_DIE_AREA="$(CLUSTER_DIE_AREA)" \
                CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) \
                DONT_USE_CELLS="$(TILE_DONT_USE)"
-CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl)
+CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 CLUSTER_DEF = DEF_INPUT=$(1) DEF_OUTPUT=$(basename $(1)).def $(CLUSTER_SHELL) $(TILE_SCRIPTS)/write_def.tcl
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-timing cluster-picture \
         cluster-checks cluster-ci
 
 # Tile views at the slow, typical and fast corners
+# The top follows the tile's results by their content, not by make's dates, so that a change to the
+# tile's scripts never rebuilds the tile from here. Build the tile first (make tile-gds).
+CLUSTER_TILE_STAMP := $(CLUSTER_VIEWS)/tile_inputs.sha256
+CLUSTER_TILE_GDS   ?= $(TILE_RESULTS)/6_final.gds
+
+.PHONY: cluster-tile-stamp
+$(CLUSTER_TILE_STAMP): cluster-tile-stamp
+	@mkdir -p $(@D)
+	@sha256sum $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SPEF) $(if $(CLUSTER_TILE_SPEF),$(CLUSTER_TILE_GDS)) > $@.new \
+	  || { echo "the tile's results are missing: run make tile-gds first"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile results changed"; fi
+
 $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIB) $(CLUSTER_VIEWS)/mxu_tile_tt.lib $(CLUSTER_VIEWS)/mxu_tile_ff.lib &: \
-    $(CLUSTER_TILE_DB) $(CLUSTER_SCRIPTS)/tile_views.tcl $(TILE_SDC)
+    $(CLUSTER_TILE_STAMP) $(CLUSTER_SCRIPTS)/tile_views.tcl $(TILE_SDC)
 	mkdir -p $(CLUSTER_VIEWS)
-	$(foreach corner,SS TT FF,TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$(corner) \
+	$(foreach corner,SS TT FF,TILE_DB=$(CLUSTER_TILE_DB) TILE_SPEF=$(CLUSTER_TILE_SPEF) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$(corner) \
 	  VIEW_DIR=$(CLUSTER_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CLUSTER_SHELL) $(CLUSTER_SCRIPTS)/tile_views.tcl > $(CLUSTER_VIEWS)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(CLUSTER_VIEWS)/views_$(corner).log; exit 1; };)
@@ -59,7 +72,7 @@ $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_FLO
 	$(CLUSTER_FLOW) do-floorplan
 	$(call CLUSTER_DEF,$@)
 
-$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_SCRIPTS)/scan_stitch.tcl
 	$(CLUSTER_FLOW) do-place
 	$(call CLUSTER_DEF,$(CLUSTER_RESULTS)/3_3_place_gp.odb)
 	$(call CLUSTER_DEF,$@)
@@ -97,3 +110,49 @@ cluster-checks: $(CLUSTER_RESULTS)/3_place.odb
 cluster-ci:
 	rm -rf $(CLUSTER_VIEWS) $(dir $(CLUSTER_NETLIST))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) cluster-synth
+
+# Clock tree, routing and GDS
+# These stages read their own settings on top of the placement's, so a change to them restarts at the tree.
+CLUSTER_TILE_FAST_LIB := $(CLUSTER_VIEWS)/mxu_tile_ff.lib
+CLUSTER_BACKEND_FLOW   = $(CLUSTER_FLOW) DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_SCRIPTS)/config_backend.mk \
+                         CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) CLUSTER_TILE_GDS=$(CLUSTER_TILE_GDS)
+CLUSTER_CTS_INPUTS     = $(addprefix $(CLUSTER_SCRIPTS)/,config_backend.mk cts_pre.tcl cts_post.tcl)
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-route-timing cluster-route-picture
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_CTS_INPUTS)
+	$(CLUSTER_BACKEND_FLOW) do-cts
+	$(call CLUSTER_DEF,$@)
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
+	$(CLUSTER_BACKEND_FLOW) do-grt
+	$(call CLUSTER_DEF,$@)
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
+	$(CLUSTER_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call CLUSTER_DEF,$@)
+
+# Sign-off reads the DEF written from the final database.
+$(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_BACKEND_FLOW) do-finish
+	$(call CLUSTER_DEF,$@)
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_TILE_STAMP)
+	$(CLUSTER_BACKEND_FLOW) do-gds
+
+cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
+cluster-grt: $(CLUSTER_RESULTS)/5_1_grt.odb
+cluster-route: $(CLUSTER_RESULTS)/5_route.odb
+cluster-final: $(CLUSTER_RESULTS)/6_final.odb
+cluster-gds: $(CLUSTER_RESULTS)/6_final.gds
+
+# Timing of a routed stage at each corner in each mode, one session each: make cluster-stage-timing STAGE=4_cts
+STAGE ?= 6_final
+cluster-stage-timing:
+	mkdir -p $(CLUSTER_REPORTS)
+	$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  REPORT_STAGE=$(STAGE) REPORT_SDC=$(CURDIR)/constraints/mxu_cluster/$(mode).sdc \
+	  $(CLUSTER_BACKEND_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(CURDIR)/$(CLUSTER_SCRIPTS)/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(mode)_$(corner) > /dev/null && \
+	  cp $(CLUSTER_BUILD)/orfs/logs/asap7/mxu_cluster/base/report_$(STAGE)_$(mode)_$(corner).log \
+	  $(CLUSTER_REPORTS)/$(STAGE)_$(mode)_$(corner).txt &&)) true

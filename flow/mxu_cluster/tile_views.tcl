@@ -20,8 +20,15 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 # The driving cell would be counted into every input arc, and the cluster's own drivers stand there instead.
 set tile_port_drivers 0
 read_sdc $env(TILE_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Routed tile: its extracted parasitics. A placed tile is an early estimate only.
+if {[info exists env(TILE_SPEF)] && $env(TILE_SPEF) ne ""} {
+    read_spef $env(TILE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $view_dir
 write_timing_model -library_name mxu_tile_[string tolower $corner] -cell_name mxu_tile \

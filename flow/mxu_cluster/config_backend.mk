@@ -1,0 +1,35 @@
+# mxu_cluster layout settings from the clock tree to GDS
+# Placement keeps its own settings in config.mk, so a change here restarts the flow at the clock tree.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# Corners
+# Each corner reads the tile's timing view of its own corner.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(CLUSTER_TILE_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(CLUSTER_TILE_FAST_LIB)
+
+# Repair margins, in ps
+# Flat timing reads hold across the tile boundary a few ps worse than the views do, and B0 adds
+# 5 ps of hold uncertainty, so the top keeps the same 12 ps in hand as the tile.
+export HOLD_SLACK_MARGIN  = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR_CLUSTER)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR_CLUSTER)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_SDC_FILE       = $(SDC_FILE)
+
+# Routing
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# GDS
+# The tiles' own GDS goes into the merge. Their SRAMs are empty cells in it.
+export ADDITIONAL_GDS  = $(CLUSTER_TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_CLUSTER)/final_pre.tcl
