@@ -2,84 +2,110 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Leaf buffers of the tree
-proc driver_of {net} {
+# Tap for the SRAM clocks
+# The SRAMs hang on the net ahead of the tree's first branch, through a trunk, a buffer for each group
+# and one for each clock pin. That is one buffer fewer than the registers get below the same net, and
+# clocks the SRAMs 25 to 30 ps ahead of the registers' mean at SS (12 to 15 ps at FF, where the wires
+# weigh more). The register paths into the SRAMs had 75 ps of setup slack at equal latency after
+# placement, so we aim at 20 to 40 ps early at SS. The trunk keeps the long wires up to the SRAM row off
+# the tree's own nets: hung on the branching net, they made the east branch's registers 16 ps late.
+proc clock_buffer_loads {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} continue
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-            lassign [$inst getLocation] x y
-            lappend leaves [list $x $y $inst]
-            break
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(CTS_BUF_LIST)} {
+            lappend loads [$iterm getInst]
         }
     }
+    return $loads
 }
-if {![llength $leaves]} { error "the clock tree has no leaf buffer" }
 
-# SRAM clock branches
-# Each SRAM gets a buffer of its own in its pin channel, fed from the tree net one level above the net
-# that feeds its nearest leaf buffer, so the SRAM sees one buffer fewer than its registers. The long
-# feed wires up to the SRAM row take most of that back, and the SRAMs land between 7 ps ahead of and
-# 20 ps behind the registers' mean at SS. A tap on the leaf's own feed net came out up to 59 ps late,
-# and a tap two levels up hung all twelve feed wires on one net.
-set levels_ahead 1
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set sram_pins [dict create]
+set tap [[$block findBTerm core_clk] getNet]
+while {[llength [set loads [clock_buffer_loads $tap]]] == 1} {
+    set next [[[lindex $loads 0] findITerm Y] getNet]
+    if {[llength [clock_buffer_loads $next]] > 1} break
+    set tap $next
+}
+if {[llength $loads] != 1} { error "no single-buffer net ahead of the first branch of the core_clk tree" }
+puts "SRAM clock tap: [$tap getName]"
+
+# SRAMs in row order, west to east
+set srams [dict create]
 foreach entry $::tile_sram_clock_pins {
     lassign $entry inst_name pin_name
-    dict lappend sram_pins $inst_name $pin_name
+    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    dict lappend srams $inst_name [list $pin_name [$box xMin] [$box yMin]]
 }
+set row [lsort -integer -index 1 [lmap {inst_name pins} $srams { list $inst_name [lindex $pins 0 1] }]]
+
+# Clock pin buffers
+# Each stands in its SRAM's pin channel, right beside the pin at the top of the macro. A clock pin loads
+# 25 fF, and driven from the foot of the channel, the 40 um wire up to it cost 25 to 45 ps and up to
+# 114 ps of slew at SS. An accumulator bank's two clock pins on one buffer came out 10 ps late.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set index 0
-dict for {inst_name pin_names} $sram_pins {
+set pin_buffers {}
+foreach entry $row {
+    set inst_name [lindex $entry 0]
     set sram [$block findInst $inst_name]
-    set box [[$sram findITerm [lindex $pin_names 0]] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y leaf_inst
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf_inst
-            set best_distance $distance
-        }
+    set buffers {}
+    foreach pin [dict get $srams $inst_name] {
+        lassign $pin pin_name pin_x pin_y
+        set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
+        set net [odb::dbNet_create $block "sram_clknet_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        [$sram findITerm $pin_name] connect $net
+        $buffer setLocation [expr {$pin_x - 2 * $dbu}] [expr {$pin_y - $dbu}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        incr index
     }
-    set feed [[$best findITerm A] getNet]
-    for {set level 0} {$level < $levels_ahead} {incr level} {
-        set upper [driver_of $feed]
-        if {$upper eq "NULL" || [[[$upper getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} break
-        set feed [[[$upper getInst] findITerm A] getNet]
-    }
-
-    set branch [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
-    set branch_net [odb::dbNet_create $block "sram_clknet_$index"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $feed
-    [$branch findITerm Y] connect $branch_net
-    foreach pin_name $pin_names { [$sram findITerm $pin_name] connect $branch_net }
-    # The branch buffer stands halfway between the tree buffer that drives its feed and the SRAM's pins,
-    # so neither the tree net nor the branch net carries the whole wire up to the SRAM row.
-    set feed_driver [driver_of $feed]
-    set x [expr {$x - 3 * $dbu}]
-    if {$feed_driver ne "NULL"} {
-        lassign [[$feed_driver getInst] getLocation] driver_x driver_y
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
-    }
-    $branch setLocation $x $y
-    $branch setPlacementStatus PLACED
-    puts [format "SRAM clock %s on %s from %s" $inst_name [$branch getName] [$feed getName]]
-    incr index
+    lappend pin_buffers [list $inst_name $buffers [lindex $entry 1] [[$sram getBBox] yMin]]
 }
+
+# Trunk on the tap
+set trunk [odb::dbInst_create $block $buffer_master "sram_clktrunk"]
+set trunk_net [odb::dbNet_create $block "sram_clktrunk_net"]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $tap
+[$trunk findITerm Y] connect $trunk_net
+
+# Group buffers
+# Three neighbouring SRAMs (a column pair's two weight banks and its accumulator bank) share a buffer,
+# which stands below the macro row, under the middle of their three channels.
+set group_size 3
+set group 0
+set group_places {}
+for {set first 0} {$first < [llength $pin_buffers]} {incr first $group_size} {
+    set members [lrange $pin_buffers $first [expr {$first + $group_size - 1}]]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clkgroup_$group"]
+    set net [odb::dbNet_create $block "sram_clkgroup_net_$group"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set feet {}
+    foreach member $members {
+        lassign $member inst_name buffers pin_x foot
+        foreach pin_buffer $buffers { [$pin_buffer findITerm A] connect $net }
+        set x [expr {$x + $pin_x}]
+        lappend feet $foot
+        puts [format "SRAM clock %s on %s from %s" $inst_name [join [lmap pin_buffer $buffers { $pin_buffer getName }] ", "] \
+            [$buffer getName]]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {[tcl::mathfunc::min {*}$feet] - 2 * $dbu}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend group_places [list $x $y]
+    incr group
+}
+
+# The trunk stands at the middle of the group buffers, which evens out its wires to the outer groups.
+set trunk_x [expr {[tcl::mathop::+ {*}[lmap place $group_places { lindex $place 0 }]] / [llength $group_places]}]
+set trunk_y [expr {[tcl::mathop::+ {*}[lmap place $group_places { lindex $place 1 }]] / [llength $group_places]}]
+$trunk setLocation $trunk_x [expr {$trunk_y - 2 * $dbu}]
+$trunk setPlacementStatus PLACED
 global_connect
 detailed_placement
 

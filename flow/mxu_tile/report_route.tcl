@@ -35,22 +35,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-set mean [mean_clock_arrival core_clk]
-puts [format "Mean register clock arrival %.1f ps" $mean]
-
-# SRAM clocks against the registers' mean
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set arrival [get_property $pin arrival_max_rise]
-        puts [format "SRAM clock %-44s %6.1f ps, %+6.1f against the mean" [get_full_name $pin] $arrival \
-            [expr {$arrival - $mean}]]
-    }
-}
 
 # Slew on the clock network
 set worst_slew 0
@@ -74,6 +58,7 @@ set cell_area 0.0
 set hold_cells 0
 set hold_area 0.0
 set placed_area 0.0
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -95,3 +80,6 @@ puts [format "Cells %d, cell area %.1f um2, utilization %.1f%%" $cells $cell_are
     [expr {100.0 * $placed_area / $core_area}]]
 puts [format "Hold buffers %d, %.1f um2, %.2f%% of cell area" $hold_cells $hold_area \
     [expr {100.0 * $hold_area / $cell_area}]]
+
+# SRAM clocks against the registers' mean, last because a late SRAM fails the report
+source [file join [file dirname [info script]] report_sram_clock.tcl]
