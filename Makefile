@@ -130,7 +130,11 @@ include flow/mxu_cluster/targets.mk
 
 # Own checks of the final layouts and netlists
 include flow/checks_targets.mk
+include flow/checks_timing.mk
 include tools/netlist_sim.mk
+
+# B0 ECO
+include flow/eco/b0.mk
 
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.
