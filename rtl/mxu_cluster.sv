@@ -313,13 +313,15 @@ module mxu_cluster
 
   // Tiles
   // Chain j enters tile 0 at chain 2j, runs through chains 2j and 2j+1 of every tile and
-  // leaves tile 7 at chain 2j+1.
+  // leaves tile 7 at chain 2j+1. Each entry into a tile is gated by scan_en, so that the lockup
+  // latches and the top's own segment, which the layout puts in front of these gates, leave the
+  // tiles' scan inputs at 0 in functional mode.
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     for (genvar j = 0; j < 4; j++) begin : g_chain
       if (t == 0) begin : g_first
-        assign tile_scan_in[t][2*j] = scan_in[j];
+        assign tile_scan_in[t][2*j] = scan_en & scan_in[j];
       end else begin : g_next
-        assign tile_scan_in[t][2*j] = tile_scan_out[t-1][2*j+1];
+        assign tile_scan_in[t][2*j] = scan_en & tile_scan_out[t-1][2*j+1];
       end
       assign tile_scan_in[t][2*j+1] = tile_scan_out[t][2*j];
     end

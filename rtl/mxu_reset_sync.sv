@@ -18,6 +18,14 @@ module mxu_reset_sync (
   end
 
   // Test mode takes the reset from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // Both arms are kept wires, because synthesis otherwise adds the term rst_in_n & stages[1] to
+  // the choice, and the raw pin then reaches every register past the synchronizer even with
+  // test_mode held at 0.
+  (* keep *) logic pin_reset_n;
+  (* keep *) logic synchronized_reset_n;
+
+  assign pin_reset_n = test_mode & rst_in_n;
+  assign synchronized_reset_n = !test_mode & stages[1];
+  assign rst_out_n = pin_reset_n | synchronized_reset_n;
 
 endmodule
