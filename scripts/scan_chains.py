@@ -11,6 +11,7 @@ NEGATIVE_EDGE_FLOP = re.compile(r"^SDFL")
 LATCH = re.compile(r"^D[HL]Lx")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2x")
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -238,12 +239,42 @@ def stage_name(stage):
 
 
 class Tracer:
-    def __init__(self, modules, scan_in, scan_out):
+    def __init__(self, modules, scan_in, scan_out, scan_enable):
         self.modules = modules
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.scan_enable = scan_enable
         self.loads = {}
+        self.drivers = {}
         self.segments = {}
+
+    def drivers_of(self, module):
+        if module.name not in self.drivers:
+            drivers = {}
+            for name, (cell, pins) in module.instances.items():
+                for bit in pins.get("Y", []):
+                    drivers[module.root(bit)] = name
+            self.drivers[module.name] = drivers
+        return self.drivers[module.name]
+
+    # Whether a net comes from the scan enable port through buffers and inverters
+    def from_scan_enable(self, module, net):
+        if self.scan_enable not in module.directions:
+            return False
+        port_nets = {module.root(bit) for bit in module.bits_of(self.scan_enable)}
+        drivers = self.drivers_of(module)
+        net = module.root(net)
+        for _ in range(64):
+            if net in port_nets:
+                return True
+            name = drivers.get(net)
+            if name is None:
+                return False
+            cell, pins = module.instances[name]
+            if not (BUFFER.match(cell) or INVERTER.match(cell)) or not pins.get("A"):
+                return False
+            net = module.root(pins["A"][0])
+        return False
 
     def loads_of(self, module):
         if module.name not in self.loads:
@@ -281,6 +312,11 @@ class Tracer:
                 if pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
                     for output in pins.get("Y", []):
                         pending.append((module.root(output), inversions + bool(INVERTER.match(cell))))
+                elif pin in ("A", "B") and AND_GATE.match(cell) and \
+                        self.from_scan_enable(module, pins.get("B" if pin == "A" else "A", [""])[0]):
+                    # The gate that holds a tile's chain input at 0 outside shift
+                    for output in pins.get("Y", []):
+                        pending.append((module.root(output), inversions))
                 elif pin == "SI" and (SCAN_FLOP.match(cell) or NEGATIVE_EDGE_FLOP.match(cell)):
                     found.append(("flop", name, inversions))
                 elif pin == "D" and LATCH.match(cell):
@@ -398,6 +434,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--partition-order", metavar="PATTERN:COUNT",
                         help="check the partition order of every chain, e.g. 'g_tile[{t}].u_tile:8'")
     parser.add_argument("--json", help="write the chains here")
@@ -411,7 +448,7 @@ def main():
         top = modules[args.top]
         if args.scan_in not in top.directions or args.scan_out not in top.directions:
             raise TraceError(f"{args.top} has no {args.scan_in} or {args.scan_out} port")
-        tracer = Tracer(modules, args.scan_in, args.scan_out)
+        tracer = Tracer(modules, args.scan_in, args.scan_out, args.scan_enable)
 
         chains = []
         problems = []

@@ -47,6 +47,21 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_crossing.acknowledge", "u_apb_crossing.core_alive"]
+reason = "four-phase request and acknowledge, and the core's out-of-reset flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_address", "u_apb_slave.hold_strobe", "u_apb_slave.hold_write", "u_apb_slave.hold_write_data"]
+reason = "holding registers that stay steady from the request's rise until the synchronized acknowledge, and are read only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_crossing.read_data_hold", "u_apb_crossing.error_hold"]
+reason = "read data and error held by the core from the acknowledge's rise until the request falls, and taken by the APB side only under the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
@@ -54,7 +69,7 @@ reason = "both reset pins are asserted asynchronously and released through their
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*.u_tile/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
@@ -62,6 +77,11 @@ reason = "scan flops are swapped in and chained after the floorplan"
 what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores the protection type and the byte offset within a word"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register has a field above bit 25, and unused bits ignore writes (interface, Registers), so synthesis drops these bits of the write holding register"
 
 [[allow]]
 what = "latch"

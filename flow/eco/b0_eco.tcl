@@ -174,7 +174,7 @@ proc frozen_state {block} {
     return $state
 }
 
-proc check_frozen {before block stage} {
+proc check_frozen {before block stage {fatal 1}} {
     set after [frozen_state $block]
     set changes {}
     dict for {key value} $before {
@@ -189,7 +189,8 @@ proc check_frozen {before block stage} {
     }
     foreach change $changes { puts "FROZEN $change" }
     puts "Frozen items after $stage: [dict size $before] compared, [llength $changes] changed"
-    if {[llength $changes]} { error "[llength $changes] frozen items changed after $stage" }
+    if {[llength $changes] && $fatal} { error "[llength $changes] frozen items changed after $stage" }
+    return [llength $changes]
 }
 
 # Record before the ECO
@@ -378,7 +379,9 @@ write_spef $spef_file
 read_spef -corner slow $spef_file
 read_spef -corner fast $spef_file
 set timing_after [timing_figures after]
-check_frozen $frozen_before $block routing
+# The router may move the wiring of a frozen clock net beside a rerouted one. That is a failure of
+# the ECO, which the summary reports, so a dry run still shows the rest of its figures.
+set frozen_changed [check_frozen $frozen_before $block routing 0]
 
 # Results
 write_db [file join $out_dir ${design}_b0.odb]
@@ -439,6 +442,7 @@ foreach corner {slow fast} {
 }
 if {[llength $moved]} { lappend failures "unchanged cells moved" }
 if {$drc_count} { lappend failures "routing violations left" }
+if {$frozen_changed} { lappend failures "frozen wiring changed by the route" }
 
 set summary [open [file join $out_dir summary.txt] w]
 puts $summary "B0 ECO dry run of $design, written by flow/eco/b0_eco.tcl"
@@ -487,7 +491,7 @@ puts $summary ""
 puts $summary "Routing"
 puts $summary [format "  Nets routed again %d, routing violations %d, second route after a stop: %s" \
     [llength $reroute] $drc_count [expr {$route_retried ? "yes" : "no"}]]
-puts $summary [format "  Frozen items compared %d, changed 0" [dict size $frozen_before]]
+puts $summary [format "  Frozen items compared %d, changed %d" [dict size $frozen_before] $frozen_changed]
 puts $summary ""
 if {[llength $failures]} {
     puts $summary "Result: FAIL ([join $failures {, }])"

@@ -29,6 +29,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR_CLUSTER)/pins.tcl
 # of its port edge.
 export MACRO_ROWS_HALO_X    = 6.0
 export MACRO_ROWS_HALO_Y    = 1.0
+export POST_TAPCELL_TCL     = $(FLOW_DIR_CLUSTER)/stream_rows.tcl
 export PDN_TCL              = $(FLOW_DIR_CLUSTER)/pdn.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR_CLUSTER)/scan_swap.tcl
 

@@ -16,6 +16,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Unbounded, the tree builder spent 260 ps of skew among the top's registers on timing, which the
+# hold repair then paid for with 1,700 buffers on the spine and strip paths.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -max_skew 75
 export PRE_CTS_TCL            = $(FLOW_DIR_CLUSTER)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR_CLUSTER)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -27,7 +27,7 @@ proc clock_port_of {iterm} {
     error "no clock port found behind [[$iterm getInst] getName]"
 }
 
-# Pin or port upstream of a net, through the buffers that timing-driven placement may have added
+# Pin or port upstream of a net, through the buffers and inverters of synthesis and of timing-driven placement
 proc source_of {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         if {$net eq "NULL"} { return "" }
@@ -35,7 +35,7 @@ proc source_of {net} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             return "[$inst getName]/[[$driver getMTerm] getName]"
         }
         set net [[$inst findITerm A] getNet]
@@ -123,12 +123,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend orders [lmap entry [concat $outward $homeward] { lindex $entry 2 }]
 }
 
+# Data input of the scan_en gate in front of a tile's chain input
+proc gate_input_of {tile_pin} {
+    set net [$tile_pin getNet]
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [driver_of $net]
+    }
+    if {$driver eq "NULL"} { error "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName] has no gate in front" }
+    set gate [$driver getInst]
+    set data {}
+    set enabled 0
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[source_of [$iterm getNet]] eq "scan_en"} {
+            set enabled 1
+        } else {
+            lappend data $iterm
+        }
+    }
+    if {!$enabled || [llength $data] != 1} {
+        error "[$gate getName] in front of [[$tile_pin getInst] getName] is not a two-input gate on scan_en"
+    }
+    return [lindex $data 0]
+}
+
 # Chain wiring
-# The RTL already joins scan_in[j] to tile 0's chain 2j and every tile chain to the next. The own
-# segment goes in between scan_in[j] and tile 0, and a lockup latch goes in at each clock change and
-# in front of each tile that the chain enters from outside it.
+# The RTL already joins scan_in[j] to tile 0's chain 2j and every tile chain to the next, each
+# through a gate on scan_en. The own segment goes in between scan_in[j] and tile 0's gate, and a
+# lockup latch goes in front of each gate and at the clock change.
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set entry_pin [[dict get $tiles 0] findITerm "scan_in\[[expr {2 * $chain}]\]"]
+    set entry_pin [gate_input_of [[dict get $tiles 0] findITerm "scan_in\[[expr {2 * $chain}]\]"]]
     set source [$entry_pin getNet]
     if {[source_of $source] ne "scan_in\[$chain\]"} {
         error "tile 0 scan_in\[[expr {2 * $chain}]\] is driven from '[source_of $source]', not from the scan_in\[$chain\] port"
@@ -161,7 +187,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # Tile to tile
     for {set tile 1} {$tile < $tile_count} {incr tile} {
-        set pin [[dict get $tiles $tile] findITerm "scan_in\[[expr {2 * $chain}]\]"]
+        set pin [gate_input_of [[dict get $tiles $tile] findITerm "scan_in\[[expr {2 * $chain}]\]"]]
         set previous [[dict get $tiles [expr {$tile - 1}]] findITerm "scan_out\[[expr {2 * $chain + 1}]\]"]
         if {[source_of [$pin getNet]] ne "[[$previous getInst] getName]/[[$previous getMTerm] getName]"} {
             error "tile $tile's scan_in\[[expr {2 * $chain}]\] is not on tile [expr {$tile - 1}]'s scan_out\[[expr {2 * $chain + 1}]\]"

@@ -34,7 +34,7 @@ CLUSTER_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_SCRIPTS)/config.
                CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_DIE_AREA="$(CLUSTER_DIE_AREA)" \
                CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) \
                DONT_USE_CELLS="$(TILE_DONT_USE)"
-CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
+CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_SCRIPTS)/,floorplan.tcl pins.tcl stream_rows.tcl pdn.tcl scan_swap.tcl)
 CLUSTER_DEF = DEF_INPUT=$(1) DEF_OUTPUT=$(basename $(1)).def $(CLUSTER_SHELL) $(TILE_SCRIPTS)/write_def.tcl
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-timing cluster-picture \
@@ -96,9 +96,11 @@ cluster-timing: $(CLUSTER_RESULTS)/3_place.odb
 	$(call CLUSTER_REPORT,func,$(CURDIR)/constraints/mxu_cluster/func.sdc)
 	$(call CLUSTER_REPORT,shift,$(CURDIR)/constraints/mxu_cluster/shift.sdc)
 
-cluster-picture: $(CLUSTER_RESULTS)/3_place.odb
+# PICTURE_STAGE=6_final draws the routed top.
+PICTURE_STAGE ?= 3_place
+cluster-picture: $(CLUSTER_RESULTS)/$(PICTURE_STAGE).odb
 	mkdir -p $(CLUSTER_REPORTS)
-	PICTURE_DEF=$(CLUSTER_RESULTS)/3_place.def PICTURE_PNG=$(CLUSTER_REPORTS)/mxu_cluster_place.png \
+	PICTURE_DEF=$(CLUSTER_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(CLUSTER_REPORTS)/mxu_cluster_$(PICTURE_STAGE).png \
 	  PICTURE_LEFS="$(CLUSTER_TILE_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CLUSTER_SCRIPTS)/picture.tcl
 
@@ -156,3 +158,28 @@ cluster-stage-timing:
 	  RUN_LOG_NAME_STEM=report_$(STAGE)_$(mode)_$(corner) > /dev/null && \
 	  cp $(CLUSTER_BUILD)/orfs/logs/asap7/mxu_cluster/base/report_$(STAGE)_$(mode)_$(corner).log \
 	  $(CLUSTER_REPORTS)/$(STAGE)_$(mode)_$(corner).txt &&)) true
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF := $(CURDIR)/build/handoff
+.PHONY: handoff tile-handoff cluster-handoff
+
+tile-handoff: $(CLUSTER_TILE_LEF) $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)/mxu_tile
+	cp $(CLUSTER_VIEWS)/mxu_tile.lef $(CLUSTER_VIEWS)/mxu_tile_*.lib $(HANDOFF)/mxu_tile/
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/mxu_tile/mxu_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mxu_tile/mxu_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mxu_tile/mxu_tile.spef
+	cp $(TILE_SDC) constraints/mxu_tile/func.sdc constraints/mxu_tile/shift.sdc $(HANDOFF)/mxu_tile/
+
+cluster-handoff: $(CLUSTER_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)/mxu_cluster
+	$(foreach corner,SS TT FF,CLUSTER_DB=$(CLUSTER_RESULTS)/6_final.odb CLUSTER_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
+	  CLUSTER_SDC=$(CLUSTER_SDC) TILE_VIEW_DIR=$(CLUSTER_VIEWS) VIEW_CORNER=$(corner) VIEW_DIR=$(HANDOFF)/mxu_cluster \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(CLUSTER_SHELL) $(CLUSTER_SCRIPTS)/cluster_views.tcl \
+	  > $(HANDOFF)/mxu_cluster/views_$(corner).log 2>&1 || { tail -20 $(HANDOFF)/mxu_cluster/views_$(corner).log; exit 1; };)
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/mxu_cluster/mxu_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/mxu_cluster/mxu_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/mxu_cluster/mxu_cluster.spef
+	cp $(CLUSTER_SDC_FILES) $(HANDOFF)/mxu_cluster/
+
+handoff: tile-handoff cluster-handoff

@@ -13,7 +13,7 @@ OPEN_NET = "netlist_break_open"
 
 
 def chain_flop(module, chain, position):
-    tracer = scan_chains.Tracer({module.name: module}, "scan_in", "scan_out")
+    tracer = scan_chains.Tracer({module.name: module}, "scan_in", "scan_out", "scan_en")
     stages = tracer.follow(module, f"scan_in[{chain}]")["stages"]
     flops = [stage[1] for stage in stages if stage[0] == "flop"]
     name = flops[min(position, len(flops) - 1)]
@@ -30,7 +30,7 @@ def drivers(module):
 
 
 def reset_nets(module, port):
-    loads, _ = scan_chains.Tracer({}, "", "").loads_of(module)
+    loads, _ = scan_chains.Tracer({}, "", "", "").loads_of(module)
     found = set()
     pending = [module.root(port)]
     while pending:
