@@ -165,9 +165,11 @@ design reaches it.
      - A0's flow carries a hold margin and a transition target below
        150 ps, chosen so that the B0 ECO fits its budgets. A0 still signs
        off at its own limits.
-     - Dry run of the B0 script on the A0 routed databases before A0 is
-       handed off, reporting instances touched and hold-buffer area at each
-       level (not yet run).
+     - Dry run of the B0 script on the A0 routed databases
+       (``make tile-b0-dry``, ``cluster-b0-dry``). Tile-route-4: 204
+       instances touched (0.87%), hold buffers 1.09%. Cluster-route-2: 349
+       touched (1.00%), hold buffers 6.64%, and no transition over 100 ps
+       once rows by the stream pins hold their first buffers.
    * - R11
      - The tile's 486 timed SRAM inputs each need about 50 ps of hold, about
        five buffers, and scan adds about one hold buffer for every three
@@ -176,8 +178,8 @@ design reaches it.
      - moderate
      - Delay cells are allowed for hold. The SRAM clock pins hang on the
        register tree, clocked early as S3 corrected.
-     - Hold-buffer area share on the A0 routed tile and again after B0
-       (not yet run).
+     - Hold-buffer area share (``make tile-targets``): 1.06% on the A0
+       routed tile (tile-route-4), 1.09% after the B0 dry run.
    * - R12
      - Tile timing views written with ``set_driving_cell`` fold the driver
        into every arc. On 528 drain paths the top then sees about 23 ps more
@@ -188,8 +190,9 @@ design reaches it.
        from an SDC without ``set_driving_cell``. The top's tree is balanced
        to them, and flat timing checks the boundary paths before the top is
        routed.
-     - Flat hold report on the boundary paths at the fast corner, against
-       the top's own sign-off hold (not yet run).
+     - Flat timing (``make flat-timing``) on cluster-route-2: hold on the
+       boundary paths +17.4 ps at FF in func, and +10.6 ps over all paths,
+       with sign-off's own hold at the top passing on the views.
    * - S1
      - P = 2. Vector 0 of set s is taken in cycle 0, ``act_tvalid`` is low
        in cycles 1 and 2, and vector 1 is taken in cycle 3. The set has then
@@ -230,9 +233,11 @@ design reaches it.
      - moderate
      - The SRAM clock pins hang on the register tree but are clocked early,
        by as much as their input setup allows, instead of late
-       (specification, Timing budgets). This is applied in the clock tree
-       step, which is not built yet.
-     - The tile's clock tree and hold reports (not yet run).
+       (specification, Timing budgets), from a trunk ahead of the tree's
+       first branch.
+     - ``flow/mxu_tile/report_sram_clock.tcl`` in ``make tile-route-timing``:
+       every SRAM 26 to 29 ps early at SS and 12 to 14 ps at FF on
+       tile-route-4, whose hold buffers fell from 4.44% to 1.06%.
    * - S4
      - A streamed layer with K = 1,152 (S = 288) and two output tiles. The
        first output tile uses slots 0 to 255 and then 0 to 31, and nothing

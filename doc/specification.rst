@@ -312,7 +312,9 @@ Resets
 control or architectural state resets synchronously. Pure data registers
 (pipeline and slice data, weights, sums, the crossing's holding registers)
 have no reset, because a valid, request or acknowledge that does reset always
-qualifies them. The tiles get a registered copy of the core reset from the top.
+qualifies them. The tiles get the core reset from two more synchronizers of
+``core_rst_n`` in the top, one for each tile row, so they enter reset with the
+pin.
 Each handshake output is gated by its reset pin directly, so no port accepts
 a transfer from the moment the pin falls. Every clock gate is forced on during
 reset, so every flop sees the reset. With ``test_mode`` high the synchronized
@@ -320,7 +322,7 @@ resets follow the reset pins.
 
 Each reset must be held low for at least 20 ``core_clk`` cycles and 4
 ``apb_clk`` cycles, which is 20 ns at the nominal clocks. That covers the
-synchronizers, the registered tile reset, and the other domain's view of the
+synchronizers, the tiles' synchronous resets, and the other domain's view of the
 reset, which the APB crossing needs.
 
 Core reset alone
@@ -361,8 +363,12 @@ is a scan flop with a synchronous reset. The tile has 8 chains and the cluster
 4. Cluster chain j runs from ``scan_in[j]`` through the top's own segment j,
 then tile 0's chains 2j and 2j+1, then tile 1's, and so on to tile 7's chain
 2j+1 and ``scan_out[j]``, with a lockup latch wherever it passes from one clock
-or partition to the next. Clock gates are ICG cells with their test enable on
-``scan_en``.
+or partition to the next. Each chain's entry into a tile is gated by
+``scan_en``, so a tile's scan inputs are 0 in functional mode, and the layout
+puts the top's own segment and the lockup latches ahead of those gates. The
+lockup latches are transparent while ``core_clk`` is low (``apb_clk`` for the
+one where chain 0 passes from the APB flops to the core's). Clock gates are
+ICG cells with their test enable on ``scan_en``.
 
 Floorplan
 =========
@@ -393,7 +399,11 @@ tile's port edge faces a central horizontal strip of about 147 um. The strip
 holds the spine, router, drain arbiter, requantizer, sequencer and APB logic.
 APB, clock, reset and scan pins are on the west edge. The stream pins are at
 the middle of the south edge, and reach the strip through the channel between
-bottom tiles 5 and 6 (the second and third of the south row).
+bottom tiles 5 and 6 (the second and third of the south row). That channel
+alone has rows, in its southern half, which hold the stream ports' first
+buffers by the pins. Over the 96 um to the strip the port's driver could not
+keep B0's 100 ps transition otherwise. Its northern half stays clear for tile
+6's control pins.
 
 Power and IR drop
 -----------------
@@ -444,7 +454,10 @@ session, from an SDC without ``set_driving_cell``, because the driving cell
 would count into every arc and hide about 23 ps of hold at the top. The top's
 tree starts at the west clock pin, runs along the strip to the eight tile clock
 pins and the top's registers, and is balanced against the latency in those
-views. Flat timing across both levels checks the boundary paths before the top
+views. In shift mode the tester drives ``apb_clk`` and ``core_clk`` in phase,
+so a chain of buffers at the ``apb_clk`` pin delays the small APB tree to the
+core tree's mean arrival, and paths between the two domains meet hold in that
+mode. Flat timing across both levels checks the boundary paths before the top
 is routed.
 
 Revision B0

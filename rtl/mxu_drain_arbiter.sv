@@ -1,6 +1,6 @@
 // Drain arbiter between the tiles' drain ports and the requantizer.
 // Every tile's dr_ port ends in its own register slice. For each position the arbiter then
-// takes three words from tile 0, three from tile 1 and so on to tile 7, so the words leave in
+// takes COLUMNS / 2 words (four at eight columns) from tile 0, as many from tile 1 and so on to tile 7, so the words leave in
 // channel order. drain_done is raised when tile 7's last word of the output tile has entered
 // its slice, because by then every other tile has handed over all of its words.
 module mxu_drain_arbiter

@@ -1,4 +1,4 @@
-// Core and APB reset synchronizers, the registered tile reset and the stream enable
+// Core, APB and tile reset synchronizers and the stream enable
 module mxu_reset_control (
   input  logic       core_clk,
   input  logic       apb_clk,
@@ -28,9 +28,16 @@ module mxu_reset_control (
     .rst_out_n(apb_reset_n)
   );
 
-  // Tile reset, one copy per tile row
-  always_ff @(posedge core_clk) begin
-    tile_reset_n <= {2{core_reset_n}};
+  // Tile reset, a synchronizer per tile row
+  // A registered copy of core_reset_n would hold a random value until the first clock edge after
+  // power-up, so the tiles get synchronizers of their own, which the pin clears at once.
+  for (genvar row = 0; row < 2; row++) begin : g_tile_reset
+    mxu_reset_sync u_tile_reset_sync (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(tile_reset_n[row])
+    );
   end
 
   // Stream enable

@@ -1,5 +1,5 @@
 // The weight router parses each layer's weight stream (a header, the optional
-// dictionary, then sets of 24 beats) and sends the two words of every beat to
+// dictionary, then sets of four beats a column, 32 at eight columns) and sends the two words of every beat to
 // the two tiles of one pair through each tile's own wb_ register. A beat waits
 // for a credit in both of its tiles, and the first beat of a set waits for a
 // free ring slot. Returned credits count the words that landed, which gives
@@ -206,7 +206,7 @@ module mxu_weight_router
 
   // Free ring slots
   // The count takes a set's slot a cycle after its first beat, which keeps
-  // the take off the adder. The next set starts 24 beats later at the
+  // the take off the adder. The next set starts 32 beats later at the
   // earliest, so free_any is never stale when it is read.
   logic slot_taken;
 
