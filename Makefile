@@ -131,10 +131,36 @@ include flow/mxu_cluster/targets.mk
 # Own checks of the final layouts and netlists
 include flow/checks_targets.mk
 include flow/checks_timing.mk
+include flow/checks_ir.mk
 include tools/netlist_sim.mk
 
 # B0 ECO
 include flow/eco/b0.mk
+
+# Sign-off of every level
+# Each level is built to GDS, then the sign-off command and the own checks run on it. Every step
+# runs even when one before it failed, and the target fails at the end if any did.
+SIGNOFF_TILE_STEPS    = tile-gds signoff-tile tile-targets tile-clock-slew tile-scan-flush tile-reset-x \
+                        tile-route-timing tile-b0-dry
+SIGNOFF_CLUSTER_STEPS = cluster-gds signoff-cluster cluster-targets cluster-clock-slew cluster-scan-flush \
+                        cluster-reset-x cluster-ir flat-timing cluster-b0-dry
+
+.PHONY: signoff signoff-tile signoff-cluster
+
+signoff-tile:
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(NUM_CORES) --out build/signoff/mxu_tile
+
+signoff-cluster:
+	$(SIGNOFF) run signoff/mxu_cluster.toml -j $(NUM_CORES) --out build/signoff/mxu_cluster
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_TILE_STEPS) $(SIGNOFF_CLUSTER_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.
