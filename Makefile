@@ -167,7 +167,7 @@ signoff:
 CI_TILE_BUILD := $(CURDIR)/build/tile/ci
 CI_TILE_RESULTS := $(CI_TILE_BUILD)/orfs/results/asap7/mxu_tile/base
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-tile ci-floorplan ci-cluster
 

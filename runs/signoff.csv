@@ -20,15 +20,15 @@ mxu_tile,bench_streamed_k4096_p32_bound,256
 mxu_tile,bench_streamed_k4096_p32_macs_per_cycle,256
 mxu_tile,bench_window_end_ns,19053
 mxu_tile,bench_window_start_ns,6671
-mxu_tile,cell_area_um2,3610.24
+mxu_tile,cell_area_um2,3498.66
 mxu_tile,core_area_um2,14326.3
 mxu_tile,die_area_um2,14866.4
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,4
-mxu_tile,hold_slack_ns,0.010066
+mxu_tile,hold_slack_ns,0.010573
 mxu_tile,period_ns,1
-mxu_tile,power_mw,87.1121
-mxu_tile,setup_slack_ns,0.022061
+mxu_tile,power_mw,86.761
+mxu_tile,setup_slack_ns,0.033467
 mxu_tile,synth_cells,19978
 mxu_tile,timed_endpoints,18976
-mxu_tile,wire_length_um,135386
+mxu_tile,wire_length_um,134129

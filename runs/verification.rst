@@ -58,3 +58,35 @@ Known weaknesses
   scan.
 * The tile's write-buffer assertion that a bank is never read and written
   in one cycle was seen to fail only with the buffer's block forced off.
+* The specification says a packet with more sets than the layer reads stalls
+  the weight stream. The weight router instead keeps a fence credit and lets
+  such a packet through, so a late landing can count toward the next layer.
+  This was found by reading the RTL against the specification; no run sends
+  such a packet, and the two disagree until one of them is changed.
+* Coverage misses these, which no legal stimulus reaches as far as we can
+  tell: ``mxu_apb_slave.sv:127`` (the response state without
+  ``apb_penable``), ``mxu_column_decoder.sv:61`` (the dictionary gate open
+  only through ``scan_en``), the ``load`` arm of ``mxu_pe.sv:44`` (a reload
+  one cycle before a swap), the default of ``mxu_sequencer.sv:214`` and the
+  fence credit of ``mxu_weight_router.sv:67`` to 69. They are not excluded.
+* The four-state simulator exits 0 on a failing bench run; the scripts rely
+  on the last line ``BENCH PASS`` instead of the exit code.
+* The scan flush shifts only. Capture is not simulated, and no ATPG has run,
+  so the fault coverage of the chains is unknown.
+* The netlist reset check drives idle inputs only. A cut reset shows only
+  where its X reaches a control output with those inputs.
+
+Netlist checks
+--------------
+
+``make tile-scan-flush`` and ``cluster-scan-flush`` trace every chain through
+the final netlist (through buffers, inverters, the ``scan_en`` gates in front
+of the tiles and the tiles' own chains) and shift a random pattern through
+all of them in the four-state simulator. On cluster-route-3 the four chains
+hold 10,046 to 10,055 flops and 8 or 9 lockup latches each. ``make
+tile-reset-x`` and ``cluster-reset-x`` start the final netlist from all X,
+apply the resets for the specification's minimum length and check that no
+control output (valids, readies, the APB response and the parity flags) is
+unknown afterwards; ``out_tlast`` counts as data, since ``out_tvalid``
+qualifies it. ``make netlist-sim-bad-input`` shows both failing on broken
+netlists (an open SI pin, a tied-low scan enable, a cut reset).
