@@ -1,9 +1,9 @@
-# Rows for the stream port buffers in the southern half of the stream channel
+# Rows for the stream port buffers at the south end of the stream channel
 # The stream pins sit at the south edge, about 96 um below the strip, and the tap step leaves the
 # channel between tiles 5 and 6 without rows. A port's first buffer would then stand in the strip,
-# and the SDC's driver could not hold the 100 ps transition of B0 over that wire. Rows in the
-# southern half let the buffers stand by the pins, clear of tile 6's control pins on its west edge,
-# which lie in the third next to the strip.
+# and the SDC's driver could not hold the 100 ps transition of B0 over that wire. Rows by the pins
+# let the buffers stand there, clear of tile 6's control pins on its west edge, which lie in the
+# third next to the strip.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,11 +29,14 @@ set x_start [expr {(([$west_tile xMax] + $margin + $site_width - 1) / $site_widt
 set x_end [expr {(([$east_tile xMin] - $margin) / $site_width) * $site_width}]
 set site_count [expr {($x_end - $x_start) / $site_width}]
 set core_bottom [[$block getCoreArea] yMin]
-set row_count [expr {(([$west_tile yMax] - $core_bottom) / 2) / $row_height}]
 
 # The lowest rows stay empty, because the vias from their rails up to the M7 straps would stand
-# next to the stream pins, which reach 0.5 um into the die on M3 and M5.
+# next to the stream pins, which reach 0.5 um into the die on M3 and M5. Above them, 24 rows hold
+# about three times the area of the 170 port buffers. With the channel's whole southern half in
+# rows, the tree builder and the placer filled it with clock buffers and packer flops, far from
+# the strip's supply, and their drop passed the top's share.
 set first_row 8
+set row_count [expr {$first_row + 24}]
 if {$site_count < 20} { error "the stream channel holds only $site_count sites" }
 
 # Rows and their end taps
