@@ -154,8 +154,11 @@ design reaches it.
        bumps lie on a 50 um grid, offset from the other rail's by half a
        pitch, and each bump's 16 um pad is the feed area on M9. The M8 and
        M9 straps are sized for about 3 W/mm2.
-     - Static IR-drop check of sign-off on the tile and on an early top
-       database with the bump map (not yet run).
+     - Sign-off's IR check: 0.29% on tile-route-4. At the top it reads
+       3.8% and 3.9%, because it puts each tile's current on one point at
+       the tile's centre (a fault of the check, listed as pending).
+       ``make cluster-ir`` spreads each tile's current over its vias and
+       feeds each bump over its pad: 1.11% and 1.42% on cluster-route-4.
    * - R10
      - B0 at the top, with A0 closed right at its limits. About 1,300
        zero-logic boundary paths and long strip nets pass at 150 ps but not

@@ -45,6 +45,13 @@ Results
      - +4.4, +6.7
      - 3, 0
      - pass
+   * - top, cluster-route-4
+     - 195 (0.56%)
+     - 4.99% (2,748 A0, 105 added)
+     - +3.6, +3.6
+     - +2.8, +6.7
+     - 26, 0
+     - pass
 
 Figures are the session's own, on the flow's parasitics, which serve both
 corners. The tile's B0 layout was also put through sign-off's slack,
@@ -65,11 +72,11 @@ What this says about A0's margins
 ---------------------------------
 
 Neither level needs a tighter transition target in A0: the tile's 77 pins
-over 100 ps and the top's 3 cost under 1.1% of the instances. Hold is the
-narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 4.4 ps,
-so the A0 hold margin of 12 ps holds. Flat timing reads hold inside a tile 4
+over 100 ps and the top's 26 cost under 1.1% of the instances. Hold is the
+narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 2.8 ps,
+so the A0 hold margin of 12 ps holds, with little to spare at the top. Flat timing reads hold inside a tile 4
 to 6 ps worse than the tile alone, which a margin of 13 to 14 ps would cover.
-The top's hold buffers (5.2% after B0) are most of the 8% budget, and the
+The top's hold buffers (5.0% after B0) are most of the 8% budget, and the
 register file's scan and staging paths hold most of them.
 
 Not done

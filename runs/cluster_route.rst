@@ -65,6 +65,20 @@ Runs
      - +0.9 (flat, flow parasitics)
      - +10.6 (flat)
      - 0
+     - FAIL: gatesim, ir (27 checks pass)
+   * - cluster-route-3
+     - 5a09176
+     - tile reset from its own synchronizers
+     - 0.0 (flat, latch borrowing)
+     - +9.4 (flat)
+     - 0
+     - FAIL: ir (tool fault, see below); gatesim passes
+   * - cluster-route-4
+     - cffa682
+     - 24 rows in the stream channel instead of its southern half
+     - +3.9 (flat)
+     - +7.8 (flat)
+     - 0
      - see below
 
 The partial sign-off of cluster-route-1 (``--only
@@ -109,8 +123,71 @@ pins, and none is over 100 ps. The first try put rows down to the die edge,
 and the vias from their rails to the M7 straps left 13 router violations next
 to the pins; the rows now start 2.16 um up, with none.
 
-Figures of cluster-route-2
+The whole sign-off of cluster-route-2 passed 27 checks, among them slack,
+clocks, electrical, crossings, coverage, bench, mutants, routing and LVS,
+and failed two:
+
+.. code-block:: text
+
+   FAIL  gatesim  0 of 22 items passed
+           fail synth/test=workload,seed=1: fails from seed1, seed2, seed3, ones: %Error: mxu_tile_drain.sv:149:
+           Assertion failed in mxu_cluster_tb.dut.u_g_tile[2].u_tile.u_drain.start_when_idle: drain command during a drain
+   FAIL  ir       fail drop/VDD: 3.785 % (at most 1.6), 26.5 mV at g_tile[1].u_tile (249.27, 287.055)
+                  fail drop/VSS: 3.9313 % (at most 1.6), 27.5 mV at g_tile[4].u_tile (83.094, 47.817)
+
+The gate simulation failed at the first clock edge of every run. The tiles'
+reset was a registered copy of the synchronized core reset, which holds a
+random value until that edge, so a tile ran one cycle on random state. Two
+more synchronizers of ``core_rst_n``, one for each tile row, now clear at once
+when the pin falls (run cluster-route-3).
+
+The IR check puts each tile's 86.8 mW on the two M6 nodes nearest the tile's
+centre: the largest currents of ``VDD.current.csv``, 9.8 mA, are on the M6
+segments at x = 83.094 um in ``g_tile[0]``, and the worst drop is reported at
+each tile's centre. The tile draws its current over 34 M6 straps for each
+supply, which the top's M7 straps meet at 476 to 510 vias. ``make cluster-ir``
+spreads each tile's current over those vias and feeds every bump over its
+16 um pad; it reads 0.81% on VDD and 1.57% on VSS, the worst VSS point being a
+cell in the stream channel's lowest row, 45 um below the nearest VSS bump row.
+
+On cluster-route-3 the gate simulation passed all 22 items, and the own IR
+check, now with the workload's power of every cell, read 1.66% on VDD and
+1.68% on VSS: the worst points were a clock buffer and packer flops that the
+tree builder and the placer had put into the stream channel's rows, up to
+47 um from the strip. Cluster-route-4 keeps only 24 rows there (6.5 um above
+the 2.16 um left free by the pins), three times what the 170 port buffers
+need. A trial with the M7 pairs at 5.4 um instead of 10.8 um read 0.72% and
+1.35%, but a clock buffer's input reached 105 ps at SS and flat setup missed
+by 1.2 ps, so the grid stayed as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - own IR VDD, VSS
+     - clock-pin slew SS
+     - flat setup SS
+     - hold buffers
+   * - cluster-route-3 (channel half in rows)
+     - 1.66%, 1.68%
+     - 68.1 ps
+     - 0.0 ps
+     - 4.83%
+   * - trial, M7 pairs at 5.4 um and 24 rows
+     - 0.72%, 1.35%
+     - 105.0 ps
+     - -1.2 ps
+     - 3.43%
+   * - cluster-route-4 (24 rows)
+     - 1.11%, 1.42%
+     - 74.8 ps
+     - +3.9 ps
+     - 4.88%
+
+Figures of cluster-route-4
 --------------------------
+
+The own checks on cluster-route-4:
 
 .. list-table::
    :header-rows: 1
@@ -122,33 +199,36 @@ Figures of cluster-route-2
      - 669.06 x 334.53 um
      - floorplan
    * - cells
-     - 34,786 (19,100 synthesized)
+     - 34,600 (19,100 synthesized)
      - ``make cluster-targets``
    * - standard-cell area
-     - 4,573 um2
+     - 4,609 um2
      - ``make cluster-targets``
    * - utilization, cells and tiles over the core
      - 55.2%
      - ``make cluster-targets``
    * - SLVT share
-     - 10.3%
+     - 8.7%
      - ``make cluster-targets``
    * - hold buffers
-     - 3,558 cells, 6.55% of the cell area
+     - 2,748 cells, 4.88% of the cell area
      - ``make cluster-targets``
    * - clock-pin slew, worst
-     - 75.5 ps at SS, 65.3 ps at FF
+     - 74.8 ps at SS, 62.8 ps at FF
      - ``make cluster-clock-slew``
    * - flat timing, func, SS
-     - setup +0.9 ps, hold +27.1 ps; boundary setup +55.6 ps
+     - setup +3.9 ps, hold +13.7 ps; boundary hold +65.6 ps
      - ``make flat-timing``
-   * - flat timing, func, FF
-     - hold +10.6 ps; boundary hold +17.4 ps
+   * - flat timing, FF
+     - hold +7.8 ps in both modes; boundary hold +20.6 ps
      - ``make flat-timing``
 
-The flat setup figure of +0.9 ps is at the requantizer's multiply, where
-synthesis already had only 1 ps to spare. Most hold buffers stand at the
-register file's scan inputs (1,776) and data inputs (886), where neighbours in
+In cluster-route-3 the setup slack of 0.0 ps was a lockup latch borrowing
+time in functional mode, on a scan path from a tile's last flop that stays
+timed there because the tile's view does not know ``scan_en``. Otherwise the
+closest path is the requantizer's multiply, where synthesis already had only
+1 ps to spare. In cluster-route-2 most hold buffers stood at
+the register file's scan inputs (1,776) and data inputs (886), where neighbours in
 a chain or a staging copy hang on different clock gates. A stitch that keeps
 each clock gate's flops together would need fewer.
 

@@ -39,3 +39,4 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR_CLUSTER)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR_CLUSTER)/stream_region.tcl

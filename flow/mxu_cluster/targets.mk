@@ -72,7 +72,7 @@ $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_FLO
 	$(CLUSTER_FLOW) do-floorplan
 	$(call CLUSTER_DEF,$@)
 
-$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_SCRIPTS)/scan_stitch.tcl
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(addprefix $(CLUSTER_SCRIPTS)/,scan_stitch.tcl stream_region.tcl)
 	$(CLUSTER_FLOW) do-place
 	$(call CLUSTER_DEF,$(CLUSTER_RESULTS)/3_3_place_gp.odb)
 	$(call CLUSTER_DEF,$@)
