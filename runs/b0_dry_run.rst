@@ -52,6 +52,13 @@ Results
      - +2.8, +6.7
      - 26, 0
      - pass
+   * - top, cluster-route-5
+     - 247 (0.71%)
+     - 5.86% (3,214 A0, 126 added)
+     - +0.0, +0.0
+     - +3.0, +6.9
+     - 4, 0
+     - pass
 
 Figures are the session's own, on the flow's parasitics, which serve both
 corners. The tile's B0 layout was also put through sign-off's slack,
@@ -73,10 +80,10 @@ What this says about A0's margins
 
 Neither level needs a tighter transition target in A0: the tile's 77 pins
 over 100 ps and the top's 26 cost under 1.1% of the instances. Hold is the
-narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 2.8 ps,
+narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 3.0 ps,
 so the A0 hold margin of 12 ps holds, with little to spare at the top. Flat timing reads hold inside a tile 4
 to 6 ps worse than the tile alone, which a margin of 13 to 14 ps would cover.
-The top's hold buffers (5.0% after B0) are most of the 8% budget, and the
+The top's hold buffers (5.9% after B0) are most of the 8% budget, and the
 register file's scan and staging paths hold most of them.
 
 Not done
@@ -85,4 +92,6 @@ Not done
 The script writes no B0 netlist for the equivalence proof, there is no B0
 sign-off configuration yet, and the route retry after a stopped detailed route
 has never been exercised. Hold buffers are found by the ``hold`` prefix of the
-repair's names.
+repair's names. The script takes A0's fences off before it legalizes: with the
+top's stream-port fence in place, the legalizer failed its own check with 31
+cells off their rows.

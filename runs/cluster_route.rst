@@ -79,6 +79,13 @@ Runs
      - +3.9 (flat)
      - +7.8 (flat)
      - 0
+     - FAIL: electrical (11 pins over 150 ps at SS), stopped there
+   * - cluster-route-5
+     - a55f42a
+     - the channel's rows fenced to the stream port buffers
+     - 0.0 (flat, latch borrowing)
+     - +8.0 (flat)
+     - 0
      - see below
 
 The partial sign-off of cluster-route-1 (``--only
@@ -184,10 +191,22 @@ by 1.2 ps, so the grid stayed as it was.
      - +3.9 ps
      - 4.88%
 
-Figures of cluster-route-4
+Sign-off's electrical check on cluster-route-4 then found an inverter that
+the placer had put into the channel's rows, driving an 89 um net up to the
+strip:
+
+.. code-block:: text
+
+   FAIL  electrical  fail slew/func/SS: 11 pins over; worst _25785_/A2 0.2515 ns (at most 0.15)
+
+In cluster-route-5 an exclusive region over the rows holds the 169 stream
+port buffers and nothing else, and all 208 cells that stand there are
+buffers.
+
+Figures of cluster-route-5
 --------------------------
 
-The own checks on cluster-route-4:
+The own checks on cluster-route-5:
 
 .. list-table::
    :header-rows: 1
@@ -199,28 +218,31 @@ The own checks on cluster-route-4:
      - 669.06 x 334.53 um
      - floorplan
    * - cells
-     - 34,600 (19,100 synthesized)
+     - 34,721 (19,100 synthesized)
      - ``make cluster-targets``
    * - standard-cell area
-     - 4,609 um2
+     - 4,581 um2
      - ``make cluster-targets``
    * - utilization, cells and tiles over the core
      - 55.2%
      - ``make cluster-targets``
    * - SLVT share
-     - 8.7%
+     - 8.3%
      - ``make cluster-targets``
    * - hold buffers
-     - 2,748 cells, 4.88% of the cell area
+     - 3,214 cells, 5.72% of the cell area
      - ``make cluster-targets``
    * - clock-pin slew, worst
-     - 74.8 ps at SS, 62.8 ps at FF
+     - 78.8 ps at SS, 65.5 ps at FF
      - ``make cluster-clock-slew``
    * - flat timing, func, SS
-     - setup +3.9 ps, hold +13.7 ps; boundary hold +65.6 ps
+     - setup 0.0 ps (lockup-latch borrowing), hold +25.6 ps; boundary hold +59.0 ps
      - ``make flat-timing``
    * - flat timing, FF
-     - hold +7.8 ps in both modes; boundary hold +20.6 ps
+     - hold +10.6 ps (func), +8.0 ps (shift); boundary hold +19.2 ps
+   * - IR drop, own check
+     - VDD 0.81%, VSS 1.41% (instance powers of cluster-route-3's workload run)
+     - ``make cluster-ir``
      - ``make flat-timing``
 
 In cluster-route-3 the setup slack of 0.0 ps was a lockup latch borrowing
