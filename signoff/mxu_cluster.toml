@@ -69,7 +69,7 @@ reason = "both reset pins are asserted asynchronously and released through their
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*.u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 

@@ -19,9 +19,10 @@ add_pdn_stripe -grid cluster -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offse
 add_pdn_stripe -grid cluster -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 
 # Vias
-# The cut pitches keep pdngen's via arrays at the deck's spacing, which its defaults break on V6 and V8.
+# The cut pitches keep pdngen's via arrays at the deck's spacing, which its defaults break on V6 and V8,
+# in the stacks from the rails to M7 too.
 add_pdn_connect -grid cluster -layers {M1 M2}
-add_pdn_connect -grid cluster -layers {M2 M7}
+add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch {0.114 0.114}
 
