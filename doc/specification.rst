@@ -414,7 +414,9 @@ for about 3 W/mm2. The package feeds the
 cluster at bumps on a 50 um grid for each rail, the two rails offset by half a
 pitch, each bump's 16 um pad the feed area on M9. The 2% static drop is split
 0.4% to the tile and 1.6% to the top, because the two drops add. For IR drop a
-weight bank takes 2.5 mW and an accumulator bank 3 mW.
+weight bank takes 2.5 mW and an accumulator bank 3 mW. At the top each tile
+draws its power over the vias where the top's M7 straps meet its M6 pins, and
+the tile's own drop is judged at its level.
 
 Timing budgets
 ==============

@@ -59,6 +59,13 @@ Results
      - +3.0, +6.9
      - 4, 0
      - pass
+   * - top, cluster-route-6
+     - 175 (0.53%)
+     - 3.86% (2,094 A0, 117 added)
+     - -7.6, -4.8
+     - -1.9, +7.0
+     - 1, 0
+     - fail: setup at SS
 
 Figures are the session's own, on the flow's parasitics, which serve both
 corners. The tile's B0 layout was also put through sign-off's slack,
@@ -74,6 +81,13 @@ top through routing"). On cluster-route-2 the detailed route of the ECO moved
 the wiring of one frozen clock net beside a rerouted net
 (``clknet_leaf_48_core_clk``), which the script reported as a failure; on
 cluster-route-3 nothing frozen moved.
+
+On cluster-route-6 the script reads setup at SS 7.6 ps short before the ECO
+and 4.8 ps after. It times with the flow's constraints, which leave
+``scan_en`` and ``test_mode`` free at the functional clock, while sign-off's
+``func`` and ``shift`` modes and flat timing show no negative setup on the
+same layout. Which path it is was not read; the script should time the two
+sign-off modes instead.
 
 What this says about A0's margins
 ---------------------------------

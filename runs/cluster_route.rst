@@ -86,7 +86,14 @@ Runs
      - 0.0 (flat, latch borrowing)
      - +8.0 (flat)
      - 0
-     - see below
+     - electrical passes; stopped for the DRC fault below
+   * - cluster-route-6
+     - a6ab7e5
+     - V6 cut pitch in the rail stacks
+     - 0.0 (flat, latch borrowing)
+     - +10.6 (flat)
+     - 0
+     - see "Sign-off of cluster-route-6"
 
 The partial sign-off of cluster-route-1 (``--only
 logic,layout,timing,gatesim,lvs``) passed slack (42 items), clocks,
@@ -203,10 +210,26 @@ In cluster-route-5 an exclusive region over the rows holds the 169 stream
 port buffers and nothing else, and all 208 cells that stand there are
 buffers.
 
-Figures of cluster-route-5
+The whole run of cluster-route-3 also reported two faults that its partial
+predecessor had not reached:
+
+.. code-block:: text
+
+   ERROR equiv   error run: [[inserted]] ports: g_tile*.u_tile/scan_in* matches no port of the final netlist
+   FAIL  drc     fail rule/V6.S.1-2-3: 64273 of 'Min. spacing between V6 : 45nm' at (316.03, 123.12) in mxu_cluster ...
+                 note: the deck ran on 456 of the die's 2278 windows; --seed draws others
+
+The inserted-port entry had been added for the tiles' scan inputs before the
+``scan_en`` gates made it unneeded, and sign-off takes only top ports there.
+The V6 markers sat in the via stacks from the strip's M2 rails up to the M7
+straps, whose V6 arrays pdngen drew with cuts 34 nm apart; the stacks now get
+the same cut pitch as the M6-M7 connections, and the cuts stand 46 nm apart
+(cluster-route-6).
+
+Figures of cluster-route-6
 --------------------------
 
-The own checks on cluster-route-5:
+The own checks on cluster-route-6:
 
 .. list-table::
    :header-rows: 1
@@ -218,30 +241,33 @@ The own checks on cluster-route-5:
      - 669.06 x 334.53 um
      - floorplan
    * - cells
-     - 34,721 (19,100 synthesized)
+     - 33,268 (19,100 synthesized)
      - ``make cluster-targets``
    * - standard-cell area
-     - 4,581 um2
+     - 4,467 um2
      - ``make cluster-targets``
    * - utilization, cells and tiles over the core
-     - 55.2%
+     - 55.1%
      - ``make cluster-targets``
    * - SLVT share
-     - 8.3%
+     - 8.8%
      - ``make cluster-targets``
    * - hold buffers
-     - 3,214 cells, 5.72% of the cell area
+     - 2,094 cells, 3.72% of the cell area
      - ``make cluster-targets``
    * - clock-pin slew, worst
-     - 78.8 ps at SS, 65.5 ps at FF
+     - 67.9 ps at SS, 59.1 ps at FF
      - ``make cluster-clock-slew``
    * - flat timing, func, SS
-     - setup 0.0 ps (lockup-latch borrowing), hold +25.6 ps; boundary hold +59.0 ps
+     - setup 0.0 ps (lockup-latch borrowing), hold +20.6 ps; boundary hold +55.6 ps
      - ``make flat-timing``
    * - flat timing, FF
-     - hold +10.6 ps (func), +8.0 ps (shift); boundary hold +19.2 ps
+     - hold +10.6 ps in both modes; boundary hold +16.9 ps
    * - IR drop, own check
      - VDD 0.81%, VSS 1.41% (instance powers of cluster-route-3's workload run)
+   * - B0 dry run
+     - 175 instances (0.53%), hold buffers 3.86%; setup -4.8 ps under the flow's constraints
+     - ``make cluster-b0-dry``
      - ``make cluster-ir``
      - ``make flat-timing``
 

@@ -127,8 +127,89 @@ corner: setup at SS and hold at FF.
      - 3,610
      - 25,028
      - SIGNOFF PASS (A0)
+   * - tile-route-4
+     - 02f7efb
+     - tile
+     - GDS, whole sign-off
+     - +33.5
+     - +10.6
+     - 0
+     - 0
+     - 3,499
+     - 23,501
+     - SIGNOFF PASS (A0), early SRAM clocks
+   * - cluster-route-1
+     - f8f4dfd
+     - top
+     - GDS, partial sign-off
+     - +0.0
+     - +8.4 (flow)
+     - not read
+     - 0
+     - 4,383
+     - 32,014
+     - FAIL: structure, crossings, equiv, rtl
+   * - cluster-route-2
+     - 4f9cf6c
+     - top
+     - GDS, whole sign-off
+     - +0.9 (flat)
+     - +10.6 (flat)
+     - not read
+     - 0
+     - 4,573
+     - 34,786
+     - FAIL: gatesim, ir (27 checks pass)
+   * - cluster-route-3
+     - 5a09176
+     - top
+     - GDS, whole sign-off
+     - 0.0 (sign-off)
+     - +5.9 (sign-off)
+     - 2 edges over the adjusted capacity, tracks free
+     - 0
+     - 4,459
+     - 33,542
+     - FAIL: ir (tool fault), drc (V6 spacing), equiv and rtl (configuration error); 25 pass
+   * - cluster-route-4
+     - cffa682
+     - top
+     - GDS, sign-off stopped
+     - +3.9 (flat)
+     - +7.8 (flat)
+     - not read
+     - 0
+     - 4,609
+     - 34,600
+     - FAIL: electrical (slew 251 ps on a channel net)
+   * - cluster-route-5
+     - a55f42a
+     - top
+     - GDS, sign-off stopped
+     - 0.0 (flat)
+     - +8.0 (flat)
+     - not read
+     - 0
+     - 4,581
+     - 34,721
+     - electrical passes; stopped for the DRC fix
+   * - cluster-route-6
+     - a6ab7e5
+     - top
+     - GDS, whole sign-off
+     - 0.0 (flat)
+     - +10.6 (flat)
+     - not read
+     - 0
+     - 4,467
+     - 33,268
+     - whole run in progress
 
 The records beside this table give the cause and fix of each: "First
 synthesis of the tile and the column count", "Tile through placement",
-"Cluster top through placement" and "Tile through routing and the first
-whole sign-off".
+"Cluster top through placement", "Tile through routing and the first
+whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
+and its first whole sign-off" and "B0 dry run on the A0 databases". For the
+top, setup and hold are those of sign-off where its run passed slack, and
+otherwise of flat timing on the flow's parasitics; figures of the top rest on
+the tile's timing views, written from the routed tile.

@@ -9,57 +9,94 @@ two-lane requantizer, the APB4 registers and the layer sequencer. Weights
 arrive compressed (a trim code and a dictionary index for each weight) and are
 expanded in the tile. The cluster does 256 MACs a cycle.
 
-![Routed tile, eight columns (run tile-route-3)](runs/pictures/tile_small.png)
+![Routed cluster: eight tiles around the central strip (run cluster-route-6)](runs/pictures/cluster_small.png)
 
-The design is **not signed off**. The tile's A0 layout passes sign-off
-(SIGNOFF PASS, run tile-route-3b); the top has reached detailed placement and
-has no sign-off yet. Revision A0 is in
-progress and the B0 ECO has not started. Each figure below names its run and
-commit; the run records are in [runs/](runs/runs.rst).
+The design is **not signed off**. Revision A0 has had its first full pass:
+both levels are routed to GDS and have had a whole `signoff run` in both modes
+at every corner. The tile's A0 layout passes (SIGNOFF PASS, run tile-route-4).
+The top's whole run on cluster-route-6 (commit a6ab7e5) was in progress when these figures were written, and the last complete one (cluster-route-3) failed IR drop (a fault of the check), DRC and a configuration entry since mended. The B0 ECO exists only as a dry run.
+RTL freeze is declared below. Each figure names its run; the run records are
+in [runs/](runs/runs.rst), and the figures of this README come from commit
+a6ab7e5 (layouts tile-route-4 and cluster-route-6).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile routed: setup +22.1 ps at SS, hold +10.1 ps at FF (sign-off's figures) | tile-route-3, a5d7746 |
-| top timing | 1.0 GHz at SS | placed: WNS -110.0 ps, TNS -317.2 ps in func (estimate, ideal clocks) | cluster-8col-place, 839207f |
-| MACs a cycle | 32 x columns (256 at 8 columns) | 256.00 in every output tile's compute window; 169.4 over the layer against the formula's 168.7 | bench workload, f9866ef |
-| columns | 4 to 8 | 8, set from the first synthesis | first synthesis, b3ee7c9 |
-| tile cells | about 26,000 | 19,990 synthesized, 25,028 routed | tile-route-3, a5d7746 |
-| tile utilization | 52% | 52.2% routed | tile-route-3, a5d7746 |
-| tile outline | about 1.7:1 | 158.22 x 93.96 um die, 1.70:1 core | tile-route-3, a5d7746 |
-| top outline | about 2:1 | 669.06 x 334.53 um | cluster-8col-place, 839207f |
-| plain channels | at most 12 um | 7.96 to 11.99 um | cluster-8col-place, 839207f |
-| SLVT share | at most 32% of cells | tile 4.5% placed; top not measured | tile-8col-place, 839207f |
-| tile latency | at most 16 cycles | 16 (RTL assertion, checked in every bench run) | bench, f9866ef |
-| spine latency | at most 4 cycles, equal for all tiles | 4 (RTL assertion, checked in every bench run) | bench, f9866ef |
-| max transition | 150 ps (A0), clocks 100 ps | tile: every electrical item passes; the own clock-pin slew check is not written | tile-route-3, a5d7746 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top not run | tile-route-2, a5d7746 |
-| hold buffers | at most 8% of cell area after B0 | tile 4.44% at A0 (flow's count) | tile-route-3, a5d7746 |
-| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS, 28 checks; top: lock, design, bench, mutants and early only; B0 not started | tile-route-3b, 47b4685 |
+| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile: setup +33.5 ps at SS, hold +10.6 ps at FF (sign-off); top: setup 0.0 ps, hold +5.9 ps (sign-off, cluster-route-3) | tile-route-4, cluster-route-6 |
+| flat timing across both levels | no negative slack | setup 0.0 ps at SS (lockup-latch borrowing), hold +10.6 ps at FF; tile boundary hold +16.9 ps | cluster-route-6, `make flat-timing` |
+| MACs a cycle | 32 x columns (256 at 8 columns) | 256.00 in every output tile's compute window; 169.4 over the layer against the formula's 168.7 | bench workload |
+| columns | 4 to 8 | 8, set from the first synthesis | first synthesis |
+| tile cells | about 26,000 | 19,978 synthesized, 23,501 routed | tile-route-4 |
+| top cells | about 15,000 | 19,100 synthesized, 33,268 routed with scan, tree, repair and hold buffers | cluster-route-6 |
+| tile utilization | 52% | 51.5% (sign-off, taps counted), 50.6% without taps | tile-route-4 |
+| tile outline | about 1.7:1 | die 158.22 x 93.96 um, core 156.06 x 91.80 um | tile-route-4 |
+| top outline | about 2:1 | die and core 669.06 x 334.53 um | cluster-route-6 |
+| plain channels | at most 12 um | 7.96 to 11.99 um | cluster-route-6, `make cluster-targets` |
+| SLVT share | at most 32% of cells | tile 5.6%, top 8.8% | tile-route-4, cluster-route-6 |
+| tile latency | at most 16 cycles | 16 (RTL assertion, every bench run) | bench |
+| spine latency | at most 4 cycles, equal for all tiles | 4 (RTL assertion, every bench run) | bench |
+| max transition | 150 ps (A0), clocks 100 ps | every electrical item passes at both levels; clock pins at most 51.3 ps (tile) and 67.9 ps (top) at SS | tile-route-4, cluster-route-6 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top: sign-off 3.78% and 3.93% (a fault of the check, see below), own check 0.81% (VDD) and 1.41% (VSS) | tile-route-4, cluster-route-6 |
+| hold buffers | at most 8% of cell area after B0 | tile 1.06% at A0, 1.09% after the B0 dry run; top 3.72% at A0, 3.86% after the dry run | tile-route-4, cluster-route-6 |
+| B0 instances touched | at most 5% a level | tile 0.87%, top 0.53% (dry run) | tile-route-4, cluster-route-6 |
+| coverage | 90% of lines and branches | top 99.33% and 98.38%, tile 100% and 96.88% | sign-off coverage |
+| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS; top A0: not signed off (see below); B0 not run | tile-route-4, cluster-route-6 |
 
 ## What is closed and what is open
 
-Closed for the trial netlist (issue of the same name): the specification, the
-reference model and its tests, the RTL of both levels at eight columns, the
-self-checking cluster testbench (Verilator and Poppy), the constraints by
-mode, both levels through detailed placement on designed floorplans, the
-mutant check at both levels and CI.
+Closed: the specification, the reference model and its tests, the RTL of both
+levels at eight columns, the self-checking cluster testbench (Verilator and
+the four-state simulator), the constraints by mode, and the first full pass of
+A0: scan (eight chains a tile, four at the top through the top's own segments
+and every tile chain, with lockup latches), clock trees at both levels (the
+tile's SRAMs clocked early from their own branch, the top's tree balanced to
+the routed tile's views), routing and GDS at both levels with the tiles' GDS
+in the top's, and a whole `signoff run` at both levels. The own checks that
+`make signoff` runs are written and each was seen to fail on a bad input:
+scan flush and four-state reset simulation of the netlists, clock-pin slew,
+flat timing, utilization, SLVT share, hold-buffer share, channels and pins,
+the top's IR drop with spread tile currents, and the B0 dry run.
 
 Open:
 
-- the top's clock tree, routing and GDS, its placed timing (the stream
-  handshakes gated by the west-edge reset pin miss their budget by up to
-  110 ps), scan of the top's own flops, and its IR drop;
-- the SRAM clocks are not yet early, as the specification's Clock trees
-  section asks;
-- the own checks of the first full pass (scan flush, flat timing, clock-pin
-  slew, hold-buffer share, SLVT share, four-state simulation of control
-  outputs) are not written;
-- coverage is not yet in CI; the B0 ECO has not started;
-- whatever a whole `signoff run` fails stands in `signoff/pending`.
+- The top is not signed off. Sign-off's IR check puts each tile's 86.8 mW
+  on the M6 nodes at the tile's centre and reads 3.8% on VDD and 3.9% on VSS
+  against the top's 1.6%. That is a fault of the check, listed in
+  `signoff/pending` with its figures; `make cluster-ir`, which spreads each
+  tile's current over the top's vias onto its pins, stands in and reads 0.81%
+  and 1.41% (cluster-route-6).
+- Revision B0 has not started beyond the dry run of its ECO script. The
+  script writes no B0 netlist, nothing proves B0 equal to A0, there is no B0
+  sign-off configuration, and on cluster-route-6 it judges setup under the
+  flow's constraints, where it reads -4.8 ps, instead of the sign-off modes.
+- The specification says a weight packet with too many sets stalls the
+  stream; the weight router keeps a fence credit and lets it through. This
+  was found by reading, no run sends such a packet, and one of the two must
+  change.
+- The top has 33,268 cells after layout (19,100 synthesized) against the
+  requirements' 15,000; the locked limits plan 30,000 (`locked_planned_cells`
+  in `signoff/pending`). Most of the difference is scan, the tree, repair and
+  2,094 hold buffers.
+- Margins are thin: setup at the top is met with 0.0 ps where a lockup latch
+  borrows time and with about 1 ps at the requantizer's multiply; hold at the
+  top has 5.9 ps in sign-off; the own IR check leaves VSS 0.19 points under
+  its limit; the tile's channels are 4.6 um against the plan's 6 um.
+- `make signoff` has not been run end to end in one invocation; every step in
+  it has been run on its own on the layouts named above.
 
 Known weaknesses of the verification are listed in runs/verification.rst.
+
+## RTL freeze
+
+RTL freeze is declared at this commit for revision A0. From here on an RTL
+change needs a reason from a report, a review or a failing test. The outlines
+at freeze:
+
+| level | die (um) | core (um) | utilization |
+|---|---|---|---|
+| `mxu_tile` | 158.22 x 93.96 | 156.06 x 91.80 (1.08 um margin) | 51.5% (sign-off: cells with taps and macros over the core), 50.6% without taps |
+| `mxu_cluster` | 669.06 x 334.53 | 669.06 x 334.53 | 55.1% (own check: cells and tiles over the core, taps not counted) |
 
 ## Layout of the repository
 
@@ -81,22 +118,42 @@ Known weaknesses of the verification are listed in runs/verification.rst.
 
 The project needs the machine's `signoff` command (the sign-off), the
 OpenROAD flow scripts in `$FLOW_HOME`, Verilator, KLayout, Python 3 with
-pytest, and the tools listed in `tools/README.rst`.
+pytest, and the synthesis, layout, simulation and equivalence tools listed
+in [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the reference model's tests; `signoff run --only
-lock,design,bench,mutants` at both levels; every bench run in the four-state
-simulator; the tile's flow through placement in a clean folder, with its
-checks (unconstrained endpoints, unmatched constraints, macro legality,
-supplies), the equivalence of the placed netlist with the RTL and the early
-sign-off; the floorplan check and its failure on a bad input; and the top's
-synthesis with its early sign-off.
+lock,design,bench,coverage,mutants` at both levels; every bench run in the
+four-state simulator; the tile's flow through placement in a clean folder,
+with its checks (unconstrained endpoints, unmatched constraints, macro
+legality, supplies), the equivalence of the placed netlist with the RTL and
+the early sign-off; the floorplan check and its failure on a bad input; and
+the top's synthesis with its early sign-off.
 
-Other targets: `make tile-place`, `make tile-gds` (the routed tile and its
-GDS), `make tile-route-timing`, `make tile-route-picture`, `make
-cluster-place`, `make cluster-timing`, `make cluster-picture`. A whole
-sign-off of the tile is `signoff run signoff/mxu_tile.toml` after `make
-tile-gds`.
+`make signoff` rebuilds both levels to GDS (`make tile-gds`, then `make
+cluster-gds`, whose tile views are written from the routed tile), runs the
+sign-off command on each and then the own checks:
+
+| target | what it checks |
+|---|---|
+| `tile-targets`, `cluster-targets` | utilization, SLVT share, hold-buffer area, channels, pin sides and order |
+| `tile-clock-slew`, `cluster-clock-slew` | slew at every clock-tree pin, each corner and mode, at most 100 ps |
+| `tile-scan-flush`, `cluster-scan-flush` | every chain traced in the netlist and flushed in simulation |
+| `tile-reset-x`, `cluster-reset-x` | no control output unknown after reset, from an all-X start |
+| `tile-route-timing` | timing at both corners and every SRAM clock early against the registers |
+| `flat-timing` | both levels' netlists and parasitics together, each corner and mode |
+| `cluster-ir` | the top's static drop with each tile's current spread over its vias |
+| `tile-b0-dry`, `cluster-b0-dry` | the B0 ECO on the A0 database against its budgets |
+
+Each own check has a target that shows it failing on a broken input:
+`targets-bad-input`, `cluster-targets-bad-input`, `timing-checks-bad-input`,
+`netlist-sim-bad-input`, `cluster-ir-bad-input` and `tile-b0-bad`.
+
+`make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the SDC of each mode) into `build/handoff/`.
+Other targets: `make tile-place`, `make tile-route-picture`, `make
+cluster-place`, `make cluster-stage-timing STAGE=6_final`, `make
+cluster-picture PICTURE_STAGE=6_final`.
