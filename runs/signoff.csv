@@ -1,4 +1,39 @@
 name,figure,value
+mxu_cluster,bench_columns,8
+mxu_cluster,bench_cycles,19340
+mxu_cluster,bench_latency_cycles,35
+mxu_cluster,bench_latency_layer_cycles,64
+mxu_cluster,bench_layer_macs_per_cycle,169.37
+mxu_cluster,bench_layer_macs_per_cycle_formula,168.74
+mxu_cluster,bench_macs_per_cycle,256
+mxu_cluster,bench_streamed_k1028_p4_bound,32
+mxu_cluster,bench_streamed_k1028_p4_macs_per_cycle,18.6
+mxu_cluster,bench_streamed_k1028_p64_bound,256
+mxu_cluster,bench_streamed_k1028_p64_macs_per_cycle,241.76
+mxu_cluster,bench_streamed_k1028_p8_bound,64
+mxu_cluster,bench_streamed_k1028_p8_macs_per_cycle,72.37
+mxu_cluster,bench_streamed_k1152_p32_bound,256
+mxu_cluster,bench_streamed_k1152_p32_macs_per_cycle,204.6
+mxu_cluster,bench_streamed_k1152_p8_bound,64
+mxu_cluster,bench_streamed_k1152_p8_macs_per_cycle,36.51
+mxu_cluster,bench_streamed_k4096_p32_bound,256
+mxu_cluster,bench_streamed_k4096_p32_macs_per_cycle,256
+mxu_cluster,bench_window_end_ns,19053
+mxu_cluster,bench_window_start_ns,6671
+mxu_cluster,cell_area_um2,4466.5
+mxu_cluster,core_area_um2,158788
+mxu_cluster,die_area_um2,223821
+mxu_cluster,excepted_endpoints,8030
+mxu_cluster,exceptions,12
+mxu_cluster,hold_slack_ns,0.005593
+mxu_cluster,macs_per_cycle_per_column,32
+mxu_cluster,max_delays_ns,16
+mxu_cluster,period_ns,1
+mxu_cluster,power_mw,705.943
+mxu_cluster,setup_slack_ns,0
+mxu_cluster,synth_cells,19258
+mxu_cluster,timed_endpoints,22946
+mxu_cluster,wire_length_um,407558
 mxu_tile,bench_columns,8
 mxu_tile,bench_cycles,19340
 mxu_tile,bench_latency_cycles,35

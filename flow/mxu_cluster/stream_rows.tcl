@@ -30,12 +30,12 @@ set x_end [expr {(([$east_tile xMin] - $margin) / $site_width) * $site_width}]
 set site_count [expr {($x_end - $x_start) / $site_width}]
 set core_bottom [[$block getCoreArea] yMin]
 
-# The lowest rows stay empty, because the vias from their rails up to the M7 straps would stand
-# next to the stream pins, which reach 0.5 um into the die on M3 and M5. Above them, 24 rows hold
-# about three times the area of the 170 port buffers. With the channel's whole southern half in
-# rows, the tree builder and the placer filled it with clock buffers and packer flops, far from
-# the strip's supply, and their drop passed the top's share.
-set first_row 8
+# 24 rows hold about three times the area of the 170 port buffers. They start 36 um up the
+# channel, next to the first row of VSS bumps at 50 um. At the die's edge the buffers stood 46 um
+# from the nearest VSS bump and their drop reached 2.1% against the top's 1.6%. With the channel's
+# whole southern half in rows, the tree builder and the placer filled it with clock buffers and
+# packer flops as well.
+set first_row [expr {int(ceil(36.0 * [$block getDbUnitsPerMicron] / $row_height)) / 2 * 2}]
 set row_count [expr {$first_row + 24}]
 if {$site_count < 20} { error "the stream channel holds only $site_count sites" }
 
