@@ -400,9 +400,10 @@ holds the spine, router, drain arbiter, requantizer, sequencer and APB logic.
 APB, clock, reset and scan pins are on the west edge. The stream pins are at
 the middle of the south edge, and reach the strip through the channel between
 bottom tiles 5 and 6 (the second and third of the south row). That channel
-alone has rows, 24 of them near its south end, which hold the stream ports'
-first buffers by the pins. Over the 96 um to the strip the port's driver could
-not keep B0's 100 ps transition otherwise. The rest of the channel stays clear
+alone has rows, 24 of them from 36 um above the south edge, next to the
+first row of VSS bumps, which hold the stream ports' first buffers. Over the
+96 um from the pins to the strip the port's driver could not keep B0's 100 ps
+transition otherwise. The rest of the channel stays clear
 for the wires and for tile 6's control pins.
 
 Power and IR drop

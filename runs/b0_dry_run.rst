@@ -66,6 +66,13 @@ Results
      - -1.9, +7.0
      - 1, 0
      - fail: setup at SS
+   * - top, cluster-route-7
+     - 176 (0.50%)
+     - 7.24% (3,927 A0)
+     - 0.0, 0.0
+     - +4.3, +7.0
+     - 0, 0
+     - pass
 
 Figures are the session's own, on the flow's parasitics, which serve both
 corners. The tile's B0 layout was also put through sign-off's slack,
@@ -94,10 +101,11 @@ What this says about A0's margins
 
 Neither level needs a tighter transition target in A0: the tile's 77 pins
 over 100 ps and the top's 26 cost under 1.1% of the instances. Hold is the
-narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 3.0 ps,
+narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 4.3 ps (cluster-route-7),
 so the A0 hold margin of 12 ps holds, with little to spare at the top. Flat timing reads hold inside a tile 4
 to 6 ps worse than the tile alone, which a margin of 13 to 14 ps would cover.
-The top's hold buffers (5.9% after B0) are most of the 8% budget, and the
+The top's hold buffers (7.2% after B0 on cluster-route-7, 3.9% on
+cluster-route-6) are most of the 8% budget, and the
 register file's scan and staging paths hold most of them.
 
 Not done

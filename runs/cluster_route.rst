@@ -90,10 +90,17 @@ Runs
    * - cluster-route-6
      - a6ab7e5
      - V6 cut pitch in the rail stacks
-     - 0.0 (flat, latch borrowing)
-     - +10.6 (flat)
+     - 0.0 (sign-off)
+     - +5.6 (sign-off)
      - 0
-     - see "Sign-off of cluster-route-6"
+     - SIGNOFF OPEN: 28 pass, ir open on its 'tool:' row
+   * - cluster-route-7
+     - fb0a7b9
+     - the channel's rows 36 um up
+     - 0.0 (flat, latch borrowing)
+     - +9.3 (flat)
+     - 0
+     - see "Figures of cluster-route-7"
 
 The partial sign-off of cluster-route-1 (``--only
 logic,layout,timing,gatesim,lvs``) passed slack (42 items), clocks,
@@ -226,10 +233,31 @@ straps, whose V6 arrays pdngen drew with cuts 34 nm apart; the stacks now get
 the same cut pitch as the M6-M7 connections, and the cuts stand 46 nm apart
 (cluster-route-6).
 
-Figures of cluster-route-6
+The whole sign-off of cluster-route-6 gave SIGNOFF OPEN: 28 checks passed,
+DRC among them (on 456 of the die's 2,278 windows, as the deck samples them),
+and only the IR item stayed open, on its pending row:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1319 s
+           fail drop/VDD: 3.7846 % (at most 1.6), 26.5 mV at g_tile[1].u_tile (249.27, 287.055) [open: tool: ...]
+           fail drop/VSS: 3.9314 % (at most 1.6), 27.5 mV at g_tile[4].u_tile (83.094, 47.817) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2718 s
+   SIGNOFF OPEN mxu_cluster (not signed off): 28 passed; open: ir
+
+With that run's workload power of every cell, the own IR check failed on VSS:
+2.10% at a port buffer in the channel's lowest row, 46 um from the nearest
+VSS bump (the earlier 1.41% had rested on cell powers of an older layout,
+whose names only partly matched). In cluster-route-7 the 24 rows start 36 um
+up the channel, next to the first VSS bump row, and the check reads 0.87% on
+VDD and 1.41% on VSS. The hold buffers came out at 7.12% of the cell area on
+that layout, against 3.72% on cluster-route-6, with nothing else changed but
+the rows; the hold repair at the top varies that much between layouts.
+
+Figures of cluster-route-7
 --------------------------
 
-The own checks on cluster-route-6:
+The own checks on cluster-route-7:
 
 .. list-table::
    :header-rows: 1
@@ -241,32 +269,32 @@ The own checks on cluster-route-6:
      - 669.06 x 334.53 um
      - floorplan
    * - cells
-     - 33,268 (19,100 synthesized)
+     - 35,294 (19,100 synthesized)
      - ``make cluster-targets``
    * - standard-cell area
-     - 4,467 um2
+     - 4,623 um2
      - ``make cluster-targets``
    * - utilization, cells and tiles over the core
-     - 55.1%
+     - 55.2%
      - ``make cluster-targets``
    * - SLVT share
-     - 8.8%
+     - 8.4%
      - ``make cluster-targets``
    * - hold buffers
-     - 2,094 cells, 3.72% of the cell area
+     - 3,927 cells, 7.12% of the cell area
      - ``make cluster-targets``
    * - clock-pin slew, worst
-     - 67.9 ps at SS, 59.1 ps at FF
+     - 73.1 ps at SS, 64.5 ps at FF
      - ``make cluster-clock-slew``
    * - flat timing, func, SS
-     - setup 0.0 ps (lockup-latch borrowing), hold +20.6 ps; boundary hold +55.6 ps
+     - setup 0.0 ps (lockup-latch borrowing), hold +16.7 ps; boundary hold +60.4 ps
      - ``make flat-timing``
    * - flat timing, FF
-     - hold +10.6 ps in both modes; boundary hold +16.9 ps
+     - hold +9.3 ps in both modes; boundary hold +20.7 ps
    * - IR drop, own check
-     - VDD 0.81%, VSS 1.41% (instance powers of cluster-route-3's workload run)
+     - VDD 0.87%, VSS 1.41% (instance powers of cluster-route-6's workload run)
    * - B0 dry run
-     - 175 instances (0.53%), hold buffers 3.86%; setup -4.8 ps under the flow's constraints
+     - 176 instances (0.50%), hold buffers 7.24%, no transition over 100 ps
      - ``make cluster-b0-dry``
      - ``make cluster-ir``
      - ``make flat-timing``

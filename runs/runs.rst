@@ -197,13 +197,24 @@ corner: setup at SS and hold at FF.
      - a6ab7e5
      - top
      - GDS, whole sign-off
-     - 0.0 (flat)
-     - +10.6 (flat)
+     - 0.0 (sign-off)
+     - +5.6 (sign-off)
      - not read
      - 0
      - 4,467
      - 33,268
-     - whole run in progress
+     - SIGNOFF OPEN: 28 pass, ir open (tool fault)
+   * - cluster-route-7
+     - fb0a7b9
+     - top
+     - GDS, whole sign-off
+     - RUN8_SETUP
+     - RUN8_HOLD
+     - not read
+     - 0
+     - 4,623
+     - 35,294
+     - RUN8_RESULT
 
 The records beside this table give the cause and fix of each: "First
 synthesis of the tile and the column count", "Tile through placement",
