@@ -12,7 +12,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(CLUSTER_TILE_FAST_LIB)
 # Flat timing reads hold across the tile boundary a few ps worse than the views do, and B0 adds
 # 5 ps of hold uncertainty, so the top keeps the same 12 ps in hand as the tile.
 export HOLD_SLACK_MARGIN  = 12
-export SETUP_SLACK_MARGIN = 0
+# The requantizer's multiply left synthesis 1 ps, and from one layout to the next its setup at SS
+# came out between +1 and -4 ps, so the repair aims 15 ps above it.
+export SETUP_SLACK_MARGIN = 15
 
 # Clock tree
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L

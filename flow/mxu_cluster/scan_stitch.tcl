@@ -149,6 +149,16 @@ proc gate_input_of {tile_pin} {
     return [lindex $data 0]
 }
 
+# A synchronizer's first stage may feed only its second stage and the next flop's scan input.
+# At a segment's end it would feed a lockup latch, so it moves one place up the chain.
+proc keep_off_end {flops} {
+    set last [expr {[llength $flops] - 1}]
+    if {$last > 0 && [string match *first_stage* [[lindex $flops $last] getName]]} {
+        set flops [lreplace $flops [expr {$last - 1}] $last [lindex $flops $last] [lindex $flops [expr {$last - 1}]]]
+    }
+    return $flops
+}
+
 # Chain wiring
 # The RTL already joins scan_in[j] to tile 0's chain 2j and every tile chain to the next, each
 # through a gate on scan_en. The own segment goes in between scan_in[j] and tile 0's gate, and a
@@ -161,9 +171,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $entry_pin disconnect
 
-    set segment [lindex $orders $chain]
+    set segment [keep_off_end [lindex $orders $chain]]
     if {$chain == 0 && [llength $apb_order]} {
-        set segment [concat $apb_order $segment]
+        set segment [concat [keep_off_end $apb_order] $segment]
     }
     set previous_clock ""
     foreach flop $segment {
