@@ -158,7 +158,7 @@ design reaches it.
        3.8% and 3.9%, because it puts each tile's current on one point at
        the tile's centre (a fault of the check, listed as pending).
        ``make cluster-ir`` spreads each tile's current over its vias and
-       feeds each bump over its pad: 0.87% and 1.41% on cluster-route-7.
+       feeds each bump over its pad: 0.81% and 1.41% on cluster-route-8.
    * - R10
      - B0 at the top, with A0 closed right at its limits. About 1,300
        zero-logic boundary paths and long strip nets pass at 150 ps but not
@@ -170,8 +170,8 @@ design reaches it.
        off at its own limits.
      - Dry run of the B0 script on the A0 routed databases
        (``make tile-b0-dry``, ``cluster-b0-dry``). Tile-route-4: 204
-       instances touched (0.87%), hold buffers 1.09%. Cluster-route-7: 176
-       touched (0.50%), hold buffers 7.24%, and no transition over 100 ps
+       instances touched (0.87%), hold buffers 1.09%. Cluster-route-8: 311
+       touched (0.90%), hold buffers 6.53%, and no transition over 100 ps
        once rows by the stream pins hold their first buffers.
    * - R11
      - The tile's 486 timed SRAM inputs each need about 50 ps of hold, about
@@ -193,8 +193,8 @@ design reaches it.
        from an SDC without ``set_driving_cell``. The top's tree is balanced
        to them, and flat timing checks the boundary paths before the top is
        routed.
-     - Flat timing (``make flat-timing``) on cluster-route-7: hold on the
-       boundary paths +20.7 ps at FF, and +9.3 ps over all paths, with
+     - Flat timing (``make flat-timing``) on cluster-route-8: hold on the
+       boundary paths +8.0 ps at FF, and +5.7 ps over all paths, with
        sign-off's own hold at the top passing on the views.
    * - S1
      - P = 2. Vector 0 of set s is taken in cycle 0, ``act_tvalid`` is low

@@ -73,6 +73,13 @@ Results
      - +4.3, +7.0
      - 0, 0
      - pass
+   * - top, cluster-route-8
+     - 311 (0.90%)
+     - 6.53% (3,514 A0, 178 added)
+     - +26.9, +24.2
+     - +0.7, +6.8
+     - 2, 0
+     - fail: two frozen clock wires rerouted
 
 Figures are the session's own, on the flow's parasitics, which serve both
 corners. The tile's B0 layout was also put through sign-off's slack,
@@ -86,8 +93,10 @@ first cells: the pins are at the south edge and the first buffers stood 96 um
 away in the strip. That led to the rows in the stream channel (see "Cluster
 top through routing"). On cluster-route-2 the detailed route of the ECO moved
 the wiring of one frozen clock net beside a rerouted net
-(``clknet_leaf_48_core_clk``), which the script reported as a failure; on
-cluster-route-3 nothing frozen moved.
+(``clknet_leaf_48_core_clk``), which the script reported as a failure, and on
+cluster-route-8 two; on cluster-route-3, -5, -6 and -7 nothing frozen moved.
+The script must hold the clock nets' wiring during its route, which it does
+not yet do.
 
 On cluster-route-6 the script reads setup at SS 7.6 ps short before the ECO
 and 4.8 ps after. It times with the flow's constraints, which leave
@@ -101,8 +110,8 @@ What this says about A0's margins
 
 Neither level needs a tighter transition target in A0: the tile's 77 pins
 over 100 ps and the top's 26 cost under 1.1% of the instances. Hold is the
-narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 4.3 ps (cluster-route-7),
-so the A0 hold margin of 12 ps holds, with little to spare at the top. Flat timing reads hold inside a tile 4
+narrow one. The tile had 5.6 ps left at B0's uncertainty and the top 0.7 ps (cluster-route-8),
+so the A0 hold margin of 12 ps only just holds at the top. Flat timing reads hold inside a tile 4
 to 6 ps worse than the tile alone, which a margin of 13 to 14 ps would cover.
 The top's hold buffers (7.2% after B0 on cluster-route-7, 3.9% on
 cluster-route-6) are most of the 8% budget, and the

@@ -100,7 +100,14 @@ Runs
      - 0.0 (flat, latch borrowing)
      - +9.3 (flat)
      - 0
-     - see "Figures of cluster-route-7"
+     - FAIL: crossings; stopped there
+   * - cluster-route-8
+     - 03c4635
+     - synchronizer stages off segment ends, setup margin 15 ps
+     - +26.9 (flat)
+     - +5.7 (flat)
+     - 0
+     - see "Figures of cluster-route-8"
 
 The partial sign-off of cluster-route-1 (``--only
 logic,layout,timing,gatesim,lvs``) passed slack (42 items), clocks,
@@ -254,10 +261,27 @@ VDD and 1.41% on VSS. The hold buffers came out at 7.12% of the cell area on
 that layout, against 3.72% on cluster-route-6, with nothing else changed but
 the rows; the hold repair at the top varies that much between layouts.
 
-Figures of cluster-route-7
+Sign-off's crossing check on cluster-route-7 then found the APB request
+synchronizer's first stage at the end of a chain segment:
+
+.. code-block:: text
+
+   FAIL  crossings  fail synchroniser/u_apb_slave.request: ... stage 1 of 2 (u_apb_crossing.u_request_sync.first_stage)
+                    must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_17, u_apb_crossing.u_request_sync.q
+
+The stitch placed it last before the lockup latch into tile 0, so its output
+reached the latch as well as its second stage; at any other place in a chain
+it feeds the next flop's scan input, which the check accepts. The stitch now
+moves such a flop one place up the chain. The layout with only that change
+missed setup at SS by 4.4 ps in flat timing, at the requantizer's multiply
+(``u_odd_lane.high_product[33]``), which synthesis had left with 1 ps and
+which had come out between +3.9 and 0 ps on the layouts before. With a setup
+margin of 15 ps in the top's repair it has +26.9 ps (cluster-route-8).
+
+Figures of cluster-route-8
 --------------------------
 
-The own checks on cluster-route-7:
+The own checks on cluster-route-8:
 
 .. list-table::
    :header-rows: 1
@@ -269,32 +293,32 @@ The own checks on cluster-route-7:
      - 669.06 x 334.53 um
      - floorplan
    * - cells
-     - 35,294 (19,100 synthesized)
+     - 34,386 (19,100 synthesized)
      - ``make cluster-targets``
    * - standard-cell area
-     - 4,623 um2
+     - 4,552 um2
      - ``make cluster-targets``
    * - utilization, cells and tiles over the core
      - 55.2%
      - ``make cluster-targets``
    * - SLVT share
-     - 8.4%
+     - 7.5%
      - ``make cluster-targets``
    * - hold buffers
-     - 3,927 cells, 7.12% of the cell area
+     - 3,514 cells, 6.34% of the cell area
      - ``make cluster-targets``
    * - clock-pin slew, worst
-     - 73.1 ps at SS, 64.5 ps at FF
+     - 71.4 ps at SS, 58.4 ps at FF
      - ``make cluster-clock-slew``
    * - flat timing, func, SS
-     - setup 0.0 ps (lockup-latch borrowing), hold +16.7 ps; boundary hold +60.4 ps
+     - setup +26.9 ps, hold +9.4 ps; boundary setup +55.6 ps, boundary hold +44.7 ps
      - ``make flat-timing``
    * - flat timing, FF
-     - hold +9.3 ps in both modes; boundary hold +20.7 ps
+     - hold +5.7 ps in both modes; boundary hold +8.0 ps
    * - IR drop, own check
-     - VDD 0.87%, VSS 1.41% (instance powers of cluster-route-6's workload run)
+     - VDD 0.81%, VSS 1.41% (instance powers of cluster-route-8's own workload run)
    * - B0 dry run
-     - 176 instances (0.50%), hold buffers 7.24%, no transition over 100 ps
+     - 311 instances (0.90%), hold buffers 6.53%, no transition over 100 ps; two frozen clock wires moved by the route
      - ``make cluster-b0-dry``
      - ``make cluster-ir``
      - ``make flat-timing``

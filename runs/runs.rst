@@ -208,13 +208,24 @@ corner: setup at SS and hold at FF.
      - fb0a7b9
      - top
      - GDS, whole sign-off
-     - RUN8_SETUP
-     - RUN8_HOLD
+     - 0.0 (flat)
+     - +9.3 (flat)
      - not read
      - 0
      - 4,623
      - 35,294
-     - RUN8_RESULT
+     - FAIL: crossings (synchronizer stage at a segment's end); stopped there
+   * - cluster-route-8
+     - 03c4635
+     - top
+     - GDS, whole sign-off
+     - RUN10_SETUP
+     - RUN10_HOLD
+     - not read
+     - 0
+     - 4,552
+     - 34,386
+     - RUN10_RESULT
 
 The records beside this table give the cause and fix of each: "First
 synthesis of the tile and the column count", "Tile through placement",

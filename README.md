@@ -9,7 +9,7 @@ two-lane requantizer, the APB4 registers and the layer sequencer. Weights
 arrive compressed (a trim code and a dictionary index for each weight) and are
 expanded in the tile. The cluster does 256 MACs a cycle.
 
-![Routed cluster: eight tiles around the central strip (run cluster-route-7)](runs/pictures/cluster_small.png)
+![Routed cluster: eight tiles around the central strip (run cluster-route-8)](runs/pictures/cluster_small.png)
 
 The design is **not signed off**. Revision A0 has had its first full pass:
 both levels are routed to GDS and have had a whole `signoff run` in both modes
@@ -21,31 +21,31 @@ its whole run was in progress when these figures were written. The B0 ECO
 exists only as a dry run.
 RTL freeze is declared below. Each figure names its run; the run records are
 in [runs/](runs/runs.rst), and the figures of this README come from commit
-fb0a7b9 (layouts tile-route-4 and cluster-route-7).
+03c4635 (layouts tile-route-4 and cluster-route-8).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile: setup +33.5 ps at SS, hold +10.6 ps at FF (sign-off); top: setup 0.0 ps, hold +5.6 ps (sign-off, cluster-route-6) | tile-route-4, cluster-route-7 |
-| flat timing across both levels | no negative slack | setup 0.0 ps at SS (lockup-latch borrowing), hold +9.3 ps at FF; tile boundary hold +20.7 ps | cluster-route-7, `make flat-timing` |
+| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile: setup +33.5 ps at SS, hold +10.6 ps at FF (sign-off); top: setup 0.0 ps, hold +5.6 ps (sign-off, cluster-route-6) | tile-route-4, cluster-route-8 |
+| flat timing across both levels | no negative slack | setup +26.9 ps at SS, hold +5.7 ps at FF; tile boundary setup +55.6 ps, hold +8.0 ps | cluster-route-8, `make flat-timing` |
 | MACs a cycle | 32 x columns (256 at 8 columns) | 256.00 in every output tile's compute window; 169.4 over the layer against the formula's 168.7 | bench workload |
 | columns | 4 to 8 | 8, set from the first synthesis | first synthesis |
 | tile cells | about 26,000 | 19,978 synthesized, 23,501 routed | tile-route-4 |
-| top cells | about 15,000 | 19,100 synthesized, 35,294 routed with scan, tree, repair and hold buffers | cluster-route-7 |
+| top cells | about 15,000 | 19,100 synthesized, 34,386 routed with scan, tree, repair and hold buffers | cluster-route-8 |
 | tile utilization | 52% | 51.5% (sign-off, taps counted), 50.6% without taps | tile-route-4 |
 | tile outline | about 1.7:1 | die 158.22 x 93.96 um, core 156.06 x 91.80 um | tile-route-4 |
-| top outline | about 2:1 | die and core 669.06 x 334.53 um | cluster-route-7 |
-| plain channels | at most 12 um | 7.96 to 11.99 um | cluster-route-7, `make cluster-targets` |
-| SLVT share | at most 32% of cells | tile 5.6%, top 8.4% | tile-route-4, cluster-route-7 |
+| top outline | about 2:1 | die and core 669.06 x 334.53 um | cluster-route-8 |
+| plain channels | at most 12 um | 7.96 to 11.99 um | cluster-route-8, `make cluster-targets` |
+| SLVT share | at most 32% of cells | tile 5.6%, top 7.5% | tile-route-4, cluster-route-8 |
 | tile latency | at most 16 cycles | 16 (RTL assertion, every bench run) | bench |
 | spine latency | at most 4 cycles, equal for all tiles | 4 (RTL assertion, every bench run) | bench |
-| max transition | 150 ps (A0), clocks 100 ps | every electrical item passes at both levels; clock pins at most 51.3 ps (tile) and 73.1 ps (top) at SS | tile-route-4, cluster-route-7 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top: sign-off 3.78% and 3.93% (a fault of the check, see below), own check 0.87% (VDD) and 1.41% (VSS) | tile-route-4, cluster-route-7 |
-| hold buffers | at most 8% of cell area after B0 | tile 1.06% at A0, 1.09% after the B0 dry run; top 7.12% at A0, 7.24% after the dry run | tile-route-4, cluster-route-7 |
-| B0 instances touched | at most 5% a level | tile 0.87%, top 0.50% (dry run) | tile-route-4, cluster-route-7 |
+| max transition | 150 ps (A0), clocks 100 ps | every electrical item passes at both levels; clock pins at most 51.3 ps (tile) and 71.4 ps (top) at SS | tile-route-4, cluster-route-8 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.29% (sign-off); top: sign-off 3.78% and 3.93% (a fault of the check, see below), own check 0.81% (VDD) and 1.41% (VSS) | tile-route-4, cluster-route-8 |
+| hold buffers | at most 8% of cell area after B0 | tile 1.06% at A0, 1.09% after the B0 dry run; top 6.34% at A0, 6.53% after the dry run | tile-route-4, cluster-route-8 |
+| B0 instances touched | at most 5% a level | tile 0.87%, top 0.90% (dry run) | tile-route-4, cluster-route-8 |
 | coverage | 90% of lines and branches | top 99.33% and 98.38%, tile 100% and 96.88% | sign-off coverage |
-| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS; top A0: not signed off (see below); B0 not run | tile-route-4, cluster-route-7 |
+| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS; top A0: not signed off (see below); B0 not run | tile-route-4, cluster-route-8 |
 
 ## What is closed and what is open
 
@@ -68,28 +68,30 @@ Open:
   on the M6 nodes at the tile's centre and reads 3.8% on VDD and 3.9% on VSS
   against the top's 1.6%. That is a fault of the check, listed in
   `signoff/pending` with its figures; `make cluster-ir`, which spreads each
-  tile's current over the top's vias onto its pins, stands in and reads 0.87%
-  and 1.41% (cluster-route-7).
+  tile's current over the top's vias onto its pins, stands in and reads 0.81%
+  and 1.41% (cluster-route-8).
 - Revision B0 has not started beyond the dry run of its ECO script. The
   script writes no B0 netlist, nothing proves B0 equal to A0, there is no B0
   sign-off configuration, and it judges setup under the flow's constraints
   instead of the sign-off modes (on cluster-route-6 it read -4.8 ps there,
-  where sign-off passed).
+  where sign-off passed). Its detailed route can move the wiring of a frozen
+  clock net, which it reports (two nets on cluster-route-8) but does not
+  prevent.
 - The specification says a weight packet with too many sets stalls the
   stream; the weight router keeps a fence credit and lets it through. This
   was found by reading, no run sends such a packet, and one of the two must
   change.
-- The top has 35,294 cells after layout (19,100 synthesized) against the
+- The top has 34,386 cells after layout (19,100 synthesized) against the
   requirements' 15,000; the locked limits plan 30,000 (`locked_planned_cells`
   in `signoff/pending`). Most of the difference is scan, the tree, repair and
-  3,927 hold buffers.
-- Margins are thin: setup at the top is met with 0.0 ps where a lockup latch
-  borrows time and with about 1 ps at the requantizer's multiply; hold at the
-  top had 5.6 ps in sign-off on cluster-route-6; the top's hold buffers take
-  7.2% of its cell area against the 8% budget after B0, and vary between 3.7%
-  and 7.1% from one layout to the next; the own IR check leaves VSS 0.19
-  points under its limit; the tile's channels are 4.6 um against the plan's
-  6 um.
+  3,514 hold buffers.
+- Margins are thin: the requantizer's multiply left synthesis 1 ps and
+  needs the top's repair to aim 15 ps high; flat hold at the top has 5.7 ps
+  at FF, and the B0 dry run found 0.7 ps under B0's uncertainty; the top's
+  hold buffers take 6.5% of its cell area after B0 against 8%, and vary
+  between 3.7% and 7.1% from one layout to the next; the own IR check leaves
+  VSS 0.19 points under its limit; the tile's channels are 4.6 um against the
+  plan's 6 um.
 - `make signoff` has not been run end to end in one invocation; every step in
   it has been run on its own on the layouts named above.
 
