@@ -104,10 +104,10 @@ Runs
    * - cluster-route-8
      - 03c4635
      - synchronizer stages off segment ends, setup margin 15 ps
-     - +26.9 (flat)
-     - +5.7 (flat)
+     - +40.5 (sign-off)
+     - +3.8 (sign-off)
      - 0
-     - see "Figures of cluster-route-8"
+     - SIGNOFF OPEN: 28 pass, ir open on its 'tool:' row
 
 The partial sign-off of cluster-route-1 (``--only
 logic,layout,timing,gatesim,lvs``) passed slack (42 items), clocks,
@@ -280,6 +280,12 @@ margin of 15 ps in the top's repair it has +26.9 ps (cluster-route-8).
 
 Figures of cluster-route-8
 --------------------------
+
+Its whole sign-off (``runs/signoff_excerpts.rst``; figures in
+``runs/signoff.csv``) gave SIGNOFF OPEN: 28 checks passed, DRC (2,170 s on 456
+windows) and LVS among them, and only the IR item is open on its pending row.
+Sign-off's setup at SS is +40.5 ps and its hold at FF +3.8 ps, and the
+cluster draws 706 mW on the workload.
 
 The own checks on cluster-route-8:
 

@@ -219,19 +219,20 @@ corner: setup at SS and hold at FF.
      - 03c4635
      - top
      - GDS, whole sign-off
-     - RUN10_SETUP
-     - RUN10_HOLD
+     - +40.5 (sign-off)
+     - +3.8 (sign-off)
      - not read
      - 0
      - 4,552
      - 34,386
-     - RUN10_RESULT
+     - SIGNOFF OPEN: 28 pass, ir open (tool fault)
 
 The records beside this table give the cause and fix of each: "First
 synthesis of the tile and the column count", "Tile through placement",
 "Cluster top through placement", "Tile through routing and the first
 whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
-and its first whole sign-off" and "B0 dry run on the A0 databases". For the
+and its first whole sign-off" and "B0 dry run on the A0 databases"; "Sign-off
+excerpts" holds the verdict lines of the last whole run of each level. For the
 top, setup and hold are those of sign-off where its run passed slack, and
 otherwise of flat timing on the flow's parasitics; figures of the top rest on
 the tile's timing views, written from the routed tile.

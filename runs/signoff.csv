@@ -20,20 +20,20 @@ mxu_cluster,bench_streamed_k4096_p32_bound,256
 mxu_cluster,bench_streamed_k4096_p32_macs_per_cycle,256
 mxu_cluster,bench_window_end_ns,19053
 mxu_cluster,bench_window_start_ns,6671
-mxu_cluster,cell_area_um2,4466.5
-mxu_cluster,core_area_um2,158788
+mxu_cluster,cell_area_um2,4551.86
+mxu_cluster,core_area_um2,136027
 mxu_cluster,die_area_um2,223821
 mxu_cluster,excepted_endpoints,8030
 mxu_cluster,exceptions,12
-mxu_cluster,hold_slack_ns,0.005593
+mxu_cluster,hold_slack_ns,0.003779
 mxu_cluster,macs_per_cycle_per_column,32
 mxu_cluster,max_delays_ns,16
 mxu_cluster,period_ns,1
-mxu_cluster,power_mw,705.943
-mxu_cluster,setup_slack_ns,0
+mxu_cluster,power_mw,705.954
+mxu_cluster,setup_slack_ns,0.040532
 mxu_cluster,synth_cells,19258
 mxu_cluster,timed_endpoints,22946
-mxu_cluster,wire_length_um,407558
+mxu_cluster,wire_length_um,411468
 mxu_tile,bench_columns,8
 mxu_tile,bench_cycles,19340
 mxu_tile,bench_latency_cycles,35

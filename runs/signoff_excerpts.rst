@@ -1,0 +1,89 @@
+Sign-off excerpts
+=================
+
+The verdict lines of the last whole ``signoff run`` of each level, as the
+command printed them (notes and most item lines left out).
+
+Tile, tile-route-4 (``signoff run signoff/mxu_tile.toml --record``)
+--------------------------------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  lvs          7 of 7 items passed, 78 s
+   PASS  crossings    2 of 2 items passed, 195 s
+   PASS  grid         7 of 7 items passed, 207 s
+   PASS  routing      6 of 6 items passed, 413 s
+   PASS  equiv        6 of 6 items passed, 727 s
+   PASS  electrical   13 of 13 items passed, 785 s
+   PASS  parasitics   3 of 3 items passed, 786 s
+   PASS  slack        36 of 36 items passed, 787 s
+   PASS  corners      11 of 11 items passed, 787 s
+   PASS  power        3 of 3 items passed, 895 s
+   PASS  exceptions   3 of 3 items passed, 910 s
+   PASS  constrained  19 of 19 items passed, 910 s
+   PASS  clocks       10 of 10 items passed, 910 s
+   PASS  sdc          22 of 22 items passed, 910 s
+   PASS  macros       11 of 11 items passed, 999 s
+   PASS  rtl          7 of 7 items passed, 1060 s
+   PASS  bench        14 of 14 items passed, 1139 s
+   PASS  ir           2 of 2 items passed, 1147 s
+   PASS  coverage     3 of 3 items passed, 1185 s
+   PASS  drc          3 of 3 items passed, 1329 s
+   PASS  gatesim      22 of 22 items passed, 1484 s
+   PASS  mutants      2 of 2 items passed, 1512 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        the design's goal.claimed (256) is not judged; no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, cluster-route-8 (``signoff run signoff/mxu_cluster.toml --record``)
+-------------------------------------------------------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 31 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  parasitics   3 of 3 items passed, 110 s
+   PASS  electrical   13 of 13 items passed, 110 s
+   PASS  slack        42 of 42 items passed, 111 s
+   PASS  corners      11 of 11 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  placement    4 of 4 items passed, 156 s
+   PASS  crossings    6 of 6 items passed, 165 s
+   PASS  bench        15 of 15 items passed, 272 s
+   PASS  clocks       16 of 16 items passed, 278 s
+   PASS  constrained  19 of 19 items passed, 278 s
+   PASS  exceptions   3 of 3 items passed, 278 s
+   PASS  sdc          23 of 23 items passed, 279 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  grid         7 of 7 items passed, 428 s
+   PASS  power        4 of 4 items passed, 448 s
+   PASS  macros       7 of 7 items passed, 515 s
+   PASS  gatesim      22 of 22 items passed, 550 s
+   PASS  rtl          7 of 7 items passed, 556 s
+   PASS  lvs          7 of 7 items passed, 690 s
+   OPEN  ir           0 of 2 items passed, 1176 s
+           fail drop/VDD: 3.7849 % (at most 1.6), 26.5 mV at g_tile[1].u_tile (249.27, 287.055) [open: tool: the ir check puts each hardened tile's 86.8 
+           fail drop/VSS: 3.9316 % (at most 1.6), 27.5 mV at g_tile[4].u_tile (83.094, 47.817) [open: tool: the ir check puts each hardened tile's 86.8 m
+   PASS  routing      6 of 6 items passed, 1221 s
+   PASS  mutants      2 of 2 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 2170 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mxu_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record

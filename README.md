@@ -14,11 +14,9 @@ expanded in the tile. The cluster does 256 MACs a cycle.
 The design is **not signed off**. Revision A0 has had its first full pass:
 both levels are routed to GDS and have had a whole `signoff run` in both modes
 at every corner. The tile's A0 layout passes (SIGNOFF PASS, run tile-route-4).
-The top's whole run on cluster-route-6 gave SIGNOFF OPEN: 28 checks pass and
-only the IR item is open, on a pending row for a fault of the check.
-Cluster-route-7 then moved the stream channel's rows for the own IR check, and
-its whole run was in progress when these figures were written. The B0 ECO
-exists only as a dry run.
+The top's last whole run (cluster-route-8) gives SIGNOFF OPEN: 28 checks
+pass, DRC and LVS among them, and only the IR item is open, on a pending row
+for a fault of the check (see below). The B0 ECO exists only as a dry run.
 RTL freeze is declared below. Each figure names its run; the run records are
 in [runs/](runs/runs.rst), and the figures of this README come from commit
 03c4635 (layouts tile-route-4 and cluster-route-8).
@@ -27,7 +25,7 @@ in [runs/](runs/runs.rst), and the figures of this README come from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile: setup +33.5 ps at SS, hold +10.6 ps at FF (sign-off); top: setup 0.0 ps, hold +5.6 ps (sign-off, cluster-route-6) | tile-route-4, cluster-route-8 |
+| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C | tile: setup +33.5 ps at SS, hold +10.6 ps at FF (sign-off); top: setup +40.5 ps at SS, hold +3.8 ps at FF (sign-off) | tile-route-4, cluster-route-8 |
 | flat timing across both levels | no negative slack | setup +26.9 ps at SS, hold +5.7 ps at FF; tile boundary setup +55.6 ps, hold +8.0 ps | cluster-route-8, `make flat-timing` |
 | MACs a cycle | 32 x columns (256 at 8 columns) | 256.00 in every output tile's compute window; 169.4 over the layer against the formula's 168.7 | bench workload |
 | columns | 4 to 8 | 8, set from the first synthesis | first synthesis |
@@ -45,7 +43,7 @@ in [runs/](runs/runs.rst), and the figures of this README come from commit
 | hold buffers | at most 8% of cell area after B0 | tile 1.06% at A0, 1.09% after the B0 dry run; top 6.34% at A0, 6.53% after the dry run | tile-route-4, cluster-route-8 |
 | B0 instances touched | at most 5% a level | tile 0.87%, top 0.90% (dry run) | tile-route-4, cluster-route-8 |
 | coverage | 90% of lines and branches | top 99.33% and 98.38%, tile 100% and 96.88% | sign-off coverage |
-| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS; top A0: not signed off (see below); B0 not run | tile-route-4, cluster-route-8 |
+| sign-off | SIGNOFF PASS at both levels, A0 and B0 | tile A0: SIGNOFF PASS; top A0: SIGNOFF OPEN (IR item on a 'tool:' row); B0 not run | tile-route-4, cluster-route-8 |
 
 ## What is closed and what is open
 
@@ -86,8 +84,9 @@ Open:
   in `signoff/pending`). Most of the difference is scan, the tree, repair and
   3,514 hold buffers.
 - Margins are thin: the requantizer's multiply left synthesis 1 ps and
-  needs the top's repair to aim 15 ps high; flat hold at the top has 5.7 ps
-  at FF, and the B0 dry run found 0.7 ps under B0's uncertainty; the top's
+  needs the top's repair to aim 15 ps high; hold at the top has 3.8 ps in
+  sign-off and 5.7 ps flat at FF, and the B0 dry run found 0.7 ps under B0's
+  uncertainty; the top's
   hold buffers take 6.5% of its cell area after B0 against 8%, and vary
   between 3.7% and 7.1% from one layout to the next; the own IR check leaves
   VSS 0.19 points under its limit; the tile's channels are 4.6 um against the
