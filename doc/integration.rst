@@ -616,9 +616,9 @@ The following stay open in this release:
   straps meets a supply pin of the tile's abstract. The item stays on a
   'tool:' row of the pending list, and our own check, which spreads each
   tile's current over those vias, reads 0.92% on VDD and 1.47% on VSS.
-- Cluster mutant 90 survives. It delays the requantizer's refill by four
-  cycles after a long stall of ``out_tready``, a timing the specification
-  does not give, so no test and no proof covers it.
+- Cluster mutant 90 survives. It makes the requantizer's stage 2 wait for
+  stage 3, which by reading shows only where a gap splits the words of one
+  output beat; no bench run reaches that cycle, and no proof was made.
 - The SRAM models have a typical view only, so every SS and FF figure on an
   SRAM path, and the SRAMs' share of power and IR drop, are estimates (see
   Estimates above).

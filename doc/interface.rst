@@ -294,7 +294,8 @@ Requests that meet
      - the flag ends set
    * - out_tready low
      - the requantizer and the drain stall, and the next output tile waits
-       until the drain has finished
+       until the drain has finished; the requantizer's empty stages still take
+       drain words (see the specification, Throughput)
 
 Tile ports
 ==========

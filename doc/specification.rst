@@ -418,6 +418,15 @@ rate only when P is 32 or more: its rate is bounded by
 ``256 P / max(P, 32)``. For example, K = 4,096 at P = 8 runs at about 64 MACs a
 cycle.
 
+The requantizer's five stages are elastic: an empty stage takes the word
+before it even while ``out_tready`` is low, and the packer holds one waiting
+beat and three pairs of the next. So a long stall at the end of an output
+tile adds no gap of its own. Say ``out_tready`` falls while at most two beats
+of output tile t are left, and stays low until at least L cycles after output
+tile t+1's last vector was taken. Then, with ``out_tready`` high from there on,
+tile t+1's first beat leaves at most 4 cycles after tile t's last beat, the
+spacing of beats within a drain.
+
 Pipeline and latencies
 ======================
 

@@ -50,8 +50,8 @@ it or a proof that no legal input at the ports shows it, except mutant 90.
    * - cluster 90
      - ``mxu_requantizer.sv:48``, ``!stage_valid[i]`` stuck at 0 in a
        stage's ready, so an empty stage waits for the stage after it
-     - still survives: a probe shows it at the ports, but only as a
-       timing that the specification does not give (see below)
+     - still survives: it changes stage 2 alone, and no bench run reaches
+       the one cycle where it differs (see below)
    * - cluster 106, 108, 109
      - ``mxu_tile_control.sv:139``, stage 7 (tile 7, and tile 3 through an
        inverted reset term) or stage 3 (tile 7) of the first-set delay line
@@ -145,62 +145,43 @@ does not hide a fault.
 Survivor
 ~~~~~~~~
 
-Mutant 90 (cluster) still survives, and no test was added for it. With the
-mutant every stage's ready is the packer's ready, so the five stages of the
-requantizer move only together and an empty stage waits for the stage after
-it. The RTL and the mutant differ only in a cycle where the packer refuses a
-pair, that is while it holds a beat and has three pairs of the next one. A
-beat waits at most two cycles unless ``out_tready`` is low for three cycles
-in a row, so with shorter stalls the two match in every cycle. As far as we
-can tell the drain words of one output tile follow each other with no gap,
-so the stalled stages are full in both. The mutant then shows only when an
-output tile's last word waits in stage 4 while the next output tile's drain
-starts.
+Mutant 90 (cluster) still survives. An earlier version of this record read
+it as a change to every stage's ready; it is not. The mutants run's own
+netlist (``build/signoff/mut_stall/mutants/mutated.v``) applies it to stage 2
+alone, so that stage 2's ready becomes stage 3's. The two designs then differ
+only in a cycle where stage 3 holds a word that cannot move (stage 4 full and
+the packer refusing), stage 2 is empty and stage 1 holds a word: the RTL moves
+that word into stage 2 and the mutant keeps it in stage 1.
 
-We ran that case as a probe in the four-state simulator
-(``build/m90_probe``, with a bench change that is not committed): one layer
-with P = 4, S = 2 and three output tiles, with ``out_tready`` held low for
-300 cycles from the 30th beat taken. The stall covers the end of output
-tile 0, the compute window of output tile 1 and the start of its drain.
-By our reading of the RTL, the real requantizer takes the first four words
-of output tile 1 into stages 0 to 3 during the stall and the mutant takes
-none, which matches the four cycles below. Every beat was exact and both
-runs ended in BENCH PASS, but with the mutant output tile 1 leaves four
-cycles later, and ``act_tready`` rises four cycles later for output tile 2.
+By our reading of the RTL that cycle needs a gap between two words of one
+output beat at the requantizer's input, and nothing was found that makes one.
+The packer refuses only while it holds a waiting beat and three pairs of the
+next, so a stalled stage 4 holds a beat's fourth pair and a stalled stage 3
+the next beat's first pair. Stage 2 is then empty only if that beat's second
+word came later than its first. The four words of a beat are the four words
+of one tile and position. The tile's drain keeps three words issued ahead of
+its port, and the arbiter's slice holds two more, so those four words follow
+each other. This is reasoning, not a proof. A simulation probe (a copy of the
+requantizer that prints that cycle, in ``build/m90``, not committed) found it
+in none of the twelve bench runs in the four-state simulator.
 
-.. list-table::
-   :header-rows: 1
+The bench's stall run now checks a figure that the specification gives since
+this change (Throughput): after a long stall at the end of an output tile,
+the next output tile's first beat leaves at most 4 cycles after the stalled
+tile's last beat. On the RTL the gap is 4 cycles, in Verilator (sign-off run
+``build/signoff/bench_stall``, 12 of 12 runs passed) and in the four-state
+simulator. The check fails on a requantizer whose every stage waits for the
+one after it: there the gap is 8 cycles (``BENCH FAIL ... long stall: output
+tile 1's first beat 8 cycles after output tile 0's last, more than 4``). The
+drawn mutant, on stage 2 alone, gives 4 cycles there too and survives the
+check, so it stays listed. The mutants run after the change
+(``signoff run signoff/mxu_cluster.toml --only mutants -j 4``, folder
+``build/signoff/mut_stall``) drew the same mutants and the same survivors as
+``mut_cluster``: 5, 13, 90, 107, 109 and 110.
 
-   * - event (cycle)
-     - RTL
-     - mutant 90
-   * - output tile 1, first beat
-     - 2,558
-     - 2,562
-   * - output tile 1, last beat
-     - 2,682
-     - 2,686
-   * - output tile 2, first vector
-     - 2,677
-     - 2,681
-   * - layer span
-     - 745
-     - 749
-
-So a legal input at the ports shows the mutant, and a proof that it cannot
-be seen does not exist. The specification does not give either cycle under
-back-pressure, though. It says that the requantizer and the drain stall while
-``out_tready`` is low, that the next output tile waits until the drain has
-finished, and that an output tile takes longer while ``out_tready`` is low,
-with no bound. It does not say how many words the requantizer takes during a
-stall. The one figure that the specification gives under back-pressure, in
-its Throughput section, is that a layer still reaches the layer-level rate
-with ``out_tready`` high in one cycle of every three. That pattern never has
-three low cycles in a row, so it cannot show the mutant. The stall run (``+test=stall +seed=7``) already checks that figure.
-Run in the probe folder, it gave 87,725 cycles and 28.13 MACs a cycle against
-the formula's 28.02 on both the RTL and the mutant. A test for the probe's
-four cycles would check a requirement that the specification does not have,
-so we stopped there.
+The earlier probe of this record ran the every-stage version by mistake. Its
+table (output tile 1 four cycles later after a 300-cycle stall) describes
+that version, not mutant 90.
 
 Result
 ~~~~~~
@@ -235,9 +216,11 @@ count. Tile 15 and 27 are therefore caught only by an extra bench.
 Known weaknesses
 ----------------
 
-* Cluster mutant 90 survives, with no test and no proof. A probe shows it
-  at the ports as a delay of four cycles after a long stall, which the
-  specification neither gives nor bounds (see Survivor).
+* Cluster mutant 90 survives, with no killing test and no proof. It changes
+  stage 2's ready alone and differs from the RTL only where a gap splits the
+  words of one output beat, which by reading does not happen and which no
+  bench run reaches (see Survivor). The new long-stall check catches the
+  same change on every stage, not on stage 2 alone.
 * Tile mutants 15 and 27 are caught only by the tile testbench, which does
   not count at a release. The proofs of cluster mutants 5, 13, 106, 108 and
   109 run outside CI and do not change the mutants check's figures.

@@ -14,6 +14,9 @@ package mxu_bench_pkg;
   localparam int DRAIN_WORDS = CHANNELS / 2;
   localparam int BEATS_PER_POSITION = CHANNELS / 8;
   localparam int LATENCY_LIMIT = 35;
+  // Spacing of output beats within a drain, four words a beat at one word a cycle; after a long stall
+  // at the end of an output tile the next one's first beat follows within it (specification, Throughput)
+  localparam int STALL_REFILL_GAP = 4;
   localparam int SPINE_STAGES = 4;
   localparam int TILE_LATENCY = 16;
 

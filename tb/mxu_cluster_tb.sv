@@ -1362,6 +1362,9 @@ module mxu_cluster_tb;
     layer_spec layer;
     int shapes[4][3] = '{'{8, 64, 3}, '{30, 16, 2}, '{3, 3, 2}, '{20, 40, 2}};
     longint span;
+    longint stall_start;
+    longint stall_end;
+    longint gap;
     real rate;
     ready_mode = READY_STRETCH;
     stretch_level = 1'b1;
@@ -1394,6 +1397,36 @@ module mxu_cluster_tb;
     if (rate < formula_rate(layer))
       fail($sformatf("layer rate %0.2f with out_tready high one cycle in three is below the specification's %0.2f",
                      rate, formula_rate(layer)));
+
+    // A long stall across the end of an output tile. The requantizer's empty stages take the next
+    // output tile's first drain words while out_tready is low, so once it is high again that tile's
+    // first beat follows the stalled tile's last beat within the specification's bound.
+    ready_mode = READY_ALWAYS;
+    layer = make_layer(4, 2, 3, PROFILE_NORMAL);
+    finish_layer(layer);
+    send_weights(layer);
+    send_vectors(layer);
+    stall_start = beats_out + layer.positions * BEATS_PER_POSITION - 2;
+    launch(layer);
+    wait (beats_out >= stall_start);
+    ready_mode = READY_LOW;
+    repeat (300)
+      @(posedge core_clk);
+    ready_mode = READY_ALWAYS;
+    stall_end = cycle;
+    wait_outputs();
+    if (!first_beat_cycle.exists(tile_key(layer.id, 1)) || !last_beat_cycle.exists(tile_key(layer.id, 0))) begin
+      fail("long stall: output tiles 0 and 1 did not both leave");
+    end else if (!last_vector_cycle.exists(tile_key(layer.id, 1))
+                 || stall_end - last_vector_cycle[tile_key(layer.id, 1)] < LATENCY_LIMIT) begin
+      fail("long stall: out_tready rose less than the pipeline latency after output tile 1's last vector");
+    end else begin
+      gap = first_beat_cycle[tile_key(layer.id, 1)] - last_beat_cycle[tile_key(layer.id, 0)];
+      note($sformatf("long stall: output tile 1's first beat %0d cycles after output tile 0's last", gap));
+      if (gap > STALL_REFILL_GAP)
+        fail($sformatf("long stall: output tile 1's first beat %0d cycles after output tile 0's last, more than %0d",
+                       gap, STALL_REFILL_GAP));
+    end
 
     ready_mode = READY_ALWAYS;
     settle_and_check();
