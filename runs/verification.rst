@@ -176,8 +176,9 @@ tile 1's first beat 8 cycles after output tile 0's last, more than 4``). The
 drawn mutant, on stage 2 alone, gives 4 cycles there too and survives the
 check, so it stays listed. The mutants run after the change
 (``signoff run signoff/mxu_cluster.toml --only mutants -j 4``, folder
-``build/signoff/mut_stall``) drew the same mutants and the same survivors as
-``mut_cluster``: 5, 13, 90, 107, 109 and 110.
+``build/signoff/mut_stall``) left the same survivors as the release-1.0 run:
+5, 13, 90, 107, 109 and 110, the last three being 106, 108 and 109 of
+``mut_cluster`` under the release draw's numbers.
 
 The earlier probe of this record ran the every-stage version by mistake. Its
 table (output tile 1 four cycles later after a 300-cycle stall) describes
