@@ -616,9 +616,10 @@ The following stay open in this release:
   straps meets a supply pin of the tile's abstract. The item stays on a
   'tool:' row of the pending list, and our own check, which spreads each
   tile's current over those vias, reads 0.92% on VDD and 1.47% on VSS.
-- Cluster mutant 90 survives. It makes the requantizer's stage 2 wait for
-  stage 3, which by reading shows only where a gap splits the words of one
-  output beat; no bench run reaches that cycle, and no proof was made.
+- Cluster mutant 90 survives the mutants check. It makes the requantizer's
+  stage 2 wait for stage 3. Proofs added after this release show that no
+  input at the ports reaches the cycle where it differs, resting on one rule
+  argued by reading: a tile's drain starts only while idle.
 - The SRAM models have a typical view only, so every SS and FF figure on an
   SRAM path, and the SRAMs' share of power and IR drop, are estimates (see
   Estimates above).

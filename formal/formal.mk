@@ -43,16 +43,27 @@ $(FORMAL_MUTANTS)/line_first_inverted.sv: rtl/mxu_tile_control.sv
 $(FORMAL_MUTANTS)/valid_reset.sv: rtl/mxu_tile_control.sv
 	$(call tile_control_mutant,"s/^      valid_q <= 1'b0;$$/      valid_q <= sp_valid;/")
 
-formal-mutants: $(TILE_CONTROL_MUTANTS)
+# Requantizer stage 2 waiting for stage 3 even when empty (cluster mutant 90)
+$(FORMAL_MUTANTS)/requantizer_stage2.sv: rtl/mxu_requantizer.sv
+	mkdir -p $(FORMAL_MUTANTS)
+	sed -e 's/^module mxu_requantizer$$/module mxu_requantizer_mutant/' \
+	    -e "s/^    assign stage_ready\[i\] = !stage_valid\[i\] || stage_ready\[i+1\];$$/    assign stage_ready[i] = (i == 2 ? 1'b0 : !stage_valid[i]) || stage_ready[i+1];/" $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 2
+
+formal-mutants: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	mkdir -p $(FORMAL_BUILD)
 	$(call run_proof,apb_wait_count.sby,mutant)
 	$(call run_proof,tile_control_line_first.sby,stage3)
 	$(call run_proof,tile_control_line_first.sby,stage7)
 	$(call run_proof,tile_control_valid_reset.sby,mutant)
+	$(call run_proof,requantizer_stage2.sby,mutant)
+	$(call run_proof,drain_beat.sby,rule)
 
-formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS)
+formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	mkdir -p $(FORMAL_BUILD)
 	$(call run_bad_proof,apb_wait_count.sby,bad_input)
 	$(call run_bad_proof,tile_control_line_first.sby,bad_input)
 	$(call run_bad_proof,tile_control_valid_reset.sby,bad_input)
 	$(call run_bad_proof,tile_control_valid_reset.sby,bad_under_rule)
+	$(call run_bad_proof,requantizer_stage2.sby,bad_input)
+	$(call run_bad_proof,drain_beat.sby,bad_input)

@@ -31,7 +31,9 @@ The last mutants runs (``signoff run ... --only mutants -j 2``, folders
 ``build/signoff/mut_cluster`` and ``build/signoff/mut_tile``) drew the
 survivors below. Earlier survivors that a port can show (18, 22 and 32 at the
 cluster) already have better tests. Each survivor now has a test that kills
-it or a proof that no legal input at the ports shows it, except mutant 90.
+it or a proof that no legal input at the ports shows it. The proof of mutant
+90 rests on one rule that is argued by reading and a simulation probe, not
+proven (see Mutant 90).
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +52,8 @@ it or a proof that no legal input at the ports shows it, except mutant 90.
    * - cluster 90
      - ``mxu_requantizer.sv:48``, ``!stage_valid[i]`` stuck at 0 in a
        stage's ready, so an empty stage waits for the stage after it
-     - still survives: it changes stage 2 alone, and no bench run reaches
-       the one cycle where it differs (see below)
+     - proofs ``requantizer_stage2`` (mutant) and ``drain_beat`` (rule),
+       under one input rule argued by reading (see Mutant 90)
    * - cluster 106, 108, 109
      - ``mxu_tile_control.sv:139``, stage 7 (tile 7, and tile 3 through an
        inverted reset term) or stage 3 (tile 7) of the first-set delay line
@@ -100,7 +102,8 @@ Proofs
 ``abc pdr``. It is not part of CI. Each proof puts the original module and a
 mutated copy side by side on the same inputs, resets both in the first cycle,
 starts every register at zero as the mutants check does, and asserts that
-they agree in every cycle. A proof passes only when the solver reports PASS,
+they agree in every cycle; ``drain_beat`` instead checks one rule on the
+original design alone. A proof passes only when the solver reports PASS,
 and each has a 600 s limit. The tile control mutants are written by one
 substitution on a renamed copy of the RTL, and the recipe stops if the
 substitution no longer matches.
@@ -123,6 +126,15 @@ substitution no longer matches.
    * - ``tile_control_valid_reset``
      - as above, with the rule below on the inputs
      - proved
+   * - ``requantizer_stage2``
+     - ``mxu_requantizer`` with its lanes and packer: every stage's valid,
+       last and load bits, ``drain_ready``, ``out_tvalid``, ``out_tlast`` and
+       ``tile_out_done``, with the beat rule below on the inputs
+     - proved in about 1 s
+   * - ``drain_beat``
+     - the eight tiles' ``mxu_tile_drain`` and ``mxu_drain_arbiter``: the
+       beat rule holds at the arbiter's output, given the start rule below
+     - proved in about 3 min
 
 The register files are replaced by a model with free read data in each copy.
 Their write data is therefore compared through its one other operand, the
@@ -140,45 +152,65 @@ proof fails.
 counterexample on a real fault: the wait counter's bit 2 stuck at 0, the
 delay line's first stage inverted, and the valid mutant without the input
 rule. The line-first inversion also fails under the input rule, so the rule
-does not hide a fault.
+does not hide a fault. The requantizer's proof fails without the beat rule
+(a gap inside a beat shows the mutant in 13 cycles), and ``drain_beat``
+fails when a tile's drain may start again before its last drain has handed
+over every word.
 
-Survivor
-~~~~~~~~
+Mutant 90
+~~~~~~~~~
 
-Mutant 90 (cluster) still survives. An earlier version of this record read
-it as a change to every stage's ready; it is not. The mutants run's own
-netlist (``build/signoff/mut_stall/mutants/mutated.v``) applies it to stage 2
-alone, so that stage 2's ready becomes stage 3's. The two designs then differ
-only in a cycle where stage 3 holds a word that cannot move (stage 4 full and
-the packer refusing), stage 2 is empty and stage 1 holds a word: the RTL moves
-that word into stage 2 and the mutant keeps it in stage 1.
+Mutant 90 (cluster) survives the mutants check and is covered by two proofs
+that rest on one rule argued by reading. An earlier version of this record
+read the mutant as a change to every stage's ready; it is not. The mutants
+run's own netlist (``build/signoff/mut_stall/mutants/mutated.v``) applies it
+to stage 2 alone, so that stage 2's ready becomes stage 3's. The two designs
+then differ only in a cycle where stage 3 holds a word that cannot move
+(stage 4 full and the packer refusing), stage 2 is empty and stage 1 holds a
+word: the RTL moves that word into stage 2 and the mutant keeps it in
+stage 1.
 
-By our reading of the RTL that cycle needs a gap between two words of one
-output beat at the requantizer's input, and nothing was found that makes one.
 The packer refuses only while it holds a waiting beat and three pairs of the
 next, so a stalled stage 4 holds a beat's fourth pair and a stalled stage 3
 the next beat's first pair. Stage 2 is then empty only if that beat's second
-word came later than its first. The four words of a beat are the four words
-of one tile and position. The tile's drain keeps three words issued ahead of
-its port, and the arbiter's slice holds two more, so those four words follow
-each other. This is reasoning, not a proof. A simulation probe (a copy of the
-requantizer that prints that cycle, in ``build/m90``, not committed) found it
-in none of the twelve bench runs in the four-state simulator.
+word came later than its first. Two proofs follow that argument:
 
-The bench's stall run now checks a figure that the specification gives since
-this change (Throughput): after a long stall at the end of an output tile,
-the next output tile's first beat leaves at most 4 cycles after the stalled
-tile's last beat. On the RTL the gap is 4 cycles, in Verilator (sign-off run
-``build/signoff/bench_stall``, 12 of 12 runs passed) and in the four-state
-simulator. The check fails on a requantizer whose every stage waits for the
-one after it: there the gap is 8 cycles (``BENCH FAIL ... long stall: output
-tile 1's first beat 8 cycles after output tile 0's last, more than 4``). The
-drawn mutant, on stage 2 alone, gives 4 cycles there too and survives the
-check, so it stays listed. The mutants run after the change
-(``signoff run signoff/mxu_cluster.toml --only mutants -j 4``, folder
-``build/signoff/mut_stall``) left the same survivors as the release-1.0 run:
-5, 13, 90, 107, 109 and 110, the last three being 106, 108 and 109 of
-``mut_cluster`` under the release draw's numbers.
+* ``requantizer_stage2`` takes as given the beat rule: ``drain_valid`` stays
+  high until its word is taken, and after a word that is not the fourth of
+  its beat (counting the words taken since reset), ``drain_valid`` is high
+  in the next cycle. Under that rule the original and the mutant agree in
+  every cycle.
+* ``drain_beat`` proves that the eight tile drains and the arbiter keep the
+  beat rule at ``drain_valid``. It takes as given the start rule: a tile's
+  drain starts only while it is idle, that is, with no read active and every
+  word of its last drain handed to the arbiter's slice. The drains' position
+  counters are cut to free values, which only decide when a drain ends (after
+  a position's fourth word), so the proof covers every layer size. Both sides
+  share one reset; in the cluster the tiles' and the top's resets come from
+  synchronizers of the same pin, which assert together and release after
+  the drains are idle.
+
+The start rule is not proven. By reading, the sequencer starts a drain only
+after an output tile's last set, and the next output tile's first vector
+waits for ``drain_done``, which rises once tile 7's drain has handed over its
+last word, after every other tile's. A copy of the tile drain that prints any
+start while the drain is busy (``build/m90``, not committed) printed none in
+the twelve bench runs in the four-state simulator. A copy of the requantizer
+that prints the one cycle where the mutant differs printed none either.
+
+The bench's stall run also checks a figure that the specification gives
+since this change (Throughput): after a long stall at the end of an output
+tile, the next output tile's first beat leaves at most 4 cycles after the
+stalled tile's last beat. On the RTL the gap is 4 cycles, in Verilator
+(sign-off run ``build/signoff/bench_stall``, 12 of 12 runs passed) and in the
+four-state simulator. The check fails on a requantizer whose every stage
+waits for the one after it: there the gap is 8 cycles (``BENCH FAIL ... long
+stall: output tile 1's first beat 8 cycles after output tile 0's last, more
+than 4``). Mutant 90 gives 4 cycles there too, as the proofs say it must. The
+mutants run after the change (``signoff run signoff/mxu_cluster.toml --only
+mutants -j 4``, folder ``build/signoff/mut_stall``) left the same survivors as
+the release-1.0 run: 5, 13, 90, 107, 109 and 110, the last three being 106,
+108 and 109 of ``mut_cluster`` under the release draw's numbers.
 
 The earlier probe of this record ran the every-stage version by mistake. Its
 table (output tile 1 four cycles later after a 300-cycle stall) describes
@@ -217,11 +249,10 @@ count. Tile 15 and 27 are therefore caught only by an extra bench.
 Known weaknesses
 ----------------
 
-* Cluster mutant 90 survives, with no killing test and no proof. It changes
-  stage 2's ready alone and differs from the RTL only where a gap splits the
-  words of one output beat, which by reading does not happen and which no
-  bench run reaches (see Survivor). The new long-stall check catches the
-  same change on every stage, not on stage 2 alone.
+* Cluster mutant 90 survives the mutants check. Its proofs rest on the start
+  rule (a tile's drain starts only while idle), which is argued by reading and
+  a simulation probe, not proven (see Mutant 90). The proofs, like the
+  others, run outside CI and do not change the mutants check's figures.
 * Tile mutants 15 and 27 are caught only by the tile testbench, which does
   not count at a release. The proofs of cluster mutants 5, 13, 106, 108 and
   109 run outside CI and do not change the mutants check's figures.

@@ -56,7 +56,7 @@ Each figure is from the run release-1.0 unless the last column names another.
 | B0 instances touched | at most 5% a level | | tile 0.79% (185), top 0.01% (3) | B0 summary |
 | power (bench workload, TT) | | tile 86.8 mW, top 705.7 mW with its eight tiles | tile 86.8 mW, top 705.8 mW | sign-off power |
 | coverage | 90% of lines and branches | top 99.78% and 98.95%, tile 100% and 96.9% | | sign-off coverage |
-| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100%, two of them only by the tile's own testbench; every survivor has a test or a proof except cluster 90, which no bench run reaches (runs/verification.rst) | | sign-off mutants |
+| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100%, two of them only by the tile's own testbench; every survivor has a test or a proof; cluster 90's proof rests on one rule argued by reading (runs/verification.rst) | | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -93,11 +93,12 @@ Open, with the best figure and the cause:
   were tried, and the best is in place (record "IR drop of the top's grid").
   It is a 'tool:' row of `signoff/pending`. Our own check, which spreads each
   tile's current over those vias, stands in and reads 0.88% and 1.47%.
-- Cluster mutant 90 survives. It makes the requantizer's stage 2 wait for
-  stage 3, which by our reading shows only where a gap splits the words of
-  one output beat, and no bench run reaches that cycle; no proof was made.
-  The bench's long-stall check, added after release 1.0, catches the same
-  change on every stage but not this one (runs/verification.rst).
+- Cluster mutant 90 survives the mutants check. It makes the requantizer's
+  stage 2 wait for stage 3. Two proofs added after release 1.0 (`make
+  formal-mutants`) show that no input at the ports reaches the cycle where it
+  differs, but they rest on one rule that is argued by reading and a
+  simulation probe and is not proven: a tile's drain starts only while idle
+  (runs/verification.rst, Mutant 90).
 - Found by reading and not run: a `wgt_tlast` inside a set can leave the
   tiles' count of landed words part-way through a set, and `drain_done` may
   raise `act_tready` one cycle before the arbiter has taken tile 7's last
