@@ -602,8 +602,8 @@ run record "Release 1.0". In short:
   and in ``signoff run --release`` too.
 - A0 and B0 of the cluster are SIGNOFF OPEN: every check passes except
   sign-off's static IR drop, which is on a 'tool:' row of the pending list.
-  A release run of the cluster therefore fails that item, and none ran to its
-  verdict before the landing.
+  A release run of the cluster therefore fails that item: SIGNOFF FAIL in
+  both revisions, with every other check passed.
 - B0 touches 0.79% of the tile's instances and 0.01% of the top's, and hold
   buffers take 1.06% and 1.10% of their cell area. Every clock net's wiring
   is the same as in A0.

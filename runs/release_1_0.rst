@@ -30,7 +30,11 @@ tile's sign-off with ``SIGNOFF ERROR: CI and releases compare figures with the
 record; write it in a run of your own``. The release runs were therefore made
 after the recording ones, each as ``signoff run signoff/NAME.toml --release
 -j 4 --out build/signoff/release_NAME`` in the same clone, beside the later
-steps of ``make signoff``.
+steps of ``make signoff``. The tile's two ran then. The top's two ran to
+their verdicts in the next session, one after the other with ``-j 8`` on an
+otherwise idle machine, in the same clone and on the same build folder, which
+had been kept: its ``runs/signoff.csv`` still held the record of the run, and
+both runs' ``record`` item compared their figures with it and passed.
 
 Verdicts
 --------
@@ -46,13 +50,13 @@ Verdicts
      - SIGNOFF PASS, 29 checks
    * - A0 top, ``signoff/mxu_cluster.toml``
      - SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row
-     - stopped before its verdict: 25 checks passed and ir failed (a release counts no pending row); DRC was still running at 215 of 456 windows when we stopped the run to free the machine for B0
+     - SIGNOFF FAIL: 29 checks pass, ir fails (a release counts no pending row)
    * - B0 tile, ``signoff/mxu_tile_b0.toml``
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - B0 top, ``signoff/mxu_cluster_b0.toml``
      - SIGNOFF OPEN, 29 checks pass, ir open on its 'tool:' row
-     - not run: the run could not finish before this landing
+     - SIGNOFF FAIL: 30 checks pass, ir fails (a release counts no pending row)
 
 Own checks
 ----------
@@ -283,51 +287,118 @@ item fails there.
 
 - A0 tile: SIGNOFF PASS, 29 checks (``record`` compared too).
 - B0 tile: SIGNOFF PASS, 30 checks.
-- A0 top: the first run broke on the full disk (routing, grid and activity
-  in error). Its second run passed 25 checks and failed ``ir``, as the
-  pending row leads us to expect. We stopped it with its DRC at 215 of 456
-  windows, so that the B0 top's sign-off could finish before this landing,
-  and it printed no verdict. These are its lines up to the stop:
+- A0 top, earlier attempts: the first run broke on the full disk (routing,
+  grid and activity in error). The second passed 25 checks and failed
+  ``ir``, and we stopped it with its DRC at 215 of 456 windows, so that the
+  B0 top's sign-off could finish before that session's landing. It printed
+  no verdict.
+- A0 top, ``build/signoff/release_mxu_cluster``: SIGNOFF FAIL in 56 min.
+  Every check but ``ir`` passed, ``record`` among them (37 of 37 items).
+  ``ir`` read 2.5981% on VDD and 2.5977% on VSS against 1.6%, the figures of
+  the recording run:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 41 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 34 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 45 s
-   PASS  design       14 of 14 items passed, 63 s
-   PASS  equiv        6 of 6 items passed, 274 s
-   PASS  crossings    6 of 6 items passed, 330 s
-   PASS  placement    4 of 4 items passed, 501 s
-   PASS  lvs          7 of 7 items passed, 820 s
-   PASS  electrical   13 of 13 items passed, 896 s
-   PASS  parasitics   3 of 3 items passed, 897 s
-   PASS  slack        42 of 42 items passed, 898 s
-   PASS  corners      11 of 11 items passed, 898 s
-   PASS  power        4 of 4 items passed, 960 s
-   PASS  rtl          7 of 7 items passed, 1010 s
-   PASS  grid         7 of 7 items passed, 1204 s
-   PASS  coverage     3 of 3 items passed, 1229 s
-   PASS  clocks       16 of 16 items passed, 1687 s
-   PASS  constrained  19 of 19 items passed, 1687 s
-   PASS  exceptions   3 of 3 items passed, 1687 s
-   PASS  sdc          23 of 23 items passed, 1687 s
-   PASS  macros       7 of 7 items passed, 1704 s
-   FAIL  ir           0 of 2 items passed, 1894 s
-   PASS  bench        16 of 16 items passed, 2119 s
-   PASS  gatesim      24 of 24 items passed, 3195 s
-   PASS  routing      6 of 6 items passed, 3379 s
-   PASS  mutants      2 of 2 items passed, 5344 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  placement    4 of 4 items passed, 121 s
+   PASS  crossings    6 of 6 items passed, 148 s
+   PASS  parasitics   3 of 3 items passed, 262 s
+   PASS  electrical   13 of 13 items passed, 270 s
+   PASS  slack        42 of 42 items passed, 271 s
+   PASS  corners      11 of 11 items passed, 272 s
+   PASS  bench        16 of 16 items passed, 523 s
+   PASS  coverage     3 of 3 items passed, 550 s
+   PASS  exceptions   3 of 3 items passed, 568 s
+   PASS  constrained  19 of 19 items passed, 568 s
+   PASS  clocks       16 of 16 items passed, 568 s
+   PASS  sdc          23 of 23 items passed, 568 s
+   PASS  grid         7 of 7 items passed, 604 s
+   PASS  power        4 of 4 items passed, 647 s
+   PASS  macros       7 of 7 items passed, 648 s
+   PASS  rtl          7 of 7 items passed, 681 s
+   PASS  lvs          7 of 7 items passed, 707 s
+   PASS  gatesim      24 of 24 items passed, 1106 s
+   FAIL  ir           0 of 2 items passed, 1610 s
+   PASS  routing      6 of 6 items passed, 1614 s
+   PASS  mutants      2 of 2 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 3380 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF FAIL mxu_cluster (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
-- B0 top: not run. A whole run of it takes about an hour on this machine,
-  and it could not have finished before the landing.
+- B0 top, ``build/signoff/release_mxu_cluster_b0``: SIGNOFF FAIL in 57 min.
+  Every check but ``ir`` passed, ``frozen`` and ``record`` (37 of 37 items)
+  among them. ``ir`` read 2.5984% on VDD and 2.5980% on VSS:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  placement    4 of 4 items passed, 129 s
+   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  crossings    6 of 6 items passed, 186 s
+   PASS  parasitics   3 of 3 items passed, 208 s
+   PASS  electrical   13 of 13 items passed, 208 s
+   PASS  slack        42 of 42 items passed, 209 s
+   PASS  corners      11 of 11 items passed, 211 s
+   PASS  constrained  19 of 19 items passed, 321 s
+   PASS  exceptions   3 of 3 items passed, 321 s
+   PASS  clocks       16 of 16 items passed, 321 s
+   PASS  sdc          23 of 23 items passed, 321 s
+   PASS  coverage     3 of 3 items passed, 403 s
+   PASS  grid         7 of 7 items passed, 499 s
+   PASS  macros       7 of 7 items passed, 535 s
+   PASS  bench        16 of 16 items passed, 541 s
+   PASS  power        4 of 4 items passed, 581 s
+   PASS  lvs          7 of 7 items passed, 712 s
+   PASS  rtl          7 of 7 items passed, 962 s
+   PASS  gatesim      24 of 24 items passed, 1290 s
+   FAIL  ir           0 of 2 items passed, 1302 s
+   PASS  routing      6 of 6 items passed, 1712 s
+   PASS  mutants      2 of 2 items passed, 2383 s
+   PASS  drc          3 of 3 items passed, 3412 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF FAIL mxu_cluster_b0 (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The top's ir check tried again
+------------------------------
+
+Before the top's release runs, ``signoff run signoff/mxu_cluster.toml --only
+ir -j 4`` ran once more on the same build (folder ``build/signoff/ir_retry``,
+23 min with the activity run that it needs). It gave the same figures,
+2.5981% on VDD and 2.5977% on VSS, and the same places of worst drop, so the
+'tool:' rows stay as they are.
+
+The tile's timing views
+-----------------------
+
+The tile's Liberty views that the top reads are written one corner a session,
+from the tile's SDC without its driving cells (``flow/mxu_cluster/tile_views.tcl``).
+Read back from this build, the first clock-to-output table of the views
+starts at 346.96 ps at SS, 250.52 ps at TT and 195.51 ps at FF, so the fast
+view has the fast corner's delays.
 
 What failed or was not run
 --------------------------
 
 - The B0 half of ``make signoff`` did not run in the same invocation as the
   A0 half, because of the full disk.
-- The release runs of the top (A0 stopped before its verdict, B0 not run).
-- The top's ir item is open in both revisions, on its 'tool:' rows.
+- The release runs of the top fail, in both revisions, on the ir item alone,
+  which is open on its 'tool:' rows in ``make signoff``.

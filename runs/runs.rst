@@ -326,7 +326,8 @@ layout.
      - 31,473
      - 561 (1.10%)
      - 3 (0.01%), 1.10%; tile 185 (0.79%), 1.06%
-     - A0 and B0: tile SIGNOFF PASS, top SIGNOFF OPEN (ir)
+     - A0 and B0: tile SIGNOFF PASS, top SIGNOFF OPEN (ir); with
+       ``--release``: tile SIGNOFF PASS, top SIGNOFF FAIL (ir)
 
 Cluster-route-11 (the 40 ps crossing uncertainty on the old grid) was built
 and then left unmeasured, because the new grid came in before its checks ran.

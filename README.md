@@ -18,19 +18,26 @@ record "Release 1.0" in [runs/](runs/runs.rst)). It rebuilt both levels from
 RTL and judged A0 in full: both sign-off runs and every own check. Its B0
 half then stopped when the disk filled up with old build folders, so the B0
 steps were run again in the same clone, step by step as `make signoff` runs
-them. Commits after e3d6d00 change only documents, records and the text of
-the pending rows.
+them. The top's two release runs were made later on the same clone and
+build, and compared their figures with the run's record. Commits after
+e3d6d00 change no RTL, constraint or layout script. They change documents,
+records and the text of the pending rows, and after the release commit the
+testbench's stall run (a check of the gap after a long stall, which the
+specification now gives) and two proofs under `formal/`. Neither changes a
+figure of the table below; the stall run's new check was run in sign-off's
+bench and mutants checks on commit 1de6247 (runs/verification.rst).
 
 | revision | level | `make signoff` (with `--record`) | `signoff run --release` |
 |---|---|---|---|
 | A0 | `mxu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| A0 | `mxu_cluster` | SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row | stopped before its verdict: 25 checks passed and ir failed (a release counts no pending row); DRC was still running at 215 of 456 windows when we stopped the run to free the machine for B0 |
+| A0 | `mxu_cluster` | SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 29 checks pass, ir fails (a release counts no pending row) |
 | B0 | `mxu_tile` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B0 | `mxu_cluster` | SIGNOFF OPEN, 29 checks pass, ir open on its 'tool:' row | not run: the run could not finish before this landing |
+| B0 | `mxu_cluster` | SIGNOFF OPEN, 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 checks pass, ir fails (a release counts no pending row) |
 
 So the tile is signed off in both revisions, and the cluster is not: in both
 revisions its only open item is sign-off's static IR drop, which is on a
-'tool:' row of `signoff/pending` (see below). Every own check passed.
+'tool:' row of `signoff/pending` (see below), and which fails the cluster's
+release runs. Every own check passed.
 
 ## Targets and results
 
