@@ -477,8 +477,11 @@ to ``core_rst_n`` and sees the check fail on that pin.
 Note that in shift mode sign-off's timing audit lists the eight tiles'
 ``core_rst_n`` pins and the D pin of ``u_apb_crossing.core_alive`` as
 unconstrained endpoints. Only the reset pin reaches them there, and the pin
-has no input delay. Whether the 10 ns bound times these nine pins has not
-been looked into.
+has no input delay. Sign-off's timing run times them by the 10 ns bound all
+the same: on release-1.0 its shift-mode results give setup slack of +9.35 to
++9.41 ns at the tiles' pins and +9.53 ns at ``core_alive`` at SS (+9.64 ns and
+more at FF). Hold from the reset pin is a false path, so their hold is not
+checked.
 
 Revisions and hand-off views
 ============================
@@ -626,7 +629,8 @@ The following stay open in this release:
 - Scan is proven to shift (by flushing every chain in simulation), but no
   capture has been simulated and no ATPG has run.
 - In shift mode the eight tiles' ``core_rst_n`` pins and the D pin of
-  ``u_apb_crossing.core_alive`` are left unconstrained, as noted under Scan.
+  ``u_apb_crossing.core_alive`` have no hold check from the reset pin, and
+  sign-off's timing audit lists them as unconstrained, as noted under Scan.
 - A ``wgt_tlast`` inside a set can leave the tiles' count of landed words
   part-way through a set, so that the next packet's first set is reported
   landed early. WGT_FORMAT is set in that case, and software must then

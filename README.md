@@ -112,9 +112,12 @@ Open, with the best figure and the cause:
   word (runs/verification.rst, Known weaknesses).
 - In shift mode sign-off's timing audit lists the eight tiles' `core_rst_n`
   pins and the D pin of `u_apb_crossing.core_alive` as unconstrained
-  endpoints. Only the reset pin reaches them there, and it has no input
-  delay. Sign-off's constrained check passes, and whether the 10 ns reset
-  bound times these nine pins has not been looked into.
+  endpoints, because only the reset pin, which has no input delay, reaches
+  them there. Sign-off's own timing run does time them by the 10 ns reset
+  bound: its shift-mode results on release-1.0 give setup slack of +9.35 to
+  +9.41 ns at the tile pins and +9.53 ns at `core_alive` at SS. Their hold is
+  not checked, since the constraints make hold from the reset pin a false
+  path.
 - Scan is flushed in simulation, but no capture has been simulated and no
   ATPG has run.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
