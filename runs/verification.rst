@@ -230,6 +230,10 @@ Result
      - ``mut_cluster``, and ``mut_cluster_after`` with the same result
      - 28 of 30
      - 16 of 20
+   * - cluster, with the long-stall check
+     - ``mut_stall``
+     - 28 of 30
+     - 16 of 20
    * - tile, before the tile testbench
      - ``mut_tile``
      - 28 of 30
@@ -239,8 +243,8 @@ Result
      - 30 of 30
      - 20 of 20
 
-The cluster's figures count the proved mutants 5, 13, 106, 108 and 109 as
-survivors, because the mutants check only takes its own proofs, which did
+The cluster's figures count the proved mutants 5, 13, 106, 108 and 109 (and
+90, under its rule) as survivors, because the mutants check only takes its own proofs, which did
 not finish on the whole cluster. At the tile, the check notes that the
 design's own bench alone catches 93.3% of all mutants and 100% of the control
 mutants, and only that binds at a release, where an extra bench does not
