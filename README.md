@@ -25,7 +25,7 @@ records and the text of the pending rows, and after the release commit the
 testbench's stall run (a check of the gap after a long stall, which the
 specification now gives) and two proofs under `formal/`. Neither changes a
 figure of the table below; the stall run's new check was run in sign-off's
-bench and mutants checks on commit 1de6247 (runs/verification.rst).
+bench and mutants checks on commit 1de6247 (record "Verification status", Mutant 90).
 
 | revision | level | `make signoff` (with `--record`) | `signoff run --release` |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Each figure is from the run release-1.0 unless the last column names another.
 | B0 instances touched | at most 5% a level | | tile 0.79% (185), top 0.01% (3) | B0 summary |
 | power (bench workload, TT) | | tile 86.8 mW, top 705.7 mW with its eight tiles | tile 86.8 mW, top 705.8 mW | sign-off power |
 | coverage | 90% of lines and branches | top 99.78% and 98.95%, tile 100% and 96.9% | | sign-off coverage |
-| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100%, two of them only by the tile's own testbench; every survivor has a test or a proof; cluster 90's proof rests on one rule argued by reading (runs/verification.rst) | | sign-off mutants |
+| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100%, two of them only by the tile's own testbench; every survivor has a test or a proof; cluster 90's proof rests on one rule argued by reading (record "Verification status", Mutant 90) | | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -105,11 +105,11 @@ Open, with the best figure and the cause:
   formal-mutants`) show that no input at the ports reaches the cycle where it
   differs, but they rest on one rule that is argued by reading and a
   simulation probe and is not proven: a tile's drain starts only while idle
-  (runs/verification.rst, Mutant 90).
+  (record "Verification status", Mutant 90).
 - Found by reading and not run: a `wgt_tlast` inside a set can leave the
   tiles' count of landed words part-way through a set, and `drain_done` may
   raise `act_tready` one cycle before the arbiter has taken tile 7's last
-  word (runs/verification.rst, Known weaknesses).
+  word (record "Verification status", Known weaknesses).
 - In shift mode sign-off's timing audit lists the eight tiles' `core_rst_n`
   pins and the D pin of `u_apb_crossing.core_alive` as unconstrained
   endpoints, because only the reset pin, which has no input delay, reaches
@@ -127,7 +127,7 @@ Open, with the best figure and the cause:
   path, but it still leans on the repair's 15 ps setup margin (record "Hold
   buffers at the top by path class", Requantizer).
 
-Known weaknesses of the verification are listed in runs/verification.rst.
+Known weaknesses of the verification are listed in the record "Verification status" in runs/.
 
 ## RTL freeze
 
@@ -217,8 +217,8 @@ configuration runs as an extra bench. `make tile-bench` runs it in the
 simulator, and `make tile-bench-bad-input` shows it failing on two broken
 tiles. `make formal-mutants` runs the proofs of the mutants that no legal
 input at the ports can show, and `make formal-mutants-bad-input` shows each
-proof failing on a real fault. Neither proof target is part of CI; see
-runs/verification.rst.
+proof failing on a real fault. Neither proof target is part of CI; see the
+record "Verification status", Proofs.
 
 `make handoff` writes the hand-off views of both revisions at both levels
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and
