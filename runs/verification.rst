@@ -203,7 +203,11 @@ since this change (Throughput): after a long stall at the end of an output
 tile, the next output tile's first beat leaves at most 4 cycles after the
 stalled tile's last beat. On the RTL the gap is 4 cycles, in Verilator
 (sign-off run ``build/signoff/bench_stall``, 12 of 12 runs passed) and in the
-four-state simulator. The check fails on a requantizer whose every stage
+four-state simulator. A sweep of the same check in a copy of the bench
+(``build/m90``, not committed) covered P of 1, 2, 4 and 8, S of 1, 2 and 5,
+one or two beats left when ``out_tready`` fell, and stalls of 150 and 600
+cycles: 48 cases, each meeting the specification's condition. The gap was 2
+cycles with one beat left and 4 with two, never more. The check fails on a requantizer whose every stage
 waits for the one after it: there the gap is 8 cycles (``BENCH FAIL ... long
 stall: output tile 1's first beat 8 cycles after output tile 0's last, more
 than 4``). Mutant 90 gives 4 cycles there too, as the proofs say it must. The
