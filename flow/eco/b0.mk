@@ -35,7 +35,7 @@ eco_lefs = $(call eco_flow_var,$(1),TECH_LEF) $(call eco_flow_var,$(1),SC_LEF) $
 ECO_TILE_ENV = $(call eco_env,$(1),$(TILE_RESULTS)/6_final.odb,mxu_tile, \
   $(call eco_flow_var,$(TILE_BACKEND_FLOW),SLOW_LIB_FILES),$(call eco_flow_var,$(TILE_BACKEND_FLOW),FAST_LIB_FILES), \
   $(call eco_lefs,$(TILE_BACKEND_FLOW)))
-ECO_CLUSTER_ENV = $(call eco_env,$(1),$(CLUSTER_RESULTS)/6_final.odb,mxu_cluster, \
+ECO_CLUSTER_ENV = $(call eco_env,$(1),$(or $(2),$(CLUSTER_RESULTS)/6_final.odb),mxu_cluster, \
   $(call eco_flow_var,$(CLUSTER_FLOW),WC_NLDM_LIB_FILES) $(ECO_TILE_VIEWS)/mxu_tile_ss.lib, \
   $(call eco_flow_var,$(CLUSTER_FLOW),BC_NLDM_LIB_FILES) $(ECO_TILE_VIEWS)/mxu_tile_ff.lib, \
   $(call eco_lefs,$(ECO_CLUSTER_FLOW)))
@@ -57,10 +57,10 @@ endef
 # 6_final.def. The flow's layer file names its LEFs relative to that folder.
 define eco_gds
 rm -rf $(1)/gds && mkdir -p $(1)/gds/logs $(1)/gds/reports
-cp $(1)/$(2)_b0.def $(1)/gds/6_final.def
+cp $(1)/$(2)_$(or $(4),b0).def $(1)/gds/6_final.def
 $(3) RESULTS_DIR=$(1)/gds OBJECTS_DIR=$(1)/gds/objects LOG_DIR=$(1)/gds/logs REPORTS_DIR=$(1)/gds/reports \
   do-klayout_tech do-klayout do-gds-merged > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
-cp $(1)/gds/6_1_merged.gds $(1)/$(2)_b0.gds
+cp $(1)/gds/6_1_merged.gds $(1)/$(2)_$(or $(4),b0).gds
 endef
 
 # The A0 databases are followed by their content, so that make never rebuilds A0 from here.

@@ -9,6 +9,7 @@ B0_TILE_NETLIST    ?= $(B0_RESULTS)/tile/mxu_tile_b0.v
 B0_CLUSTER_DEF     ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.def
 B0_CLUSTER_SPEF    ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.spef
 B0_CLUSTER_NETLIST ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.v
+B0_CLUSTER_DB      ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.odb
 B0_TILE_VIEWS      ?= $(B0_RESULTS)/tile_views
 
 # The A0 layouts that the ECO started from
@@ -59,7 +60,7 @@ B0_IR_POWER       ?= $(CURDIR)/build/signoff/mxu_cluster_b0/power/instances.tsv
 B0_IR_TILE_REPORT ?= $(CURDIR)/build/signoff/mxu_tile_b0/report.json
 
 cluster-b0-ir:
-	$(MAKE) --no-print-directory IR_BUILD=$(B0_CHECKS)/ir_top IR_DB=$(B0_RESULTS)/cluster/mxu_cluster_b0.odb \
+	$(MAKE) --no-print-directory IR_BUILD=$(B0_CHECKS)/ir_top IR_DB=$(B0_CLUSTER_DB) \
 	  IR_INSTANCE_POWER=$(B0_IR_POWER) IR_TILE_REPORT=$(B0_IR_TILE_REPORT) cluster-ir
 
 # Scan flush and four-state reset

@@ -4,6 +4,11 @@ proc env_or {name default} {
     return $default
 }
 
+# Revision made and revision started from, B0 on A0 unless the make fragment says otherwise
+set eco_revision [env_or ECO_REVISION B0]
+set eco_base [env_or ECO_BASE A0]
+set eco_suffix [string tolower $eco_revision]
+
 proc require_env {names} {
     foreach name $names {
         if {[env_or $name ""] eq ""} { error "$name is not set" }

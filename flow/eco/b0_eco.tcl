@@ -116,6 +116,11 @@ foreach object $marked { $object setDoNotTouch 1 }
 remove_fillers
 global_route -start_incremental
 
+# Functional patch
+# A revision that changes logic adds the cells of its changed registers' input cones here, and the
+# repair below treats them as any other new cell.
+if {[env_or ECO_PATCH ""] ne ""} { source $::env(ECO_PATCH) }
+
 # The repair keeps 10% of the limit in hand, because sign-off reads transitions up to 7% higher than
 # this session does. At 5% the tile still had a pin at 100.4 ps in sign-off.
 repair_design -slew_margin [env_or ECO_SLEW_MARGIN 10]
@@ -231,7 +236,7 @@ puts "Nets to route again: $reroute_count"
 
 # Global route of the changed nets
 global_route -end_incremental
-write_guides [file join $out_dir ${design}_b0.guide]
+write_guides [file join $out_dir ${design}_${eco_suffix}.guide]
 write_def [file join $out_dir ${design}_patched.def]
 
 set repair_seconds [expr {[clock seconds] - $started}]

@@ -46,7 +46,7 @@ check_placement
 # Parasitics after the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-set spef_file [file join $out_dir ${design}_b0.spef]
+set spef_file [file join $out_dir ${design}_${eco_suffix}.spef]
 write_spef $spef_file
 read_modes $spef_file
 set timing_after [timing_figures after]
@@ -62,8 +62,8 @@ set clock_wires_changed [lmap key $frozen_changed {
 set clock_wires [llength [lsearch -all [dict keys $frozen_before] "clock wire *"]]
 
 # Results
-write_db [file join $out_dir ${design}_b0.odb]
-write_def [file join $out_dir ${design}_b0.def]
+write_db [file join $out_dir ${design}_${eco_suffix}.odb]
+write_def [file join $out_dir ${design}_${eco_suffix}.def]
 
 # Netlist
 # Written as the flow writes 6_final.v: taps, fillers, end caps and cells with neither a Liberty view nor
@@ -83,7 +83,7 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only [file join $out_dir ${design}_b0.v]
+write_verilog -remove_cells $physical_only [file join $out_dir ${design}_${eco_suffix}.v]
 
 # Touched instances against the budget
 set touch_budget 0.05
@@ -158,14 +158,14 @@ if {[llength $frozen_changed] > [llength $clock_wires_changed]} { lappend failur
 
 set finish_seconds [expr {[clock seconds] - $started}]
 set summary [open [file join $out_dir summary.txt] w]
-puts $summary "B0 ECO of $design, written by flow/eco/b0_finish.tcl"
+puts $summary "$eco_revision ECO of $design, written by flow/eco/b0_finish.tcl"
 puts $summary ""
 puts $summary "Database     $::env(ECO_DB), written $a0_written"
 puts $summary "Constraints  [join [lmap mode $eco_modes { file join $::env(ECO_SDC_DIR) $mode.sdc }] { and }],\
     each with $::env(ECO_B0_SDC)"
 puts $summary "Parasitics   extracted after the route, read for SS and FF alike"
 puts $summary ""
-puts $summary "Instances touched (logic cells of A0: $a0_cells)"
+puts $summary "Instances touched (logic cells of $eco_base: $a0_cells)"
 puts $summary [format "  %-24s %8s %8s %8s" "in all after" added resized "Vt swap"]
 foreach {step label} {design repair_design hold "repair_timing -hold"} {
     lassign [dict get $by_step $step] step_added step_resized step_swapped
@@ -181,14 +181,14 @@ puts $summary [format "  Setup repair run: %s. Unchanged cells put back after th
     [expr {$setup_repaired ? "yes" : "no"}] $put_back [llength $moved]]
 puts $summary ""
 puts $summary "Hold buffers and SLVT cells"
-puts $summary [format "  Hold buffers of A0   %6d cells %8.1f um2" $a0_hold_cells $a0_hold_area]
+puts $summary [format "  Hold buffers of $eco_base   %6d cells %8.1f um2" $a0_hold_cells $a0_hold_area]
 puts $summary [format "  Hold buffers added   %6d cells %8.1f um2" $eco_hold_cells $eco_hold_area]
 puts $summary [format "  Hold buffers %.2f%% of %.1f um2 of cell area against %.0f%%: %s" [expr {100 * $hold_share}] \
     $cell_area [expr {100 * $hold_budget}] [verdict [expr {$hold_share <= $hold_budget}]]]
 puts $summary [format "  SLVT %d of %d cells, %.2f%% against %.0f%%: %s" $slvt_cells $cells [expr {100 * $slvt_share}] \
     [expr {100 * $slvt_budget}] [verdict [expr {$slvt_share <= $slvt_budget}]]]
 puts $summary ""
-puts $summary "Timing under the B0 constraints of each mode, in ps (before on A0's SPEF, after on the ECO's)"
+puts $summary "Timing under the B0 constraints of each mode, in ps (before on $eco_base's SPEF, after on the ECO's)"
 puts $summary [format "  %-40s %10s %10s" "" before after]
 foreach mode $eco_modes {
     foreach {label key} {"setup worst slack at SS" setup_worst "setup TNS at SS" setup_tns
@@ -210,7 +210,7 @@ puts $summary "Routing"
 puts $summary [format "  Nets routed again %d, routing violations %d, second route after a stop: %s" \
     $reroute_count $drc_count [expr {$route_retried ? "yes" : "no"}]]
 puts $summary [format "  Clock nets held as special wiring during the route %d" $held_count]
-puts $summary [format "  Clock nets whose wiring was compared shape by shape with A0 %d, changed %d: %s" \
+puts $summary [format "  Clock nets whose wiring was compared shape by shape with $eco_base %d, changed %d: %s" \
     $clock_wires [llength $clock_wires_changed] [verdict [expr {![llength $clock_wires_changed]}]]]
 foreach name $clock_wires_changed { puts $summary "    changed: $name" }
 puts $summary [format "  Frozen items compared %d, changed %d" [dict size $frozen_before] [llength $frozen_changed]]
@@ -227,4 +227,4 @@ close $summary
 puts "Summary in [file join $out_dir summary.txt]"
 
 # A dry run reports what fails and ends normally.
-if {[llength $failures] && ![env_or ECO_DRY_RUN 0]} { error "B0 ECO of $design: [join $failures {, }]" }
+if {[llength $failures] && ![env_or ECO_DRY_RUN 0]} { error "$eco_revision ECO of $design: [join $failures {, }]" }

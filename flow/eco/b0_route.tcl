@@ -10,7 +10,7 @@ set started [clock seconds]
 foreach lef $::env(ECO_LEFS) { read_lef $lef }
 set patched_def [file join $out_dir ${design}_patched.def]
 read_def $patched_def
-read_guides [file join $out_dir ${design}_b0.guide]
+read_guides [file join $out_dir ${design}_${eco_suffix}.guide]
 set block [ord::get_db_block]
 
 # Hold the clock wiring
