@@ -9,6 +9,10 @@ design=${1:-designs/mxu_cluster.json}
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 [ "${#runs[@]}" -gt 0 ] || { echo "no bench runs found"; exit 1; }
 
+# A patched copy of rtl/, tb/ and macros/ (revision B1) runs from its own folder.
+out=$(realpath -m "$out")
+cd "${2:-.}" || exit 1
+
 passed=0
 failed=0
 for run in "${runs[@]}"; do
