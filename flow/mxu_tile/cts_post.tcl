@@ -158,6 +158,13 @@ detailed_placement
 if {[llength $port_buffers]} { set_dont_touch [get_cells $port_buffers] }
 
 # Port budgets from the mean clock arrival
+# The placement's SDC left a pair of port delays on the ideal clock edge, which are removed first.
+# Otherwise each output holds the new -max beside the old -min until the SDC's -min line has run,
+# and the timing update between those two lines warns of the mixed pair.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs -no_clocks]
+    unset_output_delay -clock $clock [all_outputs]
+}
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
