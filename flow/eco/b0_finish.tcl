@@ -62,6 +62,10 @@ set clock_wires_changed [lmap key $frozen_changed {
 set clock_wires [llength [lsearch -all [dict keys $frozen_before] "clock wire *"]]
 
 # Results
+# The routing layers go back into the database, which a later ECO starts from. The DEF carries none.
+set tech [[ord::get_db] getTech]
+$block setMinRoutingLayer [[$tech findLayer [lindex $routing_layers 0]] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
 write_db [file join $out_dir ${design}_${eco_suffix}.odb]
 write_def [file join $out_dir ${design}_${eco_suffix}.def]
 
