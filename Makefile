@@ -139,6 +139,10 @@ include tools/netlist_sim.mk
 include flow/eco/b0.mk
 include flow/eco/b0_checks.mk
 
+# B1 functional ECO of the top
+include flow/eco/b1.mk
+include tools/b1_synth.mk
+
 # Mutant proofs, outside CI
 include formal/formal.mk
 

@@ -1,0 +1,76 @@
+# Revision B1: a functional ECO of the top on a copy of the routed B0 top
+# The patches in eco/b1 apply to copies of rtl/ and tb/, so A0 and B0 still build from the originals.
+B1_BUILD       = $(CURDIR)/build/b1
+B1_SOURCES     = $(B1_BUILD)/src
+B1_PATCHES     = eco/b1/rtl.patch $(sort $(wildcard eco/b1/tb*.patch))
+B1_STAMP       = $(B1_SOURCES)/patched.stamp
+B1_CLUSTER_RTL = $(addprefix $(B1_SOURCES)/,$(CLUSTER_RTL))
+B1_NETLIST     = $(B1_BUILD)/synth/mxu_cluster.v
+B1_CONES       = $(B1_BUILD)/cones.tcl
+B1_BASE        = $(B1_BUILD)/base
+B1_CLUSTER_OUT = $(B1_BUILD)/cluster
+B1_CLUSTER_GDS = $(B1_CLUSTER_OUT)/mxu_cluster_b1.gds
+B1_CLUSTER_DEF = $(B1_CLUSTER_OUT)/mxu_cluster_b1.def
+
+.PHONY: b1-sources b1-synth cluster-b1 b1 b1-bench
+
+# Patched sources
+$(B1_STAMP): $(B1_PATCHES) $(CLUSTER_RTL) $(wildcard tb/*.sv tb/*.f)
+	rm -rf $(B1_SOURCES) && mkdir -p $(B1_SOURCES)
+	cp -r rtl tb macros $(B1_SOURCES)/
+	for patch in $(B1_PATCHES); do patch -d $(B1_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+b1-sources: $(B1_STAMP)
+b1-synth: $(B1_NETLIST)
+
+# The routed B0 top, copied with its extraction last, since the repair session checks that the SPEF is
+# not older than the database
+$(B1_BASE)/mxu_cluster_b0.spef: $(ECO_CLUSTER_GDS)
+	rm -rf $(B1_BASE) && mkdir -p $(B1_BASE)
+	cp $(ECO_CLUSTER_OUT)/mxu_cluster_b0.odb $(B1_BASE)/
+	cp $(ECO_CLUSTER_OUT)/mxu_cluster_b0.spef $(B1_BASE)/
+
+# Input cones of the changed registers, from the patched top's synthesis
+$(B1_CONES): $(B1_NETLIST) eco/b1/registers.txt flow/eco/b1_cones.py $(ECO_CLUSTER_GDS) $(ECO_TILE_LEF)
+	python3 flow/eco/b1_cones.py --netlist $(B1_NETLIST) --base $(ECO_CLUSTER_OUT)/mxu_cluster_b0.v \
+	  --registers eco/b1/registers.txt --lef $(call eco_lefs,$(ECO_CLUSTER_FLOW)) $(ECO_TILE_LEF) --tcl $@
+
+# The ECO: the patch, then B0's repair, route with the clock wiring held, extraction and checks
+# The new nets have no extraction until the route, and the first run (b1-eco-1) read six pins up to
+# 117.5 ps after it, where the repair had aimed 10% under the limit. B1 keeps 25% in hand.
+B1_SLEW_MARGIN ?= 25
+B1_CLUSTER_ENV = $(call ECO_CLUSTER_ENV,$(1),$(B1_BASE)/mxu_cluster_b0.odb) ECO_REVISION=B1 ECO_BASE=B0 \
+  ECO_PATCH=$(CURDIR)/flow/eco/b1_patch.tcl ECO_CONES=$(B1_CONES) ECO_SLEW_MARGIN=$(B1_SLEW_MARGIN)
+
+$(B1_CLUSTER_GDS): $(B1_CONES) $(B1_BASE)/mxu_cluster_b0.spef $(ECO_SCRIPTS) flow/eco/b1_patch.tcl
+	$(call eco_run,$(B1_CLUSTER_OUT),$(B1_BASE)/mxu_cluster_b0.odb,$(call B1_CLUSTER_ENV,$(B1_CLUSTER_OUT)))
+	$(call eco_gds,$(B1_CLUSTER_OUT),mxu_cluster,$(ECO_CLUSTER_FLOW),b1)
+
+cluster-b1: $(B1_CLUSTER_GDS)
+b1: cluster-b1
+
+# Every bench run of B1's design file on the patched sources
+b1-bench: $(B1_STAMP)
+	BENCH_OUT=$(B1_BUILD)/bench tools/bench_simulator.sh designs/mxu_cluster_b1.json $(B1_SOURCES)
+
+# Own checks of B1: the B0 checks of the top on B1's files, against the B0 top, with the B0 tile
+B1_CHECKS_RUN = $(MAKE) --no-print-directory B0_CHECKS=$(B1_BUILD)/checks \
+  B0_TILE_DEF=$(ECO_TILE_OUT)/mxu_tile_b0.def B0_TILE_SPEF=$(ECO_TILE_OUT)/mxu_tile_b0.spef \
+  B0_TILE_NETLIST=$(ECO_TILE_OUT)/mxu_tile_b0.v B0_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+  B0_CLUSTER_DEF=$(B1_CLUSTER_DEF) B0_CLUSTER_SPEF=$(B1_CLUSTER_OUT)/mxu_cluster_b1.spef \
+  B0_CLUSTER_NETLIST=$(B1_CLUSTER_OUT)/mxu_cluster_b1.v B0_CLUSTER_DB=$(B1_CLUSTER_OUT)/mxu_cluster_b1.odb \
+  B0_A0_CLUSTER_DEF=$(ECO_CLUSTER_OUT)/mxu_cluster_b0.def \
+  B0_IR_POWER=$(CURDIR)/build/signoff/mxu_cluster_b1/power/instances.tsv
+
+B1_CLUSTER_CHECKS = $(subst b0,b1,$(B0_CLUSTER_CHECKS))
+
+.PHONY: $(B1_CLUSTER_CHECKS) cluster-b1-checks signoff-cluster-b1
+
+$(B1_CLUSTER_CHECKS):
+	$(B1_CHECKS_RUN) $(subst b1,b0,$@)
+
+cluster-b1-checks: $(B1_CLUSTER_CHECKS)
+
+signoff-cluster-b1:
+	$(SIGNOFF) run signoff/mxu_cluster_b1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_cluster_b1
