@@ -149,13 +149,15 @@ include formal/formal.mk
 # Sign-off of every level
 # Each level is built to GDS, then the sign-off command and the own checks run on it. Every step
 # runs even when one before it failed, and the target fails at the end if any did.
-# B0 follows A0 at each level, and the top's B0 reads the B0 tile's views and sign-off report.
+# B0 follows A0 at each level, and the top's B0 reads the B0 tile's views and sign-off report. B1
+# changes the top alone and starts from the routed B0 top.
 SIGNOFF_TILE_STEPS       = tile-gds signoff-tile tile-targets tile-clock-slew tile-scan-flush tile-reset-x \
                            tile-route-timing
 SIGNOFF_CLUSTER_STEPS    = cluster-gds signoff-cluster cluster-targets cluster-clock-slew cluster-scan-flush \
                            cluster-reset-x cluster-reset-reach cluster-ir cluster-ir-vias flat-timing
 SIGNOFF_B0_TILE_STEPS    = tile-b0 signoff-tile-b0 $(B0_TILE_CHECKS)
 SIGNOFF_B0_CLUSTER_STEPS = cluster-b0 signoff-cluster-b0 $(B0_CLUSTER_CHECKS)
+SIGNOFF_B1_CLUSTER_STEPS = cluster-b1 b1-bench signoff-cluster-b1 $(B1_CLUSTER_CHECKS)
 
 .PHONY: signoff signoff-tile signoff-cluster signoff-tile-b0 signoff-cluster-b0
 
@@ -176,12 +178,13 @@ signoff-cluster-b0:
 
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_TILE_STEPS) $(SIGNOFF_CLUSTER_STEPS) $(SIGNOFF_B0_TILE_STEPS) $(SIGNOFF_B0_CLUSTER_STEPS); do \
+	for step in $(SIGNOFF_TILE_STEPS) $(SIGNOFF_CLUSTER_STEPS) $(SIGNOFF_B0_TILE_STEPS) $(SIGNOFF_B0_CLUSTER_STEPS) \
+	            $(SIGNOFF_B1_CLUSTER_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions of every level and every own check passed"
+	echo "signoff: every revision of every level and every own check passed"
 
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.

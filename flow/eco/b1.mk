@@ -74,3 +74,21 @@ cluster-b1-checks: $(B1_CLUSTER_CHECKS)
 
 signoff-cluster-b1:
 	$(SIGNOFF) run signoff/mxu_cluster_b1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_cluster_b1
+
+# Hand-off of B1, as the ECO left it. The tile is B0's, copied so that the revision's folder is whole.
+HANDOFF_B1 := $(HANDOFF)/b1
+.PHONY: b1-handoff
+
+b1-handoff:
+	mkdir -p $(HANDOFF_B1)/mxu_tile $(HANDOFF_B1)/mxu_cluster $(HANDOFF_B1)/eco
+	cp $(ECO_TILE_VIEWS)/mxu_tile.lef $(ECO_TILE_LIBS) $(HANDOFF_B1)/mxu_tile/
+	cp $(ECO_TILE_GDS) $(HANDOFF_B1)/mxu_tile/mxu_tile.gds
+	cp $(ECO_TILE_OUT)/mxu_tile_b0.v $(HANDOFF_B1)/mxu_tile/mxu_tile.v
+	cp $(ECO_TILE_OUT)/mxu_tile_b0.spef $(HANDOFF_B1)/mxu_tile/mxu_tile.spef
+	cp $(TILE_HANDOFF_SDC) constraints/mxu_tile/b0_func.sdc constraints/mxu_tile/b0_shift.sdc $(HANDOFF_B1)/mxu_tile/
+	$(call cluster_handoff_views,$(B1_CLUSTER_OUT)/mxu_cluster_b1.odb,$(B1_CLUSTER_OUT)/mxu_cluster_b1.spef,$(ECO_TILE_VIEWS),$(HANDOFF_B1)/mxu_cluster)
+	cp $(B1_CLUSTER_GDS) $(HANDOFF_B1)/mxu_cluster/mxu_cluster.gds
+	cp $(B1_CLUSTER_OUT)/mxu_cluster_b1.v $(HANDOFF_B1)/mxu_cluster/mxu_cluster.v
+	cp $(B1_CLUSTER_OUT)/mxu_cluster_b1.spef $(HANDOFF_B1)/mxu_cluster/mxu_cluster.spef
+	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_B1)/mxu_cluster/
+	cp flow/eco/*.tcl flow/eco/b0.sdc flow/eco/b1_cones.py flow/eco/README.rst eco/b1/* $(HANDOFF_B1)/eco/

@@ -188,8 +188,8 @@ cluster-requantizer-timing:
 	cp $(CLUSTER_BUILD)/orfs/logs/asap7/mxu_cluster/base/requantizer_b0.log $(CLUSTER_REPORTS)/requantizer_b0.txt
 	grep -h -E '^(Database|Requantizer)' $(CLUSTER_REPORTS)/requantizer_final.txt $(CLUSTER_REPORTS)/requantizer_b0.txt
 
-# Hand-off views of both revisions at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-# and the SDC of each mode, in build/handoff/<revision>/<level>
+# Hand-off views of every revision at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+# and the SDC of each mode, in build/handoff/<revision>/<level>. B1's targets are in flow/eco/b1.mk.
 HANDOFF    := $(CURDIR)/build/handoff
 HANDOFF_A0 := $(HANDOFF)/a0
 HANDOFF_B0 := $(HANDOFF)/b0
@@ -229,7 +229,7 @@ tile-b0-handoff:
 	cp $(B0_TILE_NETLIST) $(HANDOFF_B0)/mxu_tile/mxu_tile.v
 	cp $(B0_TILE_SPEF) $(HANDOFF_B0)/mxu_tile/mxu_tile.spef
 	cp $(TILE_HANDOFF_SDC) constraints/mxu_tile/b0_func.sdc constraints/mxu_tile/b0_shift.sdc $(HANDOFF_B0)/mxu_tile/
-	cp $(wildcard flow/eco/*.tcl) flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B0)/eco/
+	cp $(wildcard flow/eco/b0_*.tcl) flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B0)/eco/
 
 cluster-b0-handoff:
 	mkdir -p $(HANDOFF_B0)/mxu_cluster $(HANDOFF_B0)/eco
@@ -238,6 +238,6 @@ cluster-b0-handoff:
 	cp $(B0_CLUSTER_NETLIST) $(HANDOFF_B0)/mxu_cluster/mxu_cluster.v
 	cp $(B0_CLUSTER_SPEF) $(HANDOFF_B0)/mxu_cluster/mxu_cluster.spef
 	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_B0)/mxu_cluster/
-	cp $(wildcard flow/eco/*.tcl) flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B0)/eco/
+	cp $(wildcard flow/eco/b0_*.tcl) flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B0)/eco/
 
-handoff: tile-handoff cluster-handoff tile-b0-handoff cluster-b0-handoff
+handoff: tile-handoff cluster-handoff tile-b0-handoff cluster-b0-handoff b1-handoff
