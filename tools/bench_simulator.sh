@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench_simulator}
+threads=${BENCH_THREADS:-2}
 mkdir -p "$out"
 
 design=${1:-designs/mxu_cluster.json}
@@ -17,8 +18,9 @@ passed=0
 failed=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
-    poppy sim -f tb/mxu_cluster_tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 $run +period_ns=1.0 \
-        > "$out/$name.log" 2>&1
+    # A failed assertion ends the run, so its log never reaches BENCH PASS.
+    poppy sim -f tb/mxu_cluster_tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 --threads "$threads" \
+        --build-threads "$threads" --stop-after-errors 1 $run +period_ns=1.0 > "$out/$name.log" 2>&1
     status=$?
     last=$(grep -v '^- ' "$out/$name.log" | grep -v '^\s*$' | tail -1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then

@@ -2,8 +2,10 @@
 TILE_BENCH_BUILD := $(CURDIR)/build/tile_bench
 
 # tile_bench_run: file list and log, passing only on a last line of BENCH PASS
+# A failed assertion ends the run, so that its log cannot reach that line.
 define tile_bench_run
-	poppy sim -f $(1) --top mxu_tile_tb --timescale 1ns/1ps --seed 1 +seed=1 +period_ns=1.0 > $(2) 2>&1; \
+	poppy sim -f $(1) --top mxu_tile_tb --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2 --stop-after-errors 1 \
+	  +seed=1 +period_ns=1.0 > $(2) 2>&1; \
 	  test "$$(grep -v '^- ' $(2) | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(2)
 endef
 
