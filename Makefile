@@ -141,7 +141,7 @@ include flow/eco/b0_checks.mk
 
 # B1 functional ECO of the top
 include flow/eco/b1.mk
-include tools/b1_synth.mk
+include tools/b1_tools.mk
 
 # Mutant proofs, outside CI
 include formal/formal.mk

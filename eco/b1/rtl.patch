@@ -35,27 +35,30 @@
        end
      end
  
---- a/rtl/mxu_drain_arbiter.sv
-+++ b/rtl/mxu_drain_arbiter.sv
-@@ -1,8 +1,8 @@
- // Drain arbiter between the tiles' drain ports and the requantizer.
- // Every tile's dr_ port ends in its own register slice. For each position the arbiter then
- // takes COLUMNS / 2 words (four at eight columns) from tile 0, as many from tile 1 and so on to tile 7, so the words leave in
--// channel order. drain_done is raised when tile 7's last word of the output tile has entered
--// its slice, because by then every other tile has handed over all of its words.
-+// channel order. drain_done is raised once the arbiter has taken tile 7's last word of the
-+// output tile, which is the output tile's last word, so every bank read is done by then.
- module mxu_drain_arbiter
-   import mxu_pkg::*;
- (
-@@ -86,8 +86,8 @@
-     end
-   end
+--- a/rtl/mxu_cluster.sv
++++ b/rtl/mxu_cluster.sv
+@@ -379,4 +379,24 @@
+     @(posedge apb_clk) !apb_rst_n |-> !apb_pready
+   );
  
--  // Drain completion at the last tile's port
--  assign tail_take = dr_valid[TILES-1] && dr_ready[TILES-1];
-+  // Drain completion at the arbiter's take from the last tile
-+  assign tail_take = slice_take[TILES-1];
- 
-   always_ff @(posedge core_clk) begin
-     if (!core_reset_n) begin
++  // Drain interlock check
++  // drains_open counts the drain commands at the tiles whose last word the arbiter has not taken.
++  // Only the assertion reads it, so synthesis skips it.
++  // synthesis translate_off
++  int drains_open;
++
++  always_ff @(posedge core_clk) begin
++    if (!core_reset_n) begin
++      drains_open <= 0;
++    end else begin
++      drains_open <= drains_open + int'(|sp_drain) - int'(drain_valid && drain_ready && drain_last);
++    end
++  end
++
++  next_tile_after_drain : assert property (
++    @(posedge core_clk) disable iff (!core_reset_n)
++    (|sp_valid) |-> (drains_open == 0)
++  );
++  // synthesis translate_on
++
+ endmodule

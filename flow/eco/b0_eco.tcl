@@ -74,6 +74,7 @@ proc changes_since {block masters} {
 # Record before the ECO
 set before_masters [dict create]
 set before_places [dict create]
+set before_orients [dict create]
 set fill_masters {}
 set record [open [file join $out_dir instances_before.txt] w]
 puts $record "# Instance, master, x, y, orientation and status of $::env(ECO_DB), written by flow/eco/b0_eco.tcl"
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
     } elseif {[is_logic_cell $master]} {
         dict set before_masters [$inst getName] [$master getName]
         dict set before_places [$inst getName] [$inst getLocation]
+        dict set before_orients [$inst getName] [$inst getOrient]
     }
 }
 close $record
@@ -153,7 +155,9 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $movable $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    # A cell shifted to another row also took that row's orientation, which goes back too.
     if {[dict exists $before_places $name] && [$inst getLocation] ne [dict get $before_places $name]} {
+        $inst setOrient [dict get $before_orients $name]
         $inst setLocation {*}[dict get $before_places $name]
         incr put_back
     }

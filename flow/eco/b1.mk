@@ -12,14 +12,27 @@ B1_CLUSTER_OUT = $(B1_BUILD)/cluster
 B1_CLUSTER_GDS = $(B1_CLUSTER_OUT)/mxu_cluster_b1.gds
 B1_CLUSTER_DEF = $(B1_CLUSTER_OUT)/mxu_cluster_b1.def
 
-.PHONY: b1-sources b1-synth cluster-b1 b1 b1-bench
+.PHONY: b1-sources b1-synth cluster-b1 b1 b1-bench interlock-release
 
-# Patched sources
-$(B1_STAMP): $(B1_PATCHES) $(CLUSTER_RTL) $(wildcard tb/*.sv tb/*.f)
-	rm -rf $(B1_SOURCES) && mkdir -p $(B1_SOURCES)
-	cp -r rtl tb macros $(B1_SOURCES)/
-	for patch in $(B1_PATCHES); do patch -d $(B1_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+# Patched copies of rtl/, tb/ and macros/: folder, patches
+SOURCE_FILES = $(CLUSTER_RTL) $(wildcard tb/*.sv tb/*.f macros/*.sv)
+
+define patched_sources
+rm -rf $(1) && mkdir -p $(1)
+cp -r rtl tb macros $(1)/
+for patch in $(2); do patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+touch $@
+endef
+
+$(B1_STAMP): $(B1_PATCHES) $(SOURCE_FILES)
+	$(call patched_sources,$(B1_SOURCES),$(B1_PATCHES))
+
+# Release 1.0 with the drain interlock assertion alone, which B1's patch also carries
+INTERLOCK_SOURCES = $(CURDIR)/build/interlock_check
+INTERLOCK_STAMP   = $(INTERLOCK_SOURCES)/patched.stamp
+
+$(INTERLOCK_STAMP): eco/b1/interlock_check.patch $(SOURCE_FILES)
+	$(call patched_sources,$(INTERLOCK_SOURCES),eco/b1/interlock_check.patch)
 
 b1-sources: $(B1_STAMP)
 b1-synth: $(B1_NETLIST)
@@ -50,9 +63,14 @@ $(B1_CLUSTER_GDS): $(B1_CONES) $(B1_BASE)/mxu_cluster_b0.spef $(ECO_SCRIPTS) flo
 cluster-b1: $(B1_CLUSTER_GDS)
 b1: cluster-b1
 
-# Every bench run of B1's design file on the patched sources
+# Every bench run of B1's design file on the patched sources, and release 1.0's runs under the
+# interlock assertion
 b1-bench: $(B1_STAMP)
-	BENCH_OUT=$(B1_BUILD)/bench tools/bench_simulator.sh designs/mxu_cluster_b1.json $(B1_SOURCES)
+	BENCH_OUT=$(B1_BUILD)/bench tools/bench_simulator.sh $(CURDIR)/designs/mxu_cluster_b1.json $(B1_SOURCES)
+
+interlock-release: $(INTERLOCK_STAMP)
+	BENCH_OUT=$(CURDIR)/build/interlock_release tools/bench_simulator.sh $(CURDIR)/designs/mxu_cluster.json \
+	  $(INTERLOCK_SOURCES)
 
 # Own checks of B1: the B0 checks of the top on B1's files, against the B0 top, with the B0 tile
 B1_CHECKS_RUN = $(MAKE) --no-print-directory B0_CHECKS=$(B1_BUILD)/checks \
