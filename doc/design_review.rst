@@ -48,7 +48,9 @@ design reaches it.
        the loop and the drain never read a bank in one cycle and that no
        drain read comes before the entry's last write, and in ``mxu_tile``
        that no accumulator is written while its tile drains. Model test
-       ``test_layer_rate``.
+       ``test_layer_rate``. In revision B1 also the top's assertion that no
+       vector reaches the tiles before the arbiter has taken the last drain
+       word, with the stall run's sweep of stalls at each output tile's end.
    * - R2
      - K = 4,096, P = 8. Every set needs 48 bank words, which is 24 beats of
        the 64-bit weight stream, but serves only 8 vectors, so the array

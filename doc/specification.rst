@@ -653,3 +653,33 @@ is closed right at its limits. So A0's flow carries a hold margin and a
 transition target below 150 ps, chosen so that a dry run of the B0 script on
 the A0 databases stays inside both budgets. A0 still signs off at its own
 limits.
+
+Revision B1
+===========
+
+B1 fixes one fault of A0 and B0 that a test found (design review, A2). A set
+cut short by ``wgt_tlast`` leaves the weight router's count of landed words
+for each tile part-way through a set, and A0 and B0 kept that count into the
+next packet, so its sets could be reported landed before all of their words
+were written. In B1 the router clears every tile's count of landed words and
+of landed sets when it takes a packet's header. Every word of the earlier
+packet has landed by then, because the router takes the next packet only
+after its fence opens and its words have all landed (Fence between layers),
+so the clear never loses a landing.
+
+The counts live in the top, so the fix is made there and the tile stays as B0
+has it, with its layout, views and sign-off. Completing a cut-short set in the
+router, with words that the host never sent, would also have kept the counts
+whole, but it needs a beat generator in the parser and writes words that
+nobody asked for. The clear costs a gate for each of the 40 count registers.
+
+B1 is made as a functional ECO of the routed B0 top. The changed registers'
+input cones are taken from the synthesis of the patched RTL and built into
+the B0 database, the cones they replace are removed, and B0's repair, route
+and checks follow. The clock tree, the macros and tiles, the pins and the
+outline are frozen against B0. The ECO may touch at most 5% of the top's
+instances against B0. Setup keeps zero WNS and TNS at SS in both modes, hold
+is met at B0's 10 ps of uncertainty, data and clock transitions stay at most
+100 ps, hold buffers stay at most 8% of the cell area, and every clock net's
+wiring stays as B0 has it. B1 is proved equivalent to the synthesis of the
+patched RTL.

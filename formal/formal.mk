@@ -58,6 +58,7 @@ formal-mutants: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	$(call run_proof,tile_control_valid_reset.sby,mutant)
 	$(call run_proof,requantizer_stage2.sby,mutant)
 	$(call run_proof,drain_beat.sby,rule)
+	$(call run_proof,drain_stop.sby,rule)
 
 formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	mkdir -p $(FORMAL_BUILD)
@@ -67,3 +68,4 @@ formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_
 	$(call run_bad_proof,tile_control_valid_reset.sby,bad_under_rule)
 	$(call run_bad_proof,requantizer_stage2.sby,bad_input)
 	$(call run_bad_proof,drain_beat.sby,bad_input)
+	$(call run_bad_proof,drain_stop.sby,bad_input)

@@ -24,6 +24,102 @@ sequencer that frees a resident layer's slots. Coverage of the top went from
 99.33% of lines and 98.38% of branches to 99.78% and 98.95%, and the fence
 credit lines listed below are gone with the credit.
 
+Drain interlock
+---------------
+
+Revision B1's RTL patch carries a check of the rule in the specification
+(Drain and the drain interlock). The assertion ``next_tile_after_drain`` in
+the top counts the drain commands that have reached the tiles' ``sp_drain``
+pins and whose last word the arbiter has not yet taken, and fails when any
+tile's ``sp_valid`` is high while the count is above zero. A tile reads or
+writes an accumulator bank for output tile t+1 only for a vector of that
+output tile (the read-add-write of its entry) or for its drain, which follows
+its own last vector. So no bank of output tile t+1 is touched before output
+tile t's last word has been taken. The count sits between ``translate_off``
+and ``translate_on``, and synthesis reads none of it. The assertion is part of
+``eco/b1/rtl.patch`` and stands alone in ``eco/b1/interlock_check.patch``,
+which applies to release 1.0.
+
+The stall run now ends with a sweep. Each output tile but the last of two
+layers (P = 2, S = 2 with 25 output tiles, and P = 1, S = 1 with 9) meets a
+60-cycle ``out_tready`` stall that starts with 1 to 12 (1 to 8) of its beats
+left, the first layer's starts once on the beat and once two cycles later.
+Every beat is checked. Between them the starts hold the arbiter at each of
+the eight tiles of the last position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (four-state simulator, 12 bench runs)
+     - release 1.0
+     - release 1.0 with the assertion
+     - B1
+   * - ``tools/bench_simulator.sh``, ``make interlock-release``, ``make b1-bench``
+     - 12 passed
+     - 12 passed
+     - 12 passed
+   * - ``make interlock-bad-input`` (``drain_done`` at tile 7's second word)
+     -
+     - fails at 16,934.5 ns
+     -
+
+The same bench passed in Verilator on release 1.0 (sign-off run
+``build/signoff/interlock_bench``, 12 of 12, 18.4 s of simulation).
+
+Release 1.0 does not fail the assertion, and no ``out_tready`` pattern can
+make it fail. While ``out_tready`` is low the requantizer and the packer fill
+up to 12 words (one waiting beat, three pairs and five stages), and a beat is
+one tile's four words of a position, so the arbiter can only be held between
+two tiles' words. The proof ``drain_stop`` (``make formal-mutants``) shows
+that the arbiter's word counter is 0 whenever ``drain_ready`` is low, and it
+fails when a second holder can also stop the arbiter. Held before tile 7 of
+the last position, tile 7's slice holds its words 0 and 1, and words 2 and 3
+are still in the tile's drain, so release 1.0's ``drain_done`` has not risen.
+Once the arbiter moves on it takes the four words in four cycles. A probe copy
+(``build/interlock/probe``, not committed) printed every output tile of the
+twelve runs. The arbiter took the last word in the cycle in which release
+1.0's ``drain_done`` was high, and the next output tile's first vector reached
+the tiles 5 cycles later. The probe never saw ``drain_ready`` low
+with the word counter off 0. On the bad input, whose ``drain_done`` rises as
+tile 7's word 1 enters its slice (about 30 cycles early when nothing stalls),
+the assertion fails in the stall run's first part, and the bench's own check
+at the pins fails only at cycle 60,642.
+
+A first form of B1's patch also moved ``drain_done`` to the arbiter's take
+of tile 7's last word. It passed every run as well, and cost one cycle an
+output tile, since its ``drain_done`` came one cycle after release 1.0's.
+Because no run and no input tells release 1.0 from the documented rule, B1
+keeps release 1.0's ``drain_done``, and its patch holds only the assertion
+here. The figures of that first form, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (four-state simulator)
+     - release 1.0
+     - first form of B1
+     - specification
+   * - ``+test=workload`` latency
+     - 35 cycles
+     - 35 cycles
+     - at most 35
+   * - ``+test=workload`` compute-window rate
+     - 256.00
+     - 256.00
+     - 256
+   * - ``+test=workload`` layer rate (P 32, S 64, T 4)
+     - 169.37 over 12,382 cycles
+     - 169.33 over 12,385 cycles
+     - at least 168.74
+   * - ``+test=stall``, ``out_tready`` one cycle in three
+     - 28.13 over 4,659 cycles
+     - 28.13 over 4,659 cycles
+     - at least 28.02
+   * - ``+test=stall``, gap after a long stall
+     - 4 cycles
+     - 4 cycles
+     - at most 4
+
 Mutant check
 ------------
 
@@ -287,13 +383,15 @@ Known weaknesses
   it set at the end, but does not tell which of the last three layers set
   it. That no correct packet raises it rests on the other eleven runs, whose
   final STATUS check expects it clear.
-* Found by reading, not run: ``drain_done`` in ``mxu_drain_arbiter.sv``
-  fires when tile 7's port hands over its last word, while the
+* ``drain_done`` fires when tile 7's port hands over its last word, while the
   specification (Drain and the drain interlock) has the next output tile
-  wait until the arbiter has taken all 32 P words. Tile 7's register slice
-  can still hold that word, so ``act_tready`` may rise a cycle early. The
-  banks' reads are over either way, and the interface's wording (every tile
-  has drained) matches the RTL. No run tells the two apart.
+  wait until the arbiter has taken all 32 P words. The assertion of B1's
+  patch passes on release 1.0 in every run, and by the proof ``drain_stop``
+  no ``out_tready`` pattern can open the gap (see Drain interlock), so B1
+  keeps this ``drain_done``. The proof covers the requantizer and the
+  arbiter with free drain valids. That the first vector then needs 5 cycles to
+  reach the tiles was measured, not proven. The interface's wording (every
+  tile has drained) fits both revisions.
 * Found by reading, not run: a ``wgt_tlast`` inside a set (WGT_FORMAT) leaves
   each tile's count of landed words part-way through a set, and nothing
   resets it at the next header. The next packet's first set can then be
@@ -305,7 +403,10 @@ Known weaknesses
   one cycle before a swap) and the default of ``mxu_sequencer.sv:221``
   (``build/signoff/packet``). They are not excluded.
 * The four-state simulator exits 0 on a failing bench run; the scripts rely
-  on the last line ``BENCH PASS`` instead of the exit code.
+  on the last line ``BENCH PASS`` instead of the exit code. A failed
+  assertion in the RTL makes it exit 1 but lets the bench go on to
+  ``BENCH PASS``, so the cluster and tile bench runs now end at the first
+  failed assertion. The netlist runs do not.
 * The scan flush shifts only. Capture is not simulated, and no ATPG has run,
   so the fault coverage of the chains is unknown.
 * The netlist reset check drives idle inputs only. A cut reset shows only

@@ -1428,8 +1428,47 @@ module mxu_cluster_tb;
                        gap, STALL_REFILL_GAP));
     end
 
+    stall_sweep(2, 2, 12, 2);
+    stall_sweep(1, 1, 8, 1);
+
     ready_mode = READY_ALWAYS;
     settle_and_check();
+  endtask
+
+  // Stall sweep at output tile ends
+  // Every output tile but the last meets a stall of out_tready that starts with 1 to max_left of its
+  // beats still to leave, once at each of the given delays after that beat. Together the starts stop
+  // the drain arbiter at each tile of the last position while the next tile's vectors are waiting.
+  localparam int SWEEP_STALL_CYCLES = 60;
+
+  task automatic stall_sweep(int positions, int sets, int max_left, int delays);
+    layer_spec layer;
+    longint tile_end;
+    int left;
+    int delay;
+    ready_mode = READY_ALWAYS;
+    layer = make_layer(positions, sets, max_left * delays + 1, PROFILE_NORMAL);
+    finish_layer(layer);
+    send_weights(layer);
+    send_vectors(layer);
+    wait_outputs();
+    tile_end = beats_out;
+    launch(layer);
+    for (int tile = 0; tile < layer.tiles - 1; tile++) begin
+      left = 1 + tile % max_left;
+      delay = 2 * (tile / max_left);
+      tile_end += positions * BEATS_PER_POSITION;
+      wait (beats_out >= tile_end - left);
+      repeat (delay)
+        @(posedge core_clk);
+      ready_mode = READY_LOW;
+      note($sformatf("stall sweep: layer %0d output tile %0d, out_tready low with %0d beats left, %0d cycles late",
+                     layer.id, tile, left, delay));
+      repeat (SWEEP_STALL_CYCLES)
+        @(posedge core_clk);
+      ready_mode = READY_ALWAYS;
+    end
+    wait_outputs();
   endtask
 
   // ---------------------------------------------------------------------
