@@ -99,3 +99,60 @@ they land between 7 ps ahead of and 20 ps behind the registers' mean at SS in
 the first run. The top's views have not been rewritten from this tile.
 
 .. image:: pictures/tile_routed_8col.png
+
+Port budgets in the clock-tree stage
+------------------------------------
+
+The clock-tree stage's log of every tile build, release 1.0's included, held
+one warning:
+
+.. code-block:: text
+
+   [WARNING STA-3438] set_output_delay: -min lies over -max; both count as given, which may flatter slacks, at ctl_parity_error[0] and 81 more
+
+It comes from ``cts_post.tcl``, which reads the tile's SDC again so that the
+port budgets count from the built tree's mean arrival. The stage starts from
+the placement's SDC, whose port delays sit on the ideal clock edge. Our SDC
+sets ``-max`` and ``-min`` on separate lines and measures the mean arrival
+again for each line. Between the two lines each output held the new ``-max``,
+counted from the reference register, beside the placement's ``-min``, and the
+arrival measurement's timing update warned of that pair. The ``-min`` line
+then replaced the old value, so the repair ran on a single pair. In a replay
+of the stage on release 1.0's placement (``build/sta3438``, not committed),
+the outputs' slacks just before the repair equal those of a single read of
+the SDC on every port, at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output budget at the repair
+     - worst hold at FF
+     - worst hold at SS
+     - worst setup at SS
+     - STA-3438
+   * - release 1.0's hook
+     - 37.5 ps
+     - 82.2 ps
+     - 377.1 ps
+     - yes
+   * - hook clearing the port delays first
+     - 37.5 ps
+     - 82.2 ps
+     - 377.1 ps
+     - no
+   * - the pair between the two lines, never repaired on
+     - 171.8 ps
+     - 301.2 ps
+     - 377.1 ps
+     -
+
+The hook now removes every port delay before it reads the SDC again. The
+replayed ``4_cts.odb`` and ``4_cts.sdc`` are bit-identical to release 1.0's and
+the warning is gone. Routing and finishing were not run again on the change,
+so an identical GDS is expected from the next whole build but not yet shown.
+The warning is not a reliable sign of the mixed pair: with a timing report
+between the two SDC lines the same state printed nothing, so the per-port
+comparison above is what shows the budgets clean. The reference register is
+chosen before the repair and kept by later stages, which shifts single ports
+by up to 13 ps against a fresh read at that stage and by a uniform 0.4 ps on
+the final layout.
