@@ -160,10 +160,11 @@ j (tiles 2j and 2j+1): the low word goes to tile 2j and the high word to tile
 
 A ``wgt_tlast`` anywhere but on the last beat of a set, or a header with a
 reserved bit set, sets ``WGT_FORMAT`` in STATUS. The router takes a
-``wgt_tlast`` where it comes as the end of the layer's stream. A packet with
-more or fewer sets than its layer reads sets ``WGT_LENGTH`` in STATUS, and
-the cluster goes on with the next layer (Snowfall-MXU specification, Packets
-with the wrong number of sets).
+``wgt_tlast`` where it comes as the end of the layer's stream, and a set cut
+short by it counts as missing (Snowfall-MXU specification, Sets cut short).
+A packet with more or fewer sets than its layer reads sets ``WGT_LENGTH`` in
+STATUS, and the cluster goes on with the next layer (Snowfall-MXU
+specification, Packets with the wrong number of sets).
 
 The host gives STARTs in the same order as the layers' weight streams. The
 weight stream of a streamed layer stalls at the ring until the layer runs, so
