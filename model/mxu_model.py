@@ -268,6 +268,26 @@ def build_packet(words, dictionaries=None, tiles=1):
     return [(value, number == len(data) - 1) for number, value in enumerate(data)]
 
 
+class LandingCount:
+    """Each tile's count of landed bank words, which tells when a set has landed in every tile."""
+
+    def __init__(self):
+        self.words = np.zeros(TILES, dtype=np.int64)
+        self.reported = 0
+
+    def header(self):
+        self.words[:] = 0
+        self.reported = 0
+
+    def land(self, tile):
+        """Count one word of the tile, and return True where that completes a set in every tile."""
+        self.words[tile] += 1
+        if self.words.min() // COLUMNS > self.reported:
+            self.reported += 1
+            return True
+        return False
+
+
 @dataclass
 class WeightPacket:
     """A layer's weight stream as the router takes it apart."""
@@ -277,18 +297,26 @@ class WeightPacket:
     format_error: bool
     partial_set: np.ndarray | None
     beat_count: int
+    landed_at: list
 
 
-def parse_packet(beats):
-    """Dictionaries and bank words of each stream set of the packet at the head of beats."""
+def parse_packet(beats, count=None):
+    """Dictionaries and bank words of each stream set of the packet at the head of beats.
+
+    Words land in stream order, one beat a step, and landed_at gives the beat
+    of the packet on which count reports each set landed in every tile.
+    """
+    count = count or LandingCount()
     dictionaries = None
     dictionary_end = 1
     sets = []
     current = None
     format_error = False
+    landed_at = []
 
     for number, (data, last) in enumerate(beats):
         if number == 0:
+            count.header()
             format_error = (data & ~HEADER_DICT) != 0
             if data & HEADER_DICT:
                 dictionaries = np.zeros((TILES, COLUMNS, DICTIONARY_ENTRIES), dtype=np.int64)
@@ -311,6 +339,8 @@ def parse_packet(beats):
             column = beat // PAIRS
             current[2 * pair, column] = data & WORD_MASK
             current[2 * pair + 1, column] = (data >> 32) & WORD_MASK
+            if count.land(2 * pair) | count.land(2 * pair + 1):
+                landed_at.append(number)
             if beat == BEATS_PER_SET - 1:
                 sets.append(current)
                 current = None
@@ -324,17 +354,48 @@ def parse_packet(beats):
                 format_error=format_error or cut_short,
                 partial_set=current,
                 beat_count=number + 1,
+                landed_at=landed_at,
             )
 
     raise ValueError("packet ends without wgt_tlast")
 
 
-def bank_image(packet):
-    """Bank contents [tile][column][slot] once every set of the packet has been written, -1 where unwritten."""
-    banks = np.full((TILES, COLUMNS, BANK_DEPTH), -1, dtype=np.int64)
+def bank_image(packet, banks=None):
+    """Bank contents [tile][column][slot] once every word of the packet has been written over banks.
+
+    Without banks the packet is written over unwritten slots, -1.
+    """
+    if banks is None:
+        banks = np.full((TILES, COLUMNS, BANK_DEPTH), -1, dtype=np.int64)
+    banks = banks.copy()
     for stream_set, words in enumerate(packet.sets):
         banks[:, :, stream_slot(stream_set)] = words
+
+    # The words of a cut set that came are written like any other.
+    if packet.partial_set is not None:
+        slot = stream_slot(len(packet.sets))
+        came = packet.partial_set >= 0
+        banks[:, :, slot][came] = packet.partial_set[came]
     return banks
+
+
+def words_read(sets, tiles, packet, banks=None):
+    """Bank words [output tile][set][tile][column] that a layer's reloads find.
+
+    A set that the packet carries is read as written, because the ring rule
+    keeps it in place until its reload. A missing set is read from its slot as
+    the whole packet left it over banks.
+    """
+    check_shape(sets, tiles=tiles)
+    after = bank_image(packet, banks)
+    words = np.zeros((tiles, sets, TILES, COLUMNS), dtype=np.int64)
+    for tile, number in np.ndindex(tiles, sets):
+        stream_set = stream_set_of(sets, tile, number)
+        if stream_set < len(packet.sets):
+            words[tile, number] = packet.sets[stream_set]
+        else:
+            words[tile, number] = after[:, :, stream_slot(stream_set)]
+    return words
 
 
 # Ring of weight slots

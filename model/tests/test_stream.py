@@ -322,3 +322,108 @@ def test_short_packet_never_deadlocks(sets, tiles, carried):
     uses = [mxu.stream_set_of(sets, tile, number) for tile in range(tiles) for number in range(sets)]
     assert [event[1] for event in events if event[0] == "read"] == uses
     assert len([event for event in events if event[0] == "write"]) == carried
+
+
+# Sets cut short by wgt_tlast
+
+def cut_packet(words, cut, dictionaries=None, tiles=1):
+    """The packet of words with its last set ending after cut beats, wgt_tlast on the last of them."""
+    beats = mxu.build_packet(words, dictionaries, tiles)
+    beats = beats[:len(beats) - 32 + cut]
+    beats[-1] = (beats[-1][0], True)
+    return beats
+
+
+def cut_words(new, old, cut):
+    """Bank words [tile][column] of a slot where the first cut beats of new were written over old."""
+    mixed = old.copy()
+    for tile in range(8):
+        for column in range(8):
+            if 4 * column + tile // 2 < cut:
+                mixed[tile, column] = new[tile, column]
+    return mixed
+
+
+CUTS = [1, 2, 3, 4, 9, 27, 28, 29, 30, 31]
+
+
+@pytest.mark.parametrize("cut", CUTS)
+def test_cut_set_counts_as_missing(cut):
+    earlier = random_words(16, 30)
+    words = random_words(12, 31 + cut)
+    first = mxu.parse_packet(mxu.build_packet(earlier))
+    banks = mxu.bank_image(first)
+
+    packet = mxu.parse_packet(cut_packet(words, cut))
+    assert packet.format_error
+    assert len(packet.sets) == 11
+    assert mxu.length_error(12, 2, len(packet.sets))
+    assert len(packet.landed_at) == 11
+
+    # Both output tiles read slot 11 as the cut left it.
+    found = mxu.words_read(12, 2, packet, banks)
+    mixed = cut_words(words[11], earlier[11], cut)
+    for tile in range(2):
+        assert np.array_equal(found[tile, :11], words[:11])
+        assert np.array_equal(found[tile, 11], mixed)
+    assert (mixed != earlier[11]).sum() == 2 * cut
+    assert mxu.bank_image(packet, banks)[:, :, 12:16].tolist() == banks[:, :, 12:16].tolist()
+
+
+def test_cut_set_of_a_streamed_layer():
+    sets, cut = 257, 30
+    words = random_words(sets, 32)
+    packet = mxu.parse_packet(cut_packet(words, cut))
+    assert packet.format_error
+    assert mxu.length_error(sets, 1, len(packet.sets))
+
+    # Set 256 goes to slot 0, which still holds set 0 where the cut set did not reach.
+    found = mxu.words_read(sets, 1, packet)
+    assert np.array_equal(found[0, :256], words[:256])
+    assert np.array_equal(found[0, 256], cut_words(words[256], words[0], cut))
+
+
+@pytest.mark.parametrize("cut", CUTS)
+def test_packet_after_a_cut_set(cut):
+    earlier = random_words(12, 33)
+    following = random_words(20, 34)
+    beats = cut_packet(earlier, cut) + mxu.build_packet(following, random_dictionaries(34))
+
+    count = mxu.LandingCount()
+    packet = mxu.parse_packet(beats, count)
+    banks = mxu.bank_image(packet)
+    after = mxu.parse_packet(beats[packet.beat_count:], count)
+
+    # The next packet starts at stream set 0, and each set lands on its own last beat.
+    assert not after.format_error
+    assert not mxu.length_error(20, 2, len(after.sets))
+    assert after.landed_at == [128 + 32 * number + 32 for number in range(20)]
+    found = mxu.words_read(20, 2, after, banks)
+    assert all(np.array_equal(found[tile], following) for tile in range(2))
+
+
+class CarriedCount(mxu.LandingCount):
+    """A count that runs on across a header, as the release-1.0 router's does."""
+
+    def header(self):
+        pass
+
+
+@pytest.mark.parametrize("cut", range(1, 32))
+def test_carried_count_reports_early_after_four_beats(cut):
+    # Without the clear, a cut of four beats or more leaves a part-way count in
+    # every tile, or a whole column ahead, and the next packet's sets are
+    # reported before their last beat. Under four beats, tiles 6 and 7 have no
+    # word of the cut set, and they decide every report.
+    earlier = random_words(3, 36)
+    following = random_words(6, 37)
+    beats = cut_packet(earlier, cut) + mxu.build_packet(following)
+    count = CarriedCount()
+    packet = mxu.parse_packet(beats, count)
+    after = mxu.parse_packet(beats[packet.beat_count:], count)
+
+    on_time = [32 * number + 32 for number in range(6)]
+    assert len(after.landed_at) == 6
+    assert (after.landed_at != on_time) == (cut >= 4)
+    if cut >= 4:
+        assert after.landed_at[0] <= 32 - 4 * min(cut // 4, 7)
