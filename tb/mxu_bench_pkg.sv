@@ -373,6 +373,7 @@ package mxu_bench_pkg;
     int misplaced_last;
     int missing_last;
     int packet_sets;
+    int cut_beats;
 
     function new(int id, int positions, int sets, int tiles);
       this.id = id;
@@ -387,6 +388,7 @@ package mxu_bench_pkg;
       misplaced_last = -1;
       missing_last = -1;
       packet_sets = -1;
+      cut_beats = 0;
       bank_word = new[sets * CHANNELS];
       vector = new[tiles * sets * positions];
       weight = new[sets * ROWS * CHANNELS];
@@ -416,6 +418,19 @@ package mxu_bench_pkg;
 
     function longint macs();
       return longint'(vector_count()) * MACS_PER_VECTOR;
+    endfunction
+
+    // The packet's last set ends after its first beats. The slot keeps source's words of source_set where
+    // no beat came (specification, Sets cut short), so the layer's sums are taken over those. A streamed
+    // layer must have one output tile here, because each output tile's copy of the set is sent whole.
+    function void cut_short(int beats, layer_spec source, int source_set);
+      int set;
+      set = sets - 1;
+      cut_beats = beats;
+      for (int beat = beats; beat < SET_BEATS; beat++)
+        for (int half = 0; half < 2; half++)
+          bank_word[set * CHANNELS + COLUMNS * (2 * (beat % 4) + half) + beat / 4] =
+            source.bank_word[source_set * CHANNELS + COLUMNS * (2 * (beat % 4) + half) + beat / 4];
     endfunction
 
     function void copy_dictionary(layer_spec previous);
@@ -578,6 +593,7 @@ package mxu_bench_pkg;
     function weight_queue_t weight_beats(random_source rng, int gap_percent, int gap_max);
       weight_queue_t beats;
       weight_entry_t entry;
+      int set_beats;
       entry.data = {55'h0, reserved_header_bit, 7'h0, send_dictionary};
       entry.last = 1'b0;
       entry.gap = 0;
@@ -588,13 +604,15 @@ package mxu_bench_pkg;
           entry.gap = rng.chance(gap_percent) ? rng.range(1, gap_max) : 0;
           beats.push_back(entry);
         end
-      for (int g = 0; g < carried_sets(); g++)
-        for (int b = 0; b < SET_BEATS; b++) begin
+      for (int g = 0; g < carried_sets(); g++) begin
+        set_beats = g == carried_sets() - 1 && cut_beats > 0 ? cut_beats : SET_BEATS;
+        for (int b = 0; b < set_beats; b++) begin
           entry.data = g < stream_sets() ? set_beat(g, b) : {random_word(rng), random_word(rng)};
           entry.gap = rng.chance(gap_percent) ? rng.range(1, gap_max) : 0;
-          entry.last = g == carried_sets() - 1 && b == SET_BEATS - 1;
+          entry.last = g == carried_sets() - 1 && b == set_beats - 1;
           beats.push_back(entry);
         end
+      end
       return beats;
     endfunction
 

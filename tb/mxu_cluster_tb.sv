@@ -669,7 +669,7 @@ module mxu_cluster_tb;
     foreach (beats[i])
       wgt_queue.push_back(beats[i]);
     registers.settled = 1'b0;
-    if (layer.reserved_header_bit)
+    if (layer.reserved_header_bit || layer.cut_beats > 0)
       registers.wgt_format = 1'b1;
   endfunction
 
@@ -681,10 +681,11 @@ module mxu_cluster_tb;
     registers.settled = 1'b0;
   endfunction
 
-  task automatic program_layer(layer_spec layer);
+  // Without scales, the layer must hold the scales that were staged last
+  task automatic program_layer(layer_spec layer, bit scales = 1'b1);
     bit [11:0] address;
     bit [31:0] value;
-    for (int i = 0; i < 3 + CHANNELS; i++) begin
+    for (int i = 0; i < (scales ? 3 + CHANNELS : 3); i++) begin
       case (i)
         0: {address, value} = {ADDRESS_SHAPE, layer.shape_value()};
         1: {address, value} = {ADDRESS_TILES, 32'(layer.tiles - 1)};
@@ -756,9 +757,9 @@ module mxu_cluster_tb;
                    layer.send_dictionary, layer.streamed()));
   endfunction
 
-  task automatic launch(layer_spec layer);
+  task automatic launch(layer_spec layer, bit scales = 1'b1);
     wait_not_pending();
-    program_layer(layer);
+    program_layer(layer, scales);
     start_layer(layer);
   endtask
 
@@ -1308,6 +1309,82 @@ module mxu_cluster_tb;
     registers.wgt_length = 1'b1;
     launch(trailing);
     settle_and_check();
+
+    // Cuts under four beats reach no word of tiles 6 and 7
+    cut_case(1, 1'b0);
+    cut_case(3, 1'b0);
+    cut_case(2, 1'b1);
+    settle_and_check();
+  endtask
+
+  // Every layer of the cut cases uses the scales that the first one stages
+  layer_spec cut_scales = null;
+
+  function automatic layer_spec cut_case_layer(int positions, int sets, int tiles);
+    layer_spec layer;
+    layer = make_layer(positions, sets, tiles, PROFILE_NORMAL);
+    if (cut_scales != null)
+      layer.scale = cut_scales.scale;
+    return layer;
+  endfunction
+
+  function automatic void check_weight_flags(layer_spec layer, bit [31:0] status, bit expected);
+    if (status[STATUS_WGT_FORMAT] != expected || status[STATUS_WGT_LENGTH] != expected)
+      fail($sformatf("STATUS %08h after layer %0d: WGT_FORMAT %0b and WGT_LENGTH %0b, expected %0b",
+                     status, layer.id, status[STATUS_WGT_FORMAT], status[STATUS_WGT_LENGTH], expected));
+  endfunction
+
+  // A packet whose last set ends after cut beats, between whole packets (specification, Sets cut short).
+  // The cut layer reads that slot as the leading layer left it, or as its own set 0 left it when streamed.
+  // The following packet comes slowly, so its layer waits on each landing, and a set reported landed
+  // before all of its words are written shows in the following layer's results.
+  task automatic cut_case(int cut, bit streamed);
+    bit stage_scales;
+    layer_spec leading;
+    layer_spec cut_layer;
+    layer_spec following;
+    bit [31:0] status;
+    apb_result_t result;
+    note($sformatf("%s packet cut after %0d beats of its last set", streamed ? "streamed" : "resident", cut));
+    stage_scales = cut_scales == null;
+    leading = cut_case_layer(8, 16, 1);
+    finish_layer(leading);
+    if (stage_scales)
+      cut_scales = leading;
+    if (streamed) begin
+      cut_layer = cut_case_layer(2, 257, 1);
+      cut_layer.cut_short(cut, cut_layer, 0);
+    end else begin
+      cut_layer = cut_case_layer(8, 12, 2);
+      cut_layer.cut_short(cut, leading, 11);
+    end
+    finish_layer(cut_layer);
+    // ReLU would hide a wrong negative sum at 0
+    following = cut_case_layer(4, 16, 2);
+    following.relu = 1'b0;
+    finish_layer(following);
+
+    send_weights(leading, 10, 3);
+    send_weights(cut_layer, streamed ? 0 : 10, 3);
+    send_weights(following, 100, 10);
+    send_vectors(leading, 10, 3);
+    send_vectors(cut_layer, 10, 3);
+    send_vectors(following, 10, 3);
+
+    // The following layer is staged while the cut layer runs, and started once STATUS has been read
+    launch(leading, stage_scales);
+    launch(cut_layer, 1'b0);
+    registers.wgt_length = 1'b1;
+    wait_not_pending();
+    program_layer(following, 1'b0);
+    wait_layer_out(cut_layer);
+    read_status(status);
+    check_weight_flags(cut_layer, status, 1'b1);
+    reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
+    start_layer(following);
+    wait_layer_out(following);
+    read_status(status);
+    check_weight_flags(following, status, 1'b0);
   endtask
 
   // Register access rules on a quiet cluster
