@@ -34,3 +34,37 @@ packet-bad-input:
 	grep -q "BENCH FAIL" $(PACKET_BAD)/packet.log
 	! grep -q "^BENCH PASS" $(PACKET_BAD)/packet.log
 	@echo "packet-bad-input: the packet run fails on the broken sequencer, as it must"
+
+# Cut cases of B1's testbench (eco/b1/tb_cut.patch): they pass on the B1 copy and fail on release 1.0,
+# where a cut of four beats or more leaves the router's landed-word count part-way
+B1_SOURCE   := $(CURDIR)/build/b1src
+CUT_RELEASE := $(CURDIR)/build/cut_release
+
+# cut_bench_run: source copy, plusargs and log; passes only on a last line of BENCH PASS
+define cut_bench_run
+	cd $(1) && poppy sim -f tb/mxu_cluster_tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 --threads 4 \
+	  $(2) +period_ns=1.0 > $(3) 2>&1; \
+	  test "$$(grep -v '^- ' $(3) | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(3)
+endef
+
+.PHONY: b1-source b1-cut-bench cut-bad-input
+
+b1-source:
+	rm -rf $(B1_SOURCE)
+	mkdir -p $(B1_SOURCE)
+	cp -r rtl tb macros $(B1_SOURCE)/
+	cd $(B1_SOURCE) && patch -p1 -F0 < $(CURDIR)/eco/b1/rtl.patch && patch -p1 -F0 < $(CURDIR)/eco/b1/tb_cut.patch
+
+b1-cut-bench: b1-source
+	$(call cut_bench_run,$(B1_SOURCE),+test=packet +seed=12,$(B1_SOURCE)/packet.log)
+	@echo "b1-cut-bench: the packet run with every cut case passes on the B1 copy"
+
+cut-bad-input:
+	rm -rf $(CUT_RELEASE)
+	mkdir -p $(CUT_RELEASE)
+	cp -r rtl tb macros $(CUT_RELEASE)/
+	cd $(CUT_RELEASE) && patch -p1 -F0 < $(CURDIR)/eco/b1/tb_cut.patch
+	$(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=2,$(CUT_RELEASE)/cut2.log)
+	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=30,$(CUT_RELEASE)/cut30.log); }
+	grep -q "BENCH FAIL \[.*\] layer 3 tile 0" $(CUT_RELEASE)/cut30.log
+	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats and fails one of 30 in the following layer, as it must"
