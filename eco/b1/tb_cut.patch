@@ -1,6 +1,6 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1314,6 +1314,29 @@
+@@ -1314,6 +1314,88 @@
      cut_case(1, 1'b0);
      cut_case(3, 1'b0);
      cut_case(2, 1'b1);
@@ -10,6 +10,65 @@
 +    cut_case(9, 1'b0);
 +    cut_case(30, 1'b0);
 +    cut_case(30, 1'b1);
++    cut_series(24);
++    settle_and_check();
++  endtask
++
++  // Short cuts in a row, one-set layers each cut after 1 to 3 beats. Every cut leaves a word in tiles 0
++  // and 1, and release 1.0 kept these words across headers, so 24 cuts put those tiles three sets ahead
++  // and the next set overflowed their count.
++  task automatic cut_series(int count);
++    bit stage_scales;
++    layer_spec previous;
++    layer_spec layer;
++    bit [31:0] status;
++    apb_result_t result;
++    note($sformatf("%0d packets cut after 1 to 3 beats", count));
++    stage_scales = cut_scales == null;
++    previous = cut_case_layer(1, 4, 1);
++    finish_layer(previous);
++    if (stage_scales)
++      cut_scales = previous;
++    send_weights(previous);
++    send_vectors(previous);
++    launch(previous, stage_scales);
++
++    // Slot 0 of each cut layer is the previous one's where no beat came
++    for (int i = 0; i < count; i++) begin
++      layer = cut_case_layer(1, 1, 1);
++      layer.send_dictionary = 1'b0;
++      layer.copy_dictionary(previous);
++      layer.cut_short(i % 3 + 1, previous, 0);
++      finish_layer(layer);
++      send_weights(layer);
++      send_vectors(layer);
++      launch(layer, 1'b0);
++      registers.wgt_length = 1'b1;
++      previous = layer;
++    end
++    wait_layer_out(previous);
++    reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
++
++    layer = cut_case_layer(4, 16, 2);
++    layer.relu = 1'b0;
++    finish_layer(layer);
++    send_weights(layer, 100, 10);
++    send_vectors(layer, 10, 3);
++    launch(layer, 1'b0);
++    wait_layer_out(layer);
++    read_status(status);
++    check_weight_flags(layer, status, 1'b0);
++  endtask
++
++  // A series of short cuts on its own
++  task automatic test_cut_series();
++    int count;
++    if (!$value$plusargs("count=%d", count))
++      count = 24;
++    ready_mode = READY_RANDOM;
++    ready_percent = 85;
++    initial_reset();
++    cut_series(count);
 +    settle_and_check();
 +  endtask
 +
@@ -30,11 +89,12 @@
      settle_and_check();
    endtask
  
-@@ -1934,6 +1957,7 @@
+@@ -1934,6 +2016,8 @@
        "parity": test_parity();
        "stall": test_stall();
        "packet": test_packet();
 +      "cut": test_cut();
++      "cut_series": test_cut_series();
        "reset_core": test_reset_core();
        "reset_apb": test_reset_apb();
        "reset_both": test_reset_both();
