@@ -67,4 +67,6 @@ cut-bad-input:
 	$(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=2,$(CUT_RELEASE)/cut2.log)
 	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=30,$(CUT_RELEASE)/cut30.log); }
 	grep -q "BENCH FAIL \[.*\] layer 3 tile 0" $(CUT_RELEASE)/cut30.log
-	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats and fails one of 30 in the following layer, as it must"
+	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut_series +seed=20,$(CUT_RELEASE)/series.log); }
+	grep -q "a_sets_bound" $(CUT_RELEASE)/series.log
+	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats, and fails one of 30 and a series of 24 short cuts, as it must"
