@@ -632,7 +632,10 @@ The following stay open in this release:
   ``u_apb_crossing.core_alive`` have no hold check from the reset pin, and
   sign-off's timing audit lists them as unconstrained, as noted under Scan.
 - A ``wgt_tlast`` inside a set can leave the tiles' count of landed words
-  part-way through a set, so that the next packet's first set is reported
+  part-way through a set, so that the next packet's sets are reported
   landed early. WGT_FORMAT is set in that case, and software must then
-  reset the cluster before the next layer. This was found by reading and has
-  not been run.
+  reset the cluster before the next layer. A bench run shows wrong results
+  in the next layer, with no error flag, for every cut of four beats or more.
+  Shorter cuts do no harm until 24 of them have come without a reset
+  (record "Verification status", Sets cut short). Revision B1 clears the
+  count at each header.

@@ -24,6 +24,98 @@ sequencer that frees a resident layer's slots. Coverage of the top went from
 99.33% of lines and 98.38% of branches to 99.78% and 98.95%, and the fence
 credit lines listed below are gone with the credit.
 
+Sets cut short
+--------------
+
+The packet run ends with three cut cases. Each case queues a leading layer
+(S = 16), a layer whose packet ends ``wgt_tlast`` after a few beats of its
+last set, and a following layer (S = 16, P = 4, two output tiles) whose
+packet comes with a gap of 1 to 10 cycles before every beat, so that its
+sequencer waits on each landing. The cut layer is resident (S = 12, two
+output tiles, its slot 11 read as the leading layer left it where no beat
+came) or streamed (S = 257, one output tile, slot 0 read as its own set 0 left
+it). Every output beat is checked. STATUS is read after the cut layer, where
+WGT_FORMAT and WGT_LENGTH must both be set, then cleared, and read again
+after the following layer, where both must be clear (Snowfall-MXU
+specification, Sets cut short).
+
+The main testbench cuts after 1 and 3 beats (resident) and 2 beats
+(streamed), which release 1.0 passes. With them the packet run takes 54,099
+cycles, 1.75 s in Verilator (sign-off run ``build/signoff/cut_main_bench``,
+12 of 12 runs passed, 15.5 s for all runs). Cuts of four beats or more fail on
+release 1.0, so they are kept in ``eco/b1/tb_cut.patch`` for revision B1's
+testbench: the packet run adds cuts after 4, 9 and 30 beats (resident) and 30
+(streamed) and a series of 24 one-set packets cut after 1 to 3 beats, and
+``+test=cut`` and ``+test=cut_series`` run one case alone. ``make
+b1-cut-bench`` runs the patched packet run on the B1 copy, and ``make
+cut-bad-input`` shows the release RTL failing the 30-beat cut and the series.
+All runs below are in the four-state simulator, ``+test=cut +seed=14`` with
+``+cut`` and ``+streamed``, on the release RTL and on the B1 copy, each with
+the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - release 1.0
+     - B1 copy
+   * - 1, 2, 3 beats, resident; 2 beats, streamed
+     - pass
+     - pass
+   * - 4 beats, resident
+     - fail: following layer, output tile 0, beat 3 of position 0,
+       channel 31 is 13 and should be 19, cycle 7469, 4 wrong beats
+     - pass
+   * - 9 beats, resident
+     - fail: following layer, output tile 0, beat 0, channel 7 is 1 and
+       should be -3, cycle 7435
+     - pass
+   * - 28, 30, 31 beats, resident
+     - fail: following layer, output tile 0, beat 0, cycles 7338, 7339, 7303
+     - pass
+   * - 4 beats, streamed
+     - fail: following layer, output tile 0, beat 3, channel 31 is 21 and
+       should be 64, cycle 14763
+     - pass
+   * - 30 beats, streamed
+     - fail: following layer, output tile 0, beat 0, cycle 14623
+     - pass
+   * - series of 24 cuts of 1 to 3 beats (``+test=cut_series +seed=20``)
+     - fail: ``a_sets_bound`` of tiles 0 and 1 at cycle 6801, then WGT_LENGTH
+       set after the following layer (cycle 10286), every beat right; 23
+       cuts pass
+     - pass
+   * - patched packet run (``+test=packet +seed=12``)
+     - fail in the 4-beat case, layer 17, beat 2, cycle 59746
+     - pass, 95,334 cycles
+
+A sweep of every cut from 1 to 31 beats, resident and streamed, gave the same
+split: release 1.0 failed every cut of four beats or more and passed 1 to 3,
+and the B1 copy passed all 62. The 4-beat cut also failed on release 1.0 with
+eight other seeds, resident and streamed, and the B1 copy passed those seeds
+with 4- and 30-beat cuts.
+
+The split follows from the landed-word count. Beat b of a set carries
+column b div 4 for tile pair b mod 4, so a cut after n beats leaves
+ceil((n - j) / 4) words in the count of pair j. A set is reported once every
+tile has counted all of its words. When every tile holds a word or more from
+the cut (n of 4 or more), every later set is reported as many columns early
+as the fewest words that any tile holds, and a reload then reads the last
+columns before they are written. Under four
+beats, tiles 6 and 7 hold nothing, and their column 7 word is the last of
+every set in the stream, so the report waits for them. The model test
+``test_carried_count_reports_early_after_four_beats`` shows the same split
+over all 31 cuts. The words left in tiles 0 and 1 still add up, and 24 short
+cuts put those tiles three sets ahead, which overflows their two-bit set
+count. The B1 copy clears the count at each header, which ends both.
+
+The new checks were seen to fail on bad inputs, each a copy of one file run
+with the main packet run: a router that never raises WGT_FORMAT and a
+sequencer that never raises WGT_LENGTH for a short packet fail the check
+after each cut layer, a router that raises WGT_FORMAT on every ``wgt_tlast``
+fails the check after each following layer, and a bench that expects the cut
+set whole fails on the cut layer's first beat.
+
 Mutant check
 ------------
 
@@ -294,10 +386,18 @@ Known weaknesses
   can still hold that word, so ``act_tready`` may rise a cycle early. The
   banks' reads are over either way, and the interface's wording (every tile
   has drained) matches the RTL. No run tells the two apart.
-* Found by reading, not run: a ``wgt_tlast`` inside a set (WGT_FORMAT) leaves
-  each tile's count of landed words part-way through a set, and nothing
-  resets it at the next header. The next packet's first set can then be
-  reported landed before all of its columns are written.
+* A ``wgt_tlast`` inside a set on release 1.0 leaves each tile's count of
+  landed words part-way, and nothing resets it at the next header (see Sets
+  cut short). Cuts of four beats or more give wrong results in later layers
+  with no error flag, and 24 shorter cuts overflow the count. The tests that
+  show it live only in B1's testbench patch. The main packet run keeps cuts
+  of 1 to 3 beats, which release 1.0 passes only while fewer than 24 of them
+  come between resets.
+* Not specified and not run: a cut set after the last set that its layer
+  reads. Its WGT_LENGTH depends on whether the set is still arriving when the
+  fence opens. Also not run: a cut inside the dictionary part, and a cut
+  streamed layer with more than one output tile, which the bench cannot
+  describe because it sends every output tile's copy of a set alike.
 * Coverage misses these, which no legal stimulus reaches as far as we can
   tell: ``mxu_apb_slave.sv:127`` (the response state without
   ``apb_penable``), ``mxu_column_decoder.sv:61`` (the dictionary gate open

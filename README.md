@@ -210,7 +210,8 @@ Each own check has a target that shows it failing on a broken input:
 `netlist-sim-bad-input`, `cluster-ir-bad-input`, `cluster-ir-vias-bad-input`,
 `reset-reach-bad-input`, `b0-checks-bad-input`, `tile-b0-bad` and
 `tile-b0-bad-wire`. `packet-bad-input` shows the weight-packet run failing on
-a sequencer that frees resident slots.
+a sequencer that frees resident slots, and `cut-bad-input` shows B1's cut
+cases failing on the release RTL. `b1-cut-bench` runs them on the B1 copy.
 
 The tile also has a testbench of its own at its ports, which its sign-off
 configuration runs as an extra bench. `make tile-bench` runs it in the
