@@ -388,13 +388,12 @@ Sets cut short
 
 A ``wgt_tlast`` inside a set ends the packet at that beat, with WGT_FORMAT
 set (Snowfall-MXU interface, Weight stream). The cut set is not counted as
-carried. When it is the last set
-that its layer reads, the packet is one set short, and the layer behaves as
-above: WGT_LENGTH is set, and the cut set's slot is read as it stands. The
-beats that came have written their words, beat b to tiles 2j and 2j+1
-(j = b mod 4) in column b div 4, and every other word of the slot is still
-the one an earlier set left there. The layer's results follow exactly from
-those words.
+carried. When it is the last set that its layer reads, the packet is one set
+short, and the layer behaves as above: WGT_LENGTH is set, and the cut set's
+slot is read as it stands. The beats that came have written their words,
+beat b to tiles 2j and 2j+1 (j = b mod 4) in column b div 4, and every other
+word of the slot is still the one an earlier set left there. The layer's
+results follow exactly from those words.
 
 For example, a resident layer with S = 12 whose packet ends on beat 9 of
 set 11 finds in slot 11 the new words of columns 0 and 1 in every tile and of
@@ -402,6 +401,11 @@ column 2 in tiles 0 to 3. Its other 44 words are those of the last packet
 that wrote slot 11. A streamed layer with S = 257 and one output tile whose
 last set is cut the same way reads slot 0, which holds set 0 of the same
 packet where set 256 did not overwrite it.
+
+A cut set after the last set that its layer reads is an extra set that is
+never counted as landed. Its words are written like those of any extra set,
+the layer's results are exact, and WGT_LENGTH is set only if the fence opens
+while the set is still arriving or landing.
 
 The router counts each tile's landed words from zero again at every header,
 so a cut set leaves nothing behind in the count. Later packets and their
