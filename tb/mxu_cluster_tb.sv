@@ -1314,6 +1314,7 @@ module mxu_cluster_tb;
     cut_case(1, 1'b0);
     cut_case(3, 1'b0);
     cut_case(2, 1'b1);
+    cut_case(3, 1'b0, 1'b1);
     settle_and_check();
   endtask
 
@@ -1328,24 +1329,27 @@ module mxu_cluster_tb;
     return layer;
   endfunction
 
-  function automatic void check_weight_flags(layer_spec layer, bit [31:0] status, bit expected);
-    if (status[STATUS_WGT_FORMAT] != expected || status[STATUS_WGT_LENGTH] != expected)
-      fail($sformatf("STATUS %08h after layer %0d: WGT_FORMAT %0b and WGT_LENGTH %0b, expected %0b",
-                     status, layer.id, status[STATUS_WGT_FORMAT], status[STATUS_WGT_LENGTH], expected));
+  function automatic void check_weight_flags(layer_spec layer, bit [31:0] status, bit format, bit length);
+    if (status[STATUS_WGT_FORMAT] != format || status[STATUS_WGT_LENGTH] != length)
+      fail($sformatf("STATUS %08h after layer %0d: WGT_FORMAT %0b and WGT_LENGTH %0b, expected %0b and %0b",
+                     status, layer.id, status[STATUS_WGT_FORMAT], status[STATUS_WGT_LENGTH], format, length));
   endfunction
 
   // A packet whose last set ends after cut beats, between whole packets (specification, Sets cut short).
   // The cut layer reads that slot as the leading layer left it, or as its own set 0 left it when streamed.
-  // The following packet comes slowly, so its layer waits on each landing, and a set reported landed
-  // before all of its words are written shows in the following layer's results.
-  task automatic cut_case(int cut, bit streamed);
+  // With extra, the cut set is a 13th set that the layer never reads. It lands long before the layer's
+  // fence opens, because output tile 1 still runs after it, so WGT_LENGTH stays clear. The following
+  // packet comes slowly, so its layer waits on each landing, and a set reported landed before all of its
+  // words are written shows in the following layer's results.
+  task automatic cut_case(int cut, bit streamed, bit extra = 1'b0);
     bit stage_scales;
     layer_spec leading;
     layer_spec cut_layer;
     layer_spec following;
     bit [31:0] status;
     apb_result_t result;
-    note($sformatf("%s packet cut after %0d beats of its last set", streamed ? "streamed" : "resident", cut));
+    note($sformatf("%s packet cut after %0d beats of its last set%s", streamed ? "streamed" : "resident", cut,
+                   extra ? ", an extra one" : ""));
     stage_scales = cut_scales == null;
     leading = cut_case_layer(8, 16, 1);
     finish_layer(leading);
@@ -1354,6 +1358,10 @@ module mxu_cluster_tb;
     if (streamed) begin
       cut_layer = cut_case_layer(2, 257, 1);
       cut_layer.cut_short(cut, cut_layer, 0);
+    end else if (extra) begin
+      cut_layer = cut_case_layer(8, 12, 2);
+      cut_layer.packet_sets = 13;
+      cut_layer.cut_beats = cut;
     end else begin
       cut_layer = cut_case_layer(8, 12, 2);
       cut_layer.cut_short(cut, leading, 11);
@@ -1374,17 +1382,17 @@ module mxu_cluster_tb;
     // The following layer is staged while the cut layer runs, and started once STATUS has been read
     launch(leading, stage_scales);
     launch(cut_layer, 1'b0);
-    registers.wgt_length = 1'b1;
+    registers.wgt_length = !extra;
     wait_not_pending();
     program_layer(following, 1'b0);
     wait_layer_out(cut_layer);
     read_status(status);
-    check_weight_flags(cut_layer, status, 1'b1);
+    check_weight_flags(cut_layer, status, 1'b1, !extra);
     reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
     start_layer(following);
     wait_layer_out(following);
     read_status(status);
-    check_weight_flags(following, status, 1'b0);
+    check_weight_flags(following, status, 1'b0, 1'b0);
   endtask
 
   // Register access rules on a quiet cluster
