@@ -1,15 +1,16 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1314,6 +1314,88 @@
-     cut_case(1, 1'b0);
+@@ -1315,6 +1315,92 @@
      cut_case(3, 1'b0);
      cut_case(2, 1'b1);
+     cut_case(3, 1'b0, 1'b1);
 +
 +    // Cuts of four beats or more, which release 1.0 carried into the next packet's count
 +    cut_case(4, 1'b0);
 +    cut_case(9, 1'b0);
 +    cut_case(30, 1'b0);
 +    cut_case(30, 1'b1);
++    cut_case(30, 1'b0, 1'b1);
 +    cut_series(24);
 +    settle_and_check();
 +  endtask
@@ -57,7 +58,7 @@
 +    launch(layer, 1'b0);
 +    wait_layer_out(layer);
 +    read_status(status);
-+    check_weight_flags(layer, status, 1'b0);
++    check_weight_flags(layer, status, 1'b0, 1'b0);
 +  endtask
 +
 +  // A series of short cuts on its own
@@ -76,20 +77,23 @@
 +  task automatic test_cut();
 +    int cut;
 +    int streamed;
++    int extra;
 +    if (!$value$plusargs("cut=%d", cut))
 +      cut = 30;
 +    if (!$value$plusargs("streamed=%d", streamed))
 +      streamed = 0;
++    if (!$value$plusargs("extra=%d", extra))
++      extra = 0;
 +    if (cut < 1 || cut >= SET_BEATS)
 +      fail($sformatf("+cut=%0d is outside 1 to %0d", cut, SET_BEATS - 1));
 +    ready_mode = READY_RANDOM;
 +    ready_percent = 85;
 +    initial_reset();
-+    cut_case(cut, streamed != 0);
++    cut_case(cut, streamed != 0, extra != 0);
      settle_and_check();
    endtask
  
-@@ -1934,6 +2016,8 @@
+@@ -1942,6 +2028,8 @@
        "parity": test_parity();
        "stall": test_stall();
        "packet": test_packet();
