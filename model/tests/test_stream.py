@@ -383,6 +383,21 @@ def test_cut_set_of_a_streamed_layer():
     assert np.array_equal(found[0, 256], cut_words(words[256], words[0], cut))
 
 
+@pytest.mark.parametrize("cut", [3, 30])
+def test_extra_cut_set(cut):
+    earlier = random_words(16, 38)
+    words = random_words(13, 39)
+    banks = mxu.bank_image(mxu.parse_packet(mxu.build_packet(earlier)))
+
+    # The layer reads 12 whole sets, and the 13th, cut, lands in slot 12 over the earlier words.
+    packet = mxu.parse_packet(cut_packet(words, cut))
+    assert packet.format_error
+    assert not mxu.length_error(12, 2, len(packet.sets))
+    found = mxu.words_read(12, 2, packet, banks)
+    assert all(np.array_equal(found[tile], words[:12]) for tile in range(2))
+    assert np.array_equal(mxu.bank_image(packet, banks)[:, :, 12], cut_words(words[12], earlier[12], cut))
+
+
 @pytest.mark.parametrize("cut", CUTS)
 def test_packet_after_a_cut_set(cut):
     earlier = random_words(12, 33)
