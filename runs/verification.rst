@@ -27,31 +27,34 @@ credit lines listed below are gone with the credit.
 Sets cut short
 --------------
 
-The packet run ends with three cut cases. Each case queues a leading layer
+The packet run ends with four cut cases. Each case queues a leading layer
 (S = 16), a layer whose packet ends ``wgt_tlast`` after a few beats of its
 last set, and a following layer (S = 16, P = 4, two output tiles) whose
 packet comes with a gap of 1 to 10 cycles before every beat, so that its
 sequencer waits on each landing. The cut layer is resident (S = 12, two
 output tiles, its slot 11 read as the leading layer left it where no beat
 came) or streamed (S = 257, one output tile, slot 0 read as its own set 0 left
-it). Every output beat is checked. STATUS is read after the cut layer, where
-WGT_FORMAT and WGT_LENGTH must both be set, then cleared, and read again
-after the following layer, where both must be clear (Snowfall-MXU
-specification, Sets cut short).
+it). In the extra case the cut set is a 13th set of a resident layer with
+S = 12, which lands while output tile 1 still runs, well before the fence.
+Every output beat is checked. STATUS is read after the cut layer, where
+WGT_FORMAT must be set and WGT_LENGTH set unless the cut set is extra, then
+cleared, and read again after the following layer, where both must be clear
+(Snowfall-MXU specification, Sets cut short).
 
-The main testbench cuts after 1 and 3 beats (resident) and 2 beats
-(streamed), which release 1.0 passes. With them the packet run takes 54,099
-cycles, 1.75 s in Verilator (sign-off run ``build/signoff/cut_main_bench``,
-12 of 12 runs passed, 15.5 s for all runs). Cuts of four beats or more fail on
+The main testbench cuts after 1 and 3 beats (resident), 2 beats (streamed)
+and 3 beats into an extra set, which release 1.0 passes. With them the packet
+run takes 60,634 cycles, 2.2 s in Verilator (sign-off run
+``build/signoff/cut_main_bench``, 12 of 12 runs passed, 17.3 s for all runs). Cuts of four beats or more fail on
 release 1.0, so they are kept in ``eco/b1/tb_cut.patch`` for revision B1's
-testbench: the packet run adds cuts after 4, 9 and 30 beats (resident) and 30
-(streamed) and a series of 24 one-set packets cut after 1 to 3 beats, and
-``+test=cut`` and ``+test=cut_series`` run one case alone. ``make
+testbench: the packet run adds cuts after 4, 9 and 30 beats (resident), 30
+(streamed) and 30 into an extra set, and a series of 24 one-set packets cut
+after 1 to 3 beats, which takes it to 108,729 cycles. ``+test=cut`` and
+``+test=cut_series`` run one case alone. ``make
 b1-cut-bench`` runs the patched packet run on the B1 copy, and ``make
 cut-bad-input`` shows the release RTL failing the 30-beat cut and the series.
 All runs below are in the four-state simulator, ``+test=cut +seed=14`` with
-``+cut`` and ``+streamed``, on the release RTL and on the B1 copy, each with
-the patched testbench.
+``+cut``, ``+streamed`` and ``+extra``, on the release RTL and on the B1 copy,
+each with the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +83,21 @@ the patched testbench.
    * - 30 beats, streamed
      - fail: following layer, output tile 0, beat 0, cycle 14623
      - pass
+   * - 3 beats into an extra set
+     - pass, WGT_LENGTH clear
+     - pass
+   * - 10 and 30 beats into an extra set
+     - fail: following layer, output tile 0, beat 0, cycles 7473 and 7329
+     - pass
    * - series of 24 cuts of 1 to 3 beats (``+test=cut_series +seed=20``)
      - fail: ``a_sets_bound`` of tiles 0 and 1 at cycle 6801, then WGT_LENGTH
        set after the following layer (cycle 10286), every beat right; 23
        cuts pass
      - pass
    * - patched packet run (``+test=packet +seed=12``)
-     - fail in the 4-beat case, layer 17, beat 2, cycle 59746
-     - pass, 95,334 cycles
+     - fail in the 4-beat case, layer 20, output tile 0, beat 2, cycle
+       66396
+     - pass
 
 A sweep of every cut from 1 to 31 beats, resident and streamed, gave the same
 split: release 1.0 failed every cut of four beats or more and passed 1 to 3,
@@ -113,8 +123,9 @@ The new checks were seen to fail on bad inputs, each a copy of one file run
 with the main packet run: a router that never raises WGT_FORMAT and a
 sequencer that never raises WGT_LENGTH for a short packet fail the check
 after each cut layer, a router that raises WGT_FORMAT on every ``wgt_tlast``
-fails the check after each following layer, and a bench that expects the cut
-set whole fails on the cut layer's first beat.
+fails the check after each following layer, a sequencer that raises
+WGT_LENGTH at every fence fails the extra case's check, and a bench that
+expects the cut set whole fails on the cut layer's first beat.
 
 Mutant check
 ------------
@@ -393,11 +404,10 @@ Known weaknesses
   show it live only in B1's testbench patch. The main packet run keeps cuts
   of 1 to 3 beats, which release 1.0 passes only while fewer than 24 of them
   come between resets.
-* Not specified and not run: a cut set after the last set that its layer
-  reads. Its WGT_LENGTH depends on whether the set is still arriving when the
-  fence opens. Also not run: a cut inside the dictionary part, and a cut
-  streamed layer with more than one output tile, which the bench cannot
-  describe because it sends every output tile's copy of a set alike.
+* Not run: an extra cut set still arriving when its layer's fence opens
+  (WGT_LENGTH set), a cut inside the dictionary part, and a cut streamed
+  layer with more than one output tile, which the bench cannot describe
+  because it sends every output tile's copy of a set alike.
 * Coverage misses these, which no legal stimulus reaches as far as we can
   tell: ``mxu_apb_slave.sv:127`` (the response state without
   ``apb_penable``), ``mxu_column_decoder.sv:61`` (the dictionary gate open
