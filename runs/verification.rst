@@ -99,6 +99,11 @@ each with the patched testbench.
        66396
      - pass
 
+In Verilator, with design files that point at the copies (not committed),
+the patched packet run passed on the B1 copy in 3.3 s. On the release RTL it
+failed on the same beat at cycle 66396, and the 30-beat cut and the series
+failed too.
+
 A sweep of every cut from 1 to 31 beats, resident and streamed, gave the same
 split: release 1.0 failed every cut of four beats or more and passed 1 to 3,
 and the B1 copy passed all 62. The 4-beat cut also failed on release 1.0 with
