@@ -8,8 +8,9 @@ They worked concrete cases through it, step by step, and reported only the
 faults that they could show with a failing case. Each fault was fixed in the
 plan, stated there as a bound, or left with the reason given below. Rows R1
 to R12 come from that review, and S1 to S4 from a second review of the plan.
-Later findings add rows here. Row A1 was not found in a review. It came from reading the router's
-RTL against the specification while closing A0. The design now has eight
+Later findings add rows here. Rows A1 to A3 were not found in a review. A1 came from reading the
+router's RTL against the specification while closing A0, and A2 and A3 from reading it again for
+release 1.0, after which B1's tests ran them. The design now has eight
 columns, which scales the figures (drain 32 P words, 32 beats a set, 128
 dictionary beats) without changing any finding.
 
@@ -286,6 +287,44 @@ design reaches it.
        ``test_streamed_packet_with_extra_sets``,
        ``test_packet_with_missing_sets`` and
        ``test_short_packet_never_deadlocks``.
+
+   * - A2
+     - A resident layer's packet ends ``wgt_tlast`` after 30 beats of its
+       last set, and the next layer's packet streams slowly. The router's
+       count of landed words for each tile kept the cut set's words, so every
+       set of the next packet was reported landed before its last columns
+       were written, and the next layer computed with stale columns and
+       raised no flag. Every cut of four beats or more does this, and 24 cuts
+       of fewer beats without a reset overflow the count of landed sets. Not
+       found in a review: it was listed as a reading finding in release 1.0
+       and shown by the B1 tests.
+     - serious
+     - Revision B1 clears each tile's count of landed words and sets when the
+       router takes a header (specification, Sets cut short and Revision
+       B1). A0 and B0 keep the fault, and software must reset the cluster
+       after a WGT_FORMAT.
+     - The cut cases of B1's packet run (``eco/b1/tb_cut.patch``): cuts of
+       4, 9 and 30 beats (resident), 30 (streamed), 30 into an extra set and
+       a series of 24 short cuts, which fail on release 1.0 (``make
+       cut-bad-input``) and pass on B1. The main packet run keeps cuts of 1
+       to 3 beats, which both pass. Model tests
+       ``test_carried_count_reports_early_after_four_beats`` and the other
+       cut tests.
+   * - A3
+     - A reading of the drain arbiter found that ``drain_done`` rises when
+       tile 7's last word enters its register slice, not when the arbiter
+       takes it, which the specification asks (Drain and the drain
+       interlock). With ``out_tready`` low at the right moment the next
+       output tile's vectors could then reach the tiles early.
+     - none
+     - None needed. ``out_tready`` can stop the arbiter only between two
+       tiles' words (proof ``drain_stop``), so the take of the last word
+       always falls in the cycle in which ``drain_done`` is high, and the
+       next output tile's first vector reaches the tiles five cycles later.
+     - B1's assertion ``next_tile_after_drain`` in the top, which release 1.0
+       also passes in every run (``make interlock-release``) and which fails
+       on an early ``drain_done`` (``make interlock-bad-input``), and the
+       stall run's sweep of stalls at each output tile's end.
 
 Checked and found sound
 =======================

@@ -16,3 +16,33 @@ interlock-bad-input: $(INTERLOCK_STAMP)
 	grep -A1 "ProcAssertFail" $(INTERLOCK_BAD)/stall.log | grep -q "next_tile_after_drain"
 	! grep -q "^BENCH PASS" $(INTERLOCK_BAD)/stall.log
 	@echo "interlock-bad-input: the drain interlock assertion fails on the early drain_done, as it must"
+
+# Cut cases of B1's testbench (eco/b1/tb_cut.patch): they pass on the B1 copy and fail on release 1.0,
+# where a cut of four beats or more leaves the router's landed-word count part-way
+CUT_RELEASE := $(CURDIR)/build/cut_release
+
+# cut_bench_run: source copy, plusargs and log; passes only on a last line of BENCH PASS
+define cut_bench_run
+	cd $(1) && poppy sim -f tb/mxu_cluster_tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 --threads 2 \
+	  --build-threads 2 --stop-after-errors 1 \
+	  $(2) +period_ns=1.0 > $(3) 2>&1; \
+	  test "$$(grep -v '^- ' $(3) | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(3)
+endef
+
+.PHONY: b1-cut-bench cut-bad-input
+
+b1-cut-bench: $(B1_STAMP)
+	$(call cut_bench_run,$(B1_SOURCES),+test=packet +seed=12,$(B1_BUILD)/cut_packet.log)
+	@echo "b1-cut-bench: the packet run with every cut case passes on the B1 copy"
+
+cut-bad-input:
+	rm -rf $(CUT_RELEASE)
+	mkdir -p $(CUT_RELEASE)
+	cp -r rtl tb macros $(CUT_RELEASE)/
+	cd $(CUT_RELEASE) && patch -p1 -F0 < $(CURDIR)/eco/b1/tb_cut.patch
+	$(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=2,$(CUT_RELEASE)/cut2.log)
+	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=30,$(CUT_RELEASE)/cut30.log); }
+	grep -q "BENCH FAIL \[.*\] layer 3 tile 0" $(CUT_RELEASE)/cut30.log
+	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut_series +seed=20,$(CUT_RELEASE)/series.log); }
+	grep -q "a_sets_bound" $(CUT_RELEASE)/series.log
+	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats, and fails one of 30 and a series of 24 short cuts, as it must"
