@@ -251,13 +251,42 @@ BUSY is high from a layer's launch until its last result has left the output
 stream. PENDING is high from START until the layer is launched. A START while
 PENDING is high completes with an error, and the whole write is dropped,
 CLEAR included. START and CLEAR act
-only with ``apb_pstrb[0]`` set. LAYERS_DONE counts finished layers and wraps.
+only with ``apb_pstrb[0]`` set. LAYERS_DONE counts finished layers modulo
+2^16, so the 65,536th layer after a core reset brings it back to 0.
 PARITY is the OR of the 64 flags. CLEAR clears PARITY, ACT_FRAMING,
 WGT_FORMAT, WGT_LENGTH and every tile's flags.
 
 SHAPE, TILES, REQUANT and SCALE are staging registers: a layer uses the values
 they held when it was launched, so writing them while a layer runs affects only
 the next launch.
+
+Access timing
+-------------
+
+Each APB access reaches the registers in one ``core_clk`` cycle. A read
+returns the registers as they stand in that cycle, and a write changes them
+from the next one. Reads and writes take the same path through the crossing,
+so two accesses with the same timing against ``apb_clk`` reach the same core
+cycle. Which cycle that is depends on the phase of ``core_clk`` against
+``apb_clk``, because the request passes two synchronizer stages.
+
+The events that an access can meet are timed by what a STATUS read would show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - its core cycle
+   * - a layer is launched
+     - the last cycle in which PENDING reads high
+   * - a layer ends
+     - the last cycle in which BUSY reads high
+   * - an error is raised
+     - the cycle before the first one in which its STATUS flag reads set
+
+For example, a CLEAR meets a WGT_FORMAT error when it reaches the registers in
+the last cycle in which a read would still find WGT_FORMAT clear. The outcome
+of each such meeting is given under Requests that meet.
 
 Requests that meet
 ==================
@@ -287,7 +316,7 @@ Requests that meet
    * - an APB access and APB reset
      - the access is cut and may or may not have taken effect
    * - a START and the end of the running layer in one cycle
-     - the layer ends, then the new one launches
+     - the START is taken, the layer ends, then the new one launches
    * - an APB write of a staging register and a launch in one cycle
      - the launch copies the old value; the write lands in staging
    * - CLEAR and a new parity, framing, format or length error in one cycle
