@@ -112,6 +112,25 @@ module mxu_cluster_tb;
     cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------
+  // Held events
+
+  // A collision run holds back one event at the pins (an output beat, a weight packet or a vector),
+  // releases it at a chosen core cycle and records the cycle of its transfer.
+  typedef enum {HELD_NONE, HELD_OUTPUT, HELD_WEIGHTS, HELD_VECTORS} held_t;
+
+  held_t held_watch = HELD_NONE;
+  longint held_take_cycle = 0;
+  longint apb_setup_cycle = 0;
+  int hold_layer = 0;
+
+  function automatic void held_taken(held_t kind);
+    if (held_watch == kind) begin
+      held_take_cycle = cycle;
+      held_watch = HELD_NONE;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Activation driver
 
   vector_entry_t act_queue[$];
@@ -168,6 +187,7 @@ module mxu_cluster_tb;
         fail("act_tready high with no started layer waiting for vectors");
       if (act_busy && act_tvalid === 1'b1 && act_tready === 1'b1 && core_rst_n === 1'b1) begin
         vector_taken(act_current);
+        held_taken(HELD_VECTORS);
         act_busy = 1'b0;
         act_wait = 0;
       end
@@ -217,6 +237,7 @@ module mxu_cluster_tb;
       @(posedge core_clk);
       if (wgt_busy && wgt_tvalid === 1'b1 && wgt_tready === 1'b1 && core_rst_n === 1'b1) begin
         beats_taken++;
+        held_taken(HELD_WEIGHTS);
         wgt_busy = 1'b0;
         wgt_wait = 0;
       end
@@ -259,7 +280,7 @@ module mxu_cluster_tb;
   // ---------------------------------------------------------------------
   // Output sink and scoreboard
 
-  typedef enum {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_LOW, READY_THIRD} ready_mode_t;
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_LOW, READY_THIRD, READY_HOLD} ready_mode_t;
 
   output_entry_t expected[$];
   ready_mode_t ready_mode = READY_LOW;
@@ -307,6 +328,7 @@ module mxu_cluster_tb;
         third_count = (third_count + 1) % 3;
         return third_count == 0;
       end
+      READY_HOLD: return !(expected.size() > 0 && expected[0].layer == hold_layer && expected[0].last);
       default: begin
         if (stretch_left == 0) begin
           stretch_level = !stretch_level;
@@ -322,8 +344,10 @@ module mxu_cluster_tb;
     out_tready = 1'b0;
     forever begin
       @(posedge core_clk);
-      if (core_rst_n === 1'b1 && out_tvalid === 1'b1 && out_tready === 1'b1)
+      if (core_rst_n === 1'b1 && out_tvalid === 1'b1 && out_tready === 1'b1) begin
         output_taken(out_tdata, out_tlast);
+        held_taken(HELD_OUTPUT);
+      end
       #(ns(core_period * DRIVE_DELAY));
       if (scramble_inputs)
         out_tready = out_rng.chance(50) ? 1'bx : 1'(out_rng.next());
@@ -568,6 +592,7 @@ module mxu_cluster_tb;
         apb_pprot = 3'(apb_rng.range(0, 7));
         @(posedge apb_clk);
         result.start = $realtime;
+        apb_setup_cycle = cycle;
         falls = core_reset_falls;
         result.core_low_at_start = core_rst_n !== 1'b1;
         result.release_window = core_released_once
@@ -1433,6 +1458,353 @@ module mxu_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Same-cycle collisions
+
+  typedef enum {COLLIDE_START, COLLIDE_SCALE, COLLIDE_REQUANT, COLLIDE_FORMAT, COLLIDE_FRAMING} collide_t;
+
+  weight_entry_t held_weights[$];
+  vector_entry_t held_vectors[$];
+  layer_spec collide_base;
+
+  function automatic void release_held();
+    case (held_watch)
+      HELD_OUTPUT: ready_mode = READY_ALWAYS;
+      HELD_WEIGHTS: while (held_weights.size() > 0) wgt_queue.push_back(held_weights.pop_front());
+      HELD_VECTORS: while (held_vectors.size() > 0) act_queue.push_back(held_vectors.pop_front());
+      default: ;
+    endcase
+  endfunction
+
+  // One-vector layers that share the first one's dictionary and staging values, so only the swept
+  // register is ever written between them
+  function automatic layer_spec collide_layer();
+    layer_spec layer;
+    layer = make_layer(1, 1, 1, PROFILE_NORMAL, collide_base);
+    layer.scale = collide_base.scale;
+    layer.shift = collide_base.shift;
+    layer.relu = collide_base.relu;
+    layer.compute_sums();
+    return layer;
+  endfunction
+
+  // An APB access that starts lead apb_clk edges after the next one, and the held event released
+  // delay core cycles after that same edge. The offset is measured at the pins, from the edge that
+  // ends the access's setup phase to the held event's transfer.
+  task automatic collide_access(bit write, bit [11:0] address, bit [31:0] data, int lead, int delay,
+                                output apb_result_t result, output longint offset);
+    longint start;
+    @(posedge apb_clk);
+    fork
+      begin
+        repeat (lead)
+          @(posedge apb_clk);
+        #(ns(core_period / 10));
+        apb_transfer(write, address, data, 4'hF, result);
+      end
+      begin
+        repeat (delay)
+          @(posedge core_clk);
+        #(ns(core_period / 10));
+        release_held();
+      end
+    join
+    start = cycle;
+    while (held_watch != HELD_NONE && cycle - start < 2000)
+      @(posedge core_clk);
+    if (held_watch != HELD_NONE) begin
+      fail("held event never taken at the pins");
+      held_watch = HELD_NONE;
+    end
+    offset = held_take_cycle - apb_setup_cycle;
+  endtask
+
+  task automatic wait_held_beat();
+    longint start;
+    start = cycle;
+    while (!(out_tvalid === 1'b1 && expected.size() > 0 && expected[0].layer == hold_layer && expected[0].last)
+           && cycle - start < 5000)
+      @(posedge core_clk);
+    if (out_tvalid !== 1'b1)
+      fail($sformatf("layer %0d's last beat never came", hold_layer));
+  endtask
+
+  task automatic wait_input_ready(bit weights);
+    longint start;
+    start = cycle;
+    while ((weights ? wgt_tready : act_tready) !== 1'b1 && cycle - start < 5000)
+      @(posedge core_clk);
+    if ((weights ? wgt_tready : act_tready) !== 1'b1)
+      fail($sformatf("%s never rose", weights ? "wgt_tready" : "act_tready"));
+  endtask
+
+  task automatic read_flags(output bit [31:0] status);
+    apb_result_t result;
+    apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, 4'h0, result);
+    status = result.data;
+    if (result.error)
+      fail("STATUS read gave an error");
+  endtask
+
+  // Channel whose result differs between two scales, or -1
+  function automatic int telling_channel(layer_spec layer, bit [15:0] first_scale[CHANNELS],
+                                         bit [15:0] second_scale[CHANNELS]);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (requantize(layer.sum[channel], first_scale[channel], layer.shift, layer.relu)
+          != requantize(layer.sum[channel], second_scale[channel], layer.shift, layer.relu))
+        return channel;
+    return -1;
+  endfunction
+
+  // One attempt. With calibrate set the access is a STATUS read, and earlier tells whether the event
+  // had taken effect ahead of the read's cycle. Otherwise it is the access under test, and order says
+  // where the event fell against it: -1 earlier, 0 in the same cycle, 1 later.
+  task automatic collide_attempt(collide_t kind, int lead, int delay, bit calibrate, int order,
+                                 output bit earlier, output longint offset, output string outcome);
+    layer_spec first;
+    layer_spec second;
+    apb_result_t result;
+    bit [31:0] status;
+    bit [11:0] address;
+    bit [31:0] value;
+    bit [15:0] new_scale[CHANNELS];
+    int channel;
+    int flag;
+    string flag_name;
+    earlier = 1'b0;
+    outcome = "";
+    case (kind)
+      COLLIDE_START, COLLIDE_SCALE, COLLIDE_REQUANT: begin
+        first = collide_layer();
+        send_weights(first);
+        send_vectors(first);
+        hold_layer = first.id;
+        ready_mode = READY_HOLD;
+        start_layer(first);
+        address = ADDRESS_CTRL;
+        value = CTRL_START;
+        second = collide_layer();
+        if (kind == COLLIDE_SCALE) begin
+          new_scale = collide_base.scale;
+          channel = -1;
+          for (int step = 1; step < 16 && channel < 0; step++) begin
+            for (int n = 0; n < CHANNELS; n++)
+              new_scale[n] = collide_base.scale[n] + 16'(step * 97);
+            channel = telling_channel(second, collide_base.scale, new_scale);
+          end
+          if (channel < 0)
+            fail("no channel tells the two scales apart");
+          address = ADDRESS_SCALE + 12'(4 * channel);
+          value = 32'(new_scale[channel]);
+          if (!calibrate && order > 0)
+            second.scale[channel] = new_scale[channel];
+        end else if (kind == COLLIDE_REQUANT) begin
+          address = ADDRESS_REQUANT;
+          second.shift = collide_base.shift > 3 ? collide_base.shift - 3 : collide_base.shift + 3;
+          value = second.requant_value();
+          if (calibrate || order <= 0)
+            second.shift = collide_base.shift;
+        end
+        if (kind != COLLIDE_START || !calibrate) begin
+          send_weights(second);
+          send_vectors(second);
+        end
+        if (kind != COLLIDE_START)
+          start_layer(second);
+        else if (!calibrate)
+          expect_layer(second);
+        wait_held_beat();
+        held_watch = HELD_OUTPUT;
+        collide_access(!calibrate, calibrate ? ADDRESS_STATUS : address, value, lead, delay, result, offset);
+        earlier = calibrate && !result.data[kind == COLLIDE_START ? STATUS_BUSY : STATUS_PENDING];
+        if (calibrate) begin
+          outcome = $sformatf("STATUS %08h", result.data);
+        end else if (kind == COLLIDE_START) begin
+          outcome = result.error ? "START refused" : "START taken";
+          if (result.error) begin
+            fail($sformatf("START at offset %0d from layer %0d's end refused", offset, first.id));
+            repeat (second.output_beats().size())
+              void'(expected.pop_back());
+            vectors_owed -= second.vector_count();
+            registers.layers_done--;
+          end
+        end else begin
+          outcome = order > 0 ? "new value used" : "old value used";
+          if (result.error)
+            fail($sformatf("staging write to %03h refused", address));
+          else
+            void'(registers.write(address, value, 4'hF, 1'b1));
+        end
+        wait_outputs();
+        registers.pending = 1'b0;
+        if (!calibrate && kind != COLLIDE_START) begin
+          // The write lands in staging whichever layer it reached
+          read_check(address);
+          write_check(address, kind == COLLIDE_SCALE ? 32'(collide_base.scale[channel]) : collide_base.requant_value());
+        end
+      end
+
+      default: begin
+        first = collide_layer();
+        case (kind)
+          COLLIDE_FORMAT: begin
+            flag = STATUS_WGT_FORMAT;
+            flag_name = "WGT_FORMAT";
+            first.reserved_header_bit = 1'b1;
+            wait_input_ready(1'b1);
+            held_weights = first.weight_beats(rng, 0, 0);
+            held_watch = HELD_WEIGHTS;
+          end
+          default: begin
+            flag = STATUS_ACT_FRAMING;
+            flag_name = "ACT_FRAMING";
+            first.missing_last = 0;
+            send_weights(first);
+            start_layer(first);
+            wait_input_ready(1'b0);
+            held_vectors = first.vector_beats(rng, 0, 0, 1'b0);
+            held_watch = HELD_VECTORS;
+          end
+        endcase
+        collide_access(!calibrate, calibrate ? ADDRESS_STATUS : ADDRESS_CTRL, CTRL_CLEAR, lead, delay, result, offset);
+        earlier = calibrate && result.data[flag];
+        if (!calibrate && result.error)
+          fail("CLEAR refused");
+        if (kind == COLLIDE_FORMAT) begin
+          send_vectors(first);
+          start_layer(first);
+        end
+        wait_outputs();
+        registers.pending = 1'b0;
+        read_flags(status);
+        outcome = $sformatf("STATUS %08h", calibrate ? result.data : status);
+        if (!calibrate && status[flag] != (order >= 0))
+          fail($sformatf("%s %0s after a CLEAR with the error %s (offset %0d)", flag_name, status[flag] ? "set" : "clear",
+                         order < 0 ? "a cycle or more earlier" : (order == 0 ? "in the same cycle" : "later"), offset));
+        write_check(ADDRESS_CTRL, CTRL_CLEAR, 4'h1);
+      end
+    endcase
+  endtask
+
+  // Calibrate with STATUS reads over the window, find the delay at which the event falls in the
+  // access's own cycle, then run the access under test at every delay of the window
+  task automatic collide_sweep(collide_t kind, string name, int lead, int low, int high);
+    bit earlier[int];
+    longint offset[int];
+    bit seen;
+    longint measured;
+    string outcome;
+    int same;
+    bit ordered;
+    same = low - 1;
+    ordered = 1'b1;
+    for (int delay = low; delay <= high; delay++) begin
+      collide_attempt(kind, lead, delay, 1'b1, 0, seen, measured, outcome);
+      earlier[delay] = seen;
+      offset[delay] = measured;
+      note($sformatf("%s calibration: delay %0d, offset %0d, event %s the read, %s", name, delay, measured,
+                     seen ? "before" : "not before", outcome));
+      if (!seen && same < low)
+        same = delay;
+      if (seen && same >= low)
+        ordered = 1'b0;
+      if (measured != offset[low] + (delay - low))
+        ordered = 1'b0;
+    end
+    if (same <= low || !ordered) begin
+      fail($sformatf("%s: the window %0d to %0d does not put the event in the access's own cycle", name, low, high));
+      return;
+    end
+    note($sformatf("%s: the event meets the access at delay %0d (offset %0d)", name, same, offset[same]));
+    for (int delay = low; delay <= high; delay++) begin
+      collide_attempt(kind, lead, delay, 1'b0, delay < same ? -1 : (delay == same ? 0 : 1), seen, measured, outcome);
+      note($sformatf("%s: delay %0d, offset %0d, %s", name, delay, measured, outcome));
+      if (measured != offset[delay])
+        fail($sformatf("%s: offset %0d at delay %0d, %0d in calibration", name, measured, delay, offset[delay]));
+    end
+  endtask
+
+  // Runs after the main test of a run given +collide, because the sign-off bench is limited to twelve runs
+  task automatic collide_sweeps();
+    ready_mode = READY_ALWAYS;
+    collide_base = make_layer(1, 1, 1, PROFILE_NORMAL);
+    finish_layer(collide_base);
+    launch_and_wait(collide_base);
+    collide_sweep(COLLIDE_START, "START against a layer's end", 0, 7, 13);
+    collide_sweep(COLLIDE_SCALE, "SCALE write against a launch", 0, 5, 11);
+    collide_sweep(COLLIDE_REQUANT, "REQUANT write against a launch", 0, 5, 11);
+    collide_sweep(COLLIDE_FORMAT, "CLEAR against WGT_FORMAT", 0, 6, 12);
+    collide_sweep(COLLIDE_FRAMING, "CLEAR against ACT_FRAMING", 0, 6, 12);
+    settle_and_check();
+  endtask
+
+  // LAYERS_DONE wraps at 16 bits. Identical one-vector layers run back to back, and each START is
+  // written again until it is taken, which is as soon as the layer before has launched.
+  task automatic test_wrap();
+    layer_spec first;
+    layer_spec again;
+    weight_entry_t beats[$];
+    vector_entry_t vectors[$];
+    output_entry_t outputs[$];
+    apb_result_t result;
+    bit [31:0] status;
+    int started;
+    int fed;
+    int count;
+    ready_mode = READY_ALWAYS;
+    initial_reset();
+    first = make_layer(1, 1, 1, PROFILE_NORMAL);
+    finish_layer(first);
+    launch_and_wait(first);
+
+    again = make_layer(1, 1, 1, PROFILE_NORMAL, first);
+    again.bank_word = first.bank_word;
+    again.vector = first.vector;
+    again.scale = first.scale;
+    again.relu = first.relu;
+    again.compute_sums();
+    again.shift = first.shift;
+    beats = again.weight_beats(rng, 0, 0);
+    vectors = again.vector_beats(rng, 0, 0, 1'b0);
+    outputs = again.output_beats();
+
+    // Up to 65,535, then one more to wrap and one to count on from 0
+    for (int round = 0; round < 3; round++) begin
+      count = round == 0 ? 16'hFFFF - int'(registers.layers_done) : 1;
+      started = 0;
+      fed = 0;
+      while (started < count) begin
+        for (; fed < started + 2 && fed < count; fed++) begin
+          foreach (beats[i])
+            wgt_queue.push_back(beats[i]);
+          foreach (vectors[i])
+            act_queue.push_back(vectors[i]);
+        end
+        foreach (outputs[i])
+          expected.push_back(outputs[i]);
+        vectors_owed += again.vector_count();
+        apb_transfer(1'b1, ADDRESS_CTRL, CTRL_START, 4'h1, result);
+        if (result.error) begin
+          repeat (outputs.size())
+            void'(expected.pop_back());
+          vectors_owed -= again.vector_count();
+        end else begin
+          started++;
+          registers.layers_done++;
+        end
+      end
+      wait_outputs();
+      repeat (20)
+        @(posedge core_clk);
+      read_status(status);
+      note($sformatf("STATUS %08h after %0d layers", status, round == 0 ? 65535 : 65535 + round));
+      if (status[31:16] != registers.layers_done || status[STATUS_BUSY] || status[STATUS_PENDING])
+        fail($sformatf("STATUS %08h after the wrap test's round %0d, expected LAYERS_DONE %04h and idle",
+                       status, round, registers.layers_done));
+    end
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reset tests
 
   // A layer small enough to run after every reset
@@ -1837,6 +2209,7 @@ module mxu_cluster_tb;
     case (test_name)
       "workload": budget_cycles = 60000;
       "streamed": budget_cycles = 300000;
+      "wrap": budget_cycles = 8000000;
       default: budget_cycles = 150000;
     endcase
     fork
@@ -1857,12 +2230,16 @@ module mxu_cluster_tb;
       "parity": test_parity();
       "stall": test_stall();
       "packet": test_packet();
+      "wrap": test_wrap();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "random_start": test_random_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if ($test$plusargs("collide"))
+      collide_sweeps();
 
     note($sformatf("%0d APB transfers, the longest %0d apb_clk cycles", apb_transfers, apb_longest));
     $display("FIGURE cycles %0d", cycle);
