@@ -34,3 +34,33 @@ packet-bad-input:
 	grep -q "BENCH FAIL" $(PACKET_BAD)/packet.log
 	! grep -q "^BENCH PASS" $(PACKET_BAD)/packet.log
 	@echo "packet-bad-input: the packet run fails on the broken sequencer, as it must"
+
+# The collision sweeps must fail on four broken register files
+.PHONY: collide-bad-input
+collide-bad-input:
+	tools/collide_bad_input.sh
+
+# LAYERS_DONE's wrap takes 65,537 layers, too long for a sign-off run, so it runs here alone
+WRAP_OUT := build/wrap
+
+.PHONY: bench-wrap bench-wrap-bad-input
+bench-wrap:
+	mkdir -p $(WRAP_OUT)
+	-poppy sim --threads 4 -f tb/mxu_cluster_tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 +test=wrap +seed=14 \
+	  +period_ns=1.0 > $(WRAP_OUT)/wrap.log 2>&1
+	test "$$(tail -1 $(WRAP_OUT)/wrap.log)" = "BENCH PASS"
+	! grep -q "BENCH FAIL" $(WRAP_OUT)/wrap.log
+
+# The wrap run must fail on a LAYERS_DONE that stops at 65,535
+bench-wrap-bad-input:
+	mkdir -p $(WRAP_OUT)
+	sed -e 's/if (layer_done) begin/if (layer_done \&\& layers_done != 16'"'"'hFFFF) begin/' rtl/mxu_registers.sv \
+	  > $(WRAP_OUT)/mxu_registers.sv
+	! cmp -s rtl/mxu_registers.sv $(WRAP_OUT)/mxu_registers.sv
+	sed -e 's|^rtl/mxu_registers.sv|$(WRAP_OUT)/mxu_registers.sv|' rtl/mxu_cluster.f > $(WRAP_OUT)/cluster.f
+	sed -e 's|-f rtl/mxu_cluster.f|-f $(WRAP_OUT)/cluster.f|' tb/mxu_cluster_tb.f > $(WRAP_OUT)/tb.f
+	-poppy sim --threads 4 -f $(WRAP_OUT)/tb.f --top mxu_cluster_tb --timescale 1ns/1ps --seed 1 +test=wrap +seed=14 \
+	  +period_ns=1.0 > $(WRAP_OUT)/wrap_bad.log 2>&1
+	grep -q "BENCH FAIL" $(WRAP_OUT)/wrap_bad.log
+	! grep -q "^BENCH PASS" $(WRAP_OUT)/wrap_bad.log
+	@echo "bench-wrap-bad-input: the wrap run fails on a saturating LAYERS_DONE, as it must"
