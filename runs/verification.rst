@@ -254,6 +254,90 @@ design's own bench alone catches 93.3% of all mutants and 100% of the control
 mutants, and only that binds at a release, where an extra bench does not
 count. Tile 15 and 27 are therefore caught only by an extra bench.
 
+Same-cycle collisions
+---------------------
+
+The sequence run ends with five sweeps that put an APB access and an event in
+one core cycle (``+test=sequence +seed=5 +collide``). An access can start only
+on an ``apb_clk`` edge, five core cycles apart, so we hold the event back at
+the pins instead (a layer's last output beat, a weight packet or an
+activation vector) and release it one core cycle later at each attempt, with
+the access started from the same ``apb_clk`` edge. Each sweep first runs every
+delay with a STATUS read in place of the access. The read tells whether the
+event had taken effect before the access's cycle (Snowfall-MXU interface,
+Access timing), and the first delay at which it had not puts the event in the
+access's own cycle. The access under test then runs at every delay and its
+outcome is checked against the rule for its side of that cycle (Snowfall-MXU
+interface, Requests that meet). Each attempt's offset is measured at the
+pins, from the ``apb_clk`` edge that ends the setup phase to the event's
+transfer, and must step by one cycle a delay and match the calibration's. A
+window without the meeting cycle and an attempt on each side of it fails the
+run. The bench names no signal inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - event held at the pins
+     - offsets (meeting)
+     - release 1.0 and B1
+   * - START against a layer's end
+     - the layer's last output beat
+     - -2 to 4 (1)
+     - START taken at every offset, the next layer's beats right
+   * - SCALE write against a launch
+     - the last beat of the layer before
+     - -4 to 2 (-1)
+     - old value at -4 to -1, new from 0, staging holds the new value
+   * - REQUANT write against a launch
+     - the last beat of the layer before
+     - -4 to 2 (-1)
+     - as SCALE
+   * - CLEAR against WGT_FORMAT
+     - a header with a reserved bit
+     - -2 to 4 (1)
+     - flag clear at -2 to 0, set from 1
+   * - CLEAR against ACT_FRAMING
+     - a vector without ``act_tlast``
+     - -2 to 4 (1)
+     - flag clear at -2 to 0, set from 1
+   * - CLEAR against PARITY (ECO bench patch only)
+     - the last beat of a set whose preload reads a bad byte
+     - -15 to -9 (-12)
+     - fails: PARITY clear at -12, -11 and -10, set only from -9
+
+The sweeps add about 16,000 cycles to the sequence run (36,957 cycles, 1.1 s
+in the four-state simulator and 1.5 s in Verilator), and all twelve runs
+passed in the four-state simulator after the change. They have not been run on
+a netlist. ``make collide-bad-input`` shows each sweep failing on a broken
+register file: a CLEAR that wins over a new error (WGT_FORMAT clear at
+offset 1), a launch that takes a REQUANT or SCALE write of its own cycle (the
+next layer's first beat wrong at offset -1) and a START lost in the cycle
+after a layer's end (8 beats missing at offset 0).
+
+The parity sweep fails on release 1.0 and on the B1 copy alike, so it stays
+out of the bench as a listed miss, in the B1 directory as
+``tb_collide.patch``. Its first wrong read is the STATUS read after the
+same-cycle attempt (``BENCH FAIL [cycle 39037] PARITY clear after a CLEAR with
+the error in the same cycle (offset -12)``). The CLEAR is registered once in
+the top and again in each tile's control before it reaches the column
+decoders' flags, while STATUS shows a copy of those flags registered once
+more in the top. A parity error raised in the CLEAR's own cycle or in the two
+cycles after it is therefore cleared, where the interface keeps the flag set.
+
+``+test=wrap`` runs 65,537 one-vector layers back to back. LAYERS_DONE read
+FFFF after 65,535 of them, 0000 after 65,536 and 0001 after 65,537, on
+release 1.0 and B1. The run takes 4.59 million core cycles and 27 s in the
+four-state simulator, which the sign-off bench cannot hold (twelve runs at
+most, 40 s together), so ``make bench-wrap`` runs it alone and ``make
+bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. It
+has not run in Verilator or on a netlist.
+
+Not run: CLEAR against WGT_LENGTH, which the bench cannot raise on a chosen
+cycle (its flag has the same update as WGT_FORMAT's), staging writes of SHAPE
+and TILES against a launch (the same always block as REQUANT), and a START
+refused while another is pending in the cycle of a layer's end.
+
 Known weaknesses
 ----------------
 
@@ -270,11 +354,16 @@ Known weaknesses
 * The RTL's assertions are written with ``disable iff`` on the reset. From a
   random start they can fire before any reset has acted unless the bench
   holds the reset pins low from time 0, which it now does.
-* Not checked by the bench: the wrap of LAYERS_DONE; same-cycle collisions
-  of CLEAR with a new error, of a staging write with a launch, and of START
-  with a layer's end; the exact cycle
-  in which ``act_tready`` rises between output tiles (only a lower bound);
-  scan.
+* Not checked by the bench: the exact cycle in which ``act_tready`` rises
+  between output tiles (only a lower bound); scan. The wrap of LAYERS_DONE is
+  checked only by ``make bench-wrap``, outside sign-off.
+* A CLEAR clears a parity error raised in its own core cycle or in the two
+  cycles after it, against the interface (Requests that meet). The sweep that
+  shows it fails on release 1.0 and B1 and is kept out of the bench (see
+  Same-cycle collisions).
+* A STATUS read in the cycle after BUSY falls shows the finished layer not yet
+  counted in LAYERS_DONE (the START sweep's calibration read at offset 0). The
+  interface does not say when a layer is counted.
 * The tile's write-buffer assertion that a bank is never read and written
   in one cycle was seen to fail only with the buffer's block forced off.
 * ``+test=packet`` sends one long and one short packet, both for resident

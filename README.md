@@ -210,7 +210,11 @@ Each own check has a target that shows it failing on a broken input:
 `netlist-sim-bad-input`, `cluster-ir-bad-input`, `cluster-ir-vias-bad-input`,
 `reset-reach-bad-input`, `b0-checks-bad-input`, `tile-b0-bad` and
 `tile-b0-bad-wire`. `packet-bad-input` shows the weight-packet run failing on
-a sequencer that frees resident slots.
+a sequencer that frees resident slots, and `collide-bad-input` shows the
+same-cycle collision sweeps of the sequence run failing on four broken
+register files. `bench-wrap` runs the LAYERS_DONE wrap, which is too long for
+a sign-off run, and `bench-wrap-bad-input` shows it failing on a counter that
+stops at its top.
 
 The tile also has a testbench of its own at its ports, which its sign-off
 configuration runs as an extra bench. `make tile-bench` runs it in the
