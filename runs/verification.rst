@@ -330,8 +330,8 @@ FFFF after 65,535 of them, 0000 after 65,536 and 0001 after 65,537, on
 release 1.0 and B1. The run takes 4.59 million core cycles and 27 s in the
 four-state simulator, which the sign-off bench cannot hold (twelve runs at
 most, 40 s together), so ``make bench-wrap`` runs it alone and ``make
-bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. It
-has not run in Verilator or on a netlist.
+bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. In
+Verilator it passed in 98 s. It has not run on a netlist.
 
 Not run: CLEAR against WGT_LENGTH, which the bench cannot raise on a chosen
 cycle (its flag has the same update as WGT_FORMAT's), staging writes of SHAPE
