@@ -205,36 +205,44 @@ def main():
     if unmatched:
         sys.exit(f"no register matches {', '.join(unmatched)}")
 
-    # Cones
-    cells = {}
-    leaves = {}
-    queue = deque(net for _, net in targets)
-    seen = set()
-    while queue:
-        net = queue.popleft()
-        if net in seen:
-            continue
-        seen.add(net)
+    def trace_net(net, register, queue, cells, leaves, readers):
+        """One step back from a net: a leaf ends the walk, a cell adds its inputs."""
         if net in ("1'b0", "1'b1") or re.match(r"^\d+'[bh]", net):
             sys.exit(f"constant {net} in a cone; the netlist should tie through cells")
         if net not in driver:
             sys.exit(f"net {net} has no driver")
         kind, name, pin = driver[net]
         if not re.fullmatch(r"_\d+_", net) and net in base_nets:
-            leaves[net] = ("net", net, "")
-            continue
-        if kind == "port":
-            leaves[net] = ("port", name, "")
-            continue
-        master, pins = by_name[name]
-        if SEQUENTIAL.match(master) or master not in directions or not master.endswith(("_L", "_R", "_SL")):
-            leaves[net] = ("pin", name, pin)
-            continue
-        cells[name] = master
-        for input_pin, nets in pins.items():
-            for bit, input_net in bit_pins(input_pin, nets):
-                if directions[master].get(bit) == "INPUT":
-                    queue.append(input_net)
+            leaf = ("net", net, "")
+        elif kind == "port":
+            leaf = ("port", name, "")
+        elif SEQUENTIAL.match(by_name[name][0]) or not by_name[name][0].endswith(("_L", "_R", "_SL")):
+            leaf = ("pin", name, pin)
+        else:
+            master, pins = by_name[name]
+            cells[name] = master
+            for input_pin, nets in pins.items():
+                for bit, input_net in bit_pins(input_pin, nets):
+                    if directions[master].get(bit) == "INPUT":
+                        queue.append(input_net)
+            return
+        leaves[net] = leaf
+        readers.setdefault(net, set()).add(register)
+
+    # Cones, one register at a time, so that each leaf knows the registers that read it
+    cells = {}
+    leaves = {}
+    readers = {}
+    for register, d_net in targets:
+        queue = deque([d_net])
+        seen = set()
+        while queue:
+            net = queue.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            trace_net(net, register, queue, cells, leaves, readers)
+
 
     # Data file
     with open(args.tcl, "w") as out:
@@ -250,7 +258,8 @@ def main():
         out.write("set eco_leaves {\n")
         for net in sorted(leaves):
             kind, name, pin = leaves[net]
-            out.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '-'}}}\n")
+            users = " ".join(tcl_word(register) for register in sorted(readers[net]))
+            out.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '-'} {{{users}}}}}\n")
         out.write("}\n")
         out.write("set eco_registers {\n")
         for name, net in sorted(targets):

@@ -7,8 +7,19 @@ require_files {ECO_CONES}
 source $::env(ECO_CONES)
 set db [ord::get_db]
 
+# Registers by the name without synthesis's type suffix, which changes with the reset or enable that
+# synthesis finds (parity_clear is $_SDFF_PP0_ in B0 and $_DFF_P_ in B1)
+set register_by_base [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first {$} $name] > 0} { dict set register_by_base [lindex [split $name {$}] 0] $inst }
+}
+
 proc patch_inst {block name} {
     set inst [$block findInst $name]
+    if {$inst eq "NULL" && [dict exists $::register_by_base [lindex [split $name {$}] 0]]} {
+        set inst [dict get $::register_by_base [lindex [split $name {$}] 0]]
+    }
     if {$inst eq "NULL"} { error "B1 patch: no instance $name in the database" }
     return $inst
 }
@@ -21,11 +32,47 @@ proc load_count {net} {
     return [expr {$loads + [llength [$net getBTerms]]}]
 }
 
+# A port's or macro pin's signal often runs through a chain of buffers to the logic that reads it.
+# The cone taps the net of that chain whose driver stands nearest the registers that read the leaf,
+# so that the chain keeps its work and the new cells get no long wire of their own.
+proc nearest_buffered {net places} {
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    set x [expr {$x / [llength $places]}]
+    set y [expr {$y / [llength $places]}]
+    set best $net
+    set best_distance ""
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                lassign [$inst getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $current
+                    set best_distance $distance
+                }
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+    }
+    return $best
+}
+
 # Leaves
 # A port's net that only feeds the flow's input buffer is tapped after that buffer.
 set net_of [dict create]
 foreach leaf $eco_leaves {
-    lassign $leaf name kind ref pin
+    lassign $leaf name kind ref pin readers
     switch $kind {
         pin {
             set iterm [[patch_inst $block $ref] findITerm $pin]
@@ -49,6 +96,9 @@ foreach leaf $eco_leaves {
         default { error "B1 patch: unknown leaf kind $kind" }
     }
     if {[$net getSigType] in {CLOCK POWER GROUND}} { error "B1 patch: leaf $name is a [$net getSigType] net" }
+    if {$kind in {pin port}} {
+        set net [nearest_buffered $net [lmap reader $readers { [patch_inst $block $reader] getLocation }]]
+    }
     dict set net_of $name $net
 }
 
