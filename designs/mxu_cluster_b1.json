@@ -67,7 +67,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=streamed +seed=4",
-      "+test=sequence +seed=5",
+      "+test=sequence +seed=5 +collide",
       "+test=parity +seed=6",
       "+test=stall +seed=7",
       "+test=reset_core +seed=8",

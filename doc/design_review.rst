@@ -8,9 +8,9 @@ They worked concrete cases through it, step by step, and reported only the
 faults that they could show with a failing case. Each fault was fixed in the
 plan, stated there as a bound, or left with the reason given below. Rows R1
 to R12 come from that review, and S1 to S4 from a second review of the plan.
-Later findings add rows here. Rows A1 to A3 were not found in a review. A1 came from reading the
-router's RTL against the specification while closing A0, and A2 and A3 from reading it again for
-release 1.0, after which B1's tests ran them. The design now has eight
+Later findings add rows here. Rows A1 to A4 were not found in a review. A1 came from reading the
+router's RTL against the specification while closing A0, A2 and A3 from reading it again for
+release 1.0, after which B1's tests ran them, and A4 from those tests. The design now has eight
 columns, which scales the figures (drain 32 P words, 32 beats a set, 128
 dictionary beats) without changing any finding.
 
@@ -325,6 +325,22 @@ design reaches it.
        also passes in every run (``make interlock-release``) and which fails
        on an early ``drain_done`` (``make interlock-bad-input``), and the
        stall run's sweep of stalls at each output tile's end.
+
+   * - A4
+     - Software writes CLEAR while a weight word with a bad byte is read. The
+       CLEAR reaches the tiles' parity flags two cycles after the registers,
+       so a parity error raised in the CLEAR's own cycle or the two after was
+       cleared with the older ones and never reported. Not found in a review:
+       the same-cycle collision sweeps of release 1.0's tests showed it.
+     - minor
+     - Revision B1 keeps the flags in the register block, which takes CLEAR
+       in its own cycle, and holds the tiles' clear high (specification,
+       Revision B1).
+     - The CLEAR-against-PARITY sweep of B1's sequence run
+       (``eco/b1/tb_collide.patch``), which fails on release 1.0 and passes
+       on B1. The other sweeps (START against a layer's end, staging writes
+       against a launch, CLEAR against WGT_FORMAT and ACT_FRAMING) pass on
+       both and run in the main sequence run.
 
 Checked and found sound
 =======================

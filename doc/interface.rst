@@ -355,7 +355,8 @@ sideband on ``sp_`` travels with the vector.
    * - ``ctl_parity_clear``
      - in
      - 1
-     - clear the sticky parity flags
+     - clear the sticky parity flags; from revision B1 the top holds it high
+       after reset, so each flag shows an error for one cycle
    * - ``ctl_parity_error``
      - out
      - 8

@@ -687,8 +687,8 @@ limits.
 Revision B1
 ===========
 
-B1 fixes one fault of A0 and B0 that a test found (design review, A2). A set
-cut short by ``wgt_tlast`` leaves the weight router's count of landed words
+B1 fixes two faults of A0 and B0 that tests found (design review, A2 and
+A4). The first is in the weight router. A set cut short by ``wgt_tlast`` leaves the weight router's count of landed words
 for each tile part-way through a set, and A0 and B0 kept that count into the
 next packet, so its sets could be reported landed before all of their words
 were written. In B1 the router clears every tile's count of landed words and
@@ -702,6 +702,17 @@ has it, with its layout, views and sign-off. Completing a cut-short set in the
 router, with words that the host never sent, would also have kept the counts
 whole, but it needs a beat generator in the parser and writes words that
 nobody asked for. The clear costs a gate for each of the 40 count registers.
+
+The second is in the parity flags. CLEAR reaches the tiles' sticky flags two
+cycles after the registers, through the top's register and the tile's own
+input register, so in A0 and B0 it also cleared a parity error raised in its
+own cycle or the two after (Access timing in the interface description). In B1
+the 64 flag registers of the register block, which were a plain copy of the
+tiles' flags, hold the flags and take CLEAR in its own cycle, with a new error
+in that cycle winning. The top holds ``ctl_parity_clear`` high after reset, so
+each tile's flag shows an error for one cycle and the top keeps it. The tile
+is unchanged, since it clears and sets its flags in one cycle already, and no
+register is added, which would have changed the clock tree.
 
 B1 is made as a functional ECO of the routed B0 top. The changed registers'
 input cones are taken from the synthesis of the patched RTL and built into

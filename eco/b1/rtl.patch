@@ -35,6 +35,29 @@
        end
      end
  
+--- a/rtl/mxu_registers.sv
++++ b/rtl/mxu_registers.sv
+@@ -145,15 +145,17 @@
+       parity_flags  <= '0;
+     end else begin
+       start_pending <= (start_pending && !launch) || start_write;
+-      parity_clear  <= clear_write;
++      parity_clear  <= 1'b1;
+       act_framing   <= act_framing_error || (act_framing && !clear_write);
+       wgt_format    <= wgt_format_error || (wgt_format && !clear_write);
+       wgt_length    <= wgt_length_error || (wgt_length && !clear_write);
+       if (layer_done) begin
+         layers_done <= layers_done + 16'd1;
+       end
+-      // The flags come from both tile rows, so they get a register of their own before the read mux.
+-      parity_flags <= parity_error;
++      // The tiles' flags are cleared in every cycle after reset, so each shows an error for one
++      // cycle, and the sticky flags live here. A tile's own clear would land two cycles after
++      // CLEAR and take with it the errors of those cycles.
++      parity_flags <= parity_error | (parity_flags & ~{CHANNELS{clear_write}});
+     end
+   end
+ 
 --- a/rtl/mxu_cluster.sv
 +++ b/rtl/mxu_cluster.sv
 @@ -379,4 +379,24 @@

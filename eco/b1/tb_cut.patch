@@ -1,6 +1,6 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1315,6 +1315,92 @@
+@@ -1340,6 +1340,92 @@
      cut_case(3, 1'b0);
      cut_case(2, 1'b1);
      cut_case(3, 1'b0, 1'b1);
@@ -93,12 +93,12 @@
      settle_and_check();
    endtask
  
-@@ -1942,6 +2028,8 @@
+@@ -2373,6 +2459,8 @@
        "parity": test_parity();
        "stall": test_stall();
        "packet": test_packet();
 +      "cut": test_cut();
 +      "cut_series": test_cut_series();
+       "wrap": test_wrap();
        "reset_core": test_reset_core();
        "reset_apb": test_reset_apb();
-       "reset_both": test_reset_both();
