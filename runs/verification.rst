@@ -484,7 +484,7 @@ run. The bench names no signal inside the top.
    * - sweep
      - event held at the pins
      - offsets (meeting)
-     - release 1.0 and B1
+     - release 1.0, and B1 unless noted
    * - START against a layer's end
      - the layer's last output beat
      - -2 to 4 (1)
@@ -505,10 +505,11 @@ run. The bench names no signal inside the top.
      - a vector without ``act_tlast``
      - -2 to 4 (1)
      - flag clear at -2 to 0, set from 1
-   * - CLEAR against PARITY (ECO bench patch only)
+   * - CLEAR against PARITY (B1's bench patch only)
      - the last beat of a set whose preload reads a bad byte
      - -15 to -9 (-12)
-     - fails: PARITY clear at -12, -11 and -10, set only from -9
+     - release 1.0 fails: PARITY clear at -12, -11 and -10, set only from
+       -9. B1 passes: set from -12
 
 The sweeps add about 16,000 cycles to the sequence run (36,957 cycles, 1.1 s
 in the four-state simulator and 1.5 s in Verilator), and all twelve runs
@@ -519,15 +520,19 @@ offset 1), a launch that takes a REQUANT or SCALE write of its own cycle (the
 next layer's first beat wrong at offset -1) and a START lost in the cycle
 after a layer's end (8 beats missing at offset 0).
 
-The parity sweep fails on release 1.0 and on the B1 copy alike, so it stays
-out of the bench as a listed miss, in the B1 directory as
-``tb_collide.patch``. Its first wrong read is the STATUS read after the
+The parity sweep fails on release 1.0, so it stays out of the main bench, as
+a listed fault of A0 and B0, in B1's testbench patch ``eco/b1/tb_collide.patch``.
+On release 1.0 its first wrong read is the STATUS read after the
 same-cycle attempt (``BENCH FAIL [cycle 39037] PARITY clear after a CLEAR with
 the error in the same cycle (offset -12)``). The CLEAR is registered once in
 the top and again in each tile's control before it reaches the column
 decoders' flags, while STATUS shows a copy of those flags registered once
 more in the top. A parity error raised in the CLEAR's own cycle or in the two
 cycles after it is therefore cleared, where the interface keeps the flag set.
+B1 keeps the flags in the register block, which takes CLEAR in its own cycle,
+and holds the tiles' clear high (design review, A4). The whole B1 bench, with
+the parity sweep in its sequence run, passed in the four-state simulator on
+the B1 copy of commit 0d6b668 (``make b1-bench``, 12 of 12 runs).
 
 ``+test=wrap`` runs 65,537 one-vector layers back to back. LAYERS_DONE read
 FFFF after 65,535 of them, 0000 after 65,536 and 0001 after 65,537, on
