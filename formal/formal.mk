@@ -4,7 +4,7 @@
 FORMAL_BUILD   := $(CURDIR)/build/formal
 FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 
-.PHONY: formal-mutants formal-mutants-bad-input
+.PHONY: formal-mutants formal-mutants-bad-input formal-start-rule formal-start-rule-bad-input
 
 # run_proof: sby file and task
 define run_proof
@@ -50,7 +50,7 @@ $(FORMAL_MUTANTS)/requantizer_stage2.sv: rtl/mxu_requantizer.sv
 	    -e "s/^    assign stage_ready\[i\] = !stage_valid\[i\] || stage_ready\[i+1\];$$/    assign stage_ready[i] = (i == 2 ? 1'b0 : !stage_valid[i]) || stage_ready[i+1];/" $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 2
 
-formal-mutants: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
+formal-mutants: formal-start-rule $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	mkdir -p $(FORMAL_BUILD)
 	$(call run_proof,apb_wait_count.sby,mutant)
 	$(call run_proof,tile_control_line_first.sby,stage3)
@@ -59,7 +59,7 @@ formal-mutants: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	$(call run_proof,requantizer_stage2.sby,mutant)
 	$(call run_proof,drain_beat.sby,rule)
 
-formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
+formal-mutants-bad-input: formal-start-rule-bad-input $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_stage2.sv
 	mkdir -p $(FORMAL_BUILD)
 	$(call run_bad_proof,apb_wait_count.sby,bad_input)
 	$(call run_bad_proof,tile_control_line_first.sby,bad_input)
@@ -67,3 +67,66 @@ formal-mutants-bad-input: $(TILE_CONTROL_MUTANTS) $(FORMAL_MUTANTS)/requantizer_
 	$(call run_bad_proof,tile_control_valid_reset.sby,bad_under_rule)
 	$(call run_bad_proof,requantizer_stage2.sby,bad_input)
 	$(call run_bad_proof,drain_beat.sby,bad_input)
+
+# Start rule: a tile's drain starts only while idle. Four parts, each proved on the release-1.0
+# RTL and on the B1 copy, and each seen to fail on one mutated copy.
+B1_SOURCE := $(CURDIR)/build/b1src
+
+$(B1_SOURCE)/patched: $(wildcard rtl/*.sv) eco/b1/rtl.patch
+	rm -rf $(B1_SOURCE)
+	mkdir -p $(B1_SOURCE)
+	cp -r rtl tb macros $(B1_SOURCE)/
+	cd $(B1_SOURCE) && patch -p1 < $(CURDIR)/eco/b1/rtl.patch
+	touch $@
+
+# Start-rule mutants, each a substitution on one file that must change exactly one line. The B1
+# copies take the same substitution unless one of their own is given.
+START_RULE_MUTANTS := sequencer_no_wait drain_tap_early done_at_tile6 tile_reset_no_test
+
+sequencer_no_wait_source  := mxu_sequencer.sv
+sequencer_no_wait_edit    := "s/^      drain_wait <= 1'b1;$$/      drain_wait <= 1'b0;/"
+drain_tap_early_source    := mxu_tile_control.sv
+drain_tap_early_edit      := 's/^  assign drain_start = line_drain\[LAST_READ_STAGE\];$$/  assign drain_start = line_drain[LAST_READ_STAGE - 1];/'
+done_at_tile6_source      := mxu_drain_arbiter.sv
+done_at_tile6_edit        := 's/^  assign tail_take = dr_valid\[TILES-1\] && dr_ready\[TILES-1\];$$/  assign tail_take = dr_valid[TILES-2] \&\& dr_ready[TILES-2];/'
+done_at_tile6_b1_edit     := 's/^  assign tail_take = slice_take\[TILES-1\];$$/  assign tail_take = slice_take[TILES-2];/'
+tile_reset_no_test_source := mxu_reset_control.sv
+tile_reset_no_test_edit   := "/g_tile_reset/,/^  end/ s/^      \.test_mode(test_mode),$$/      .test_mode(1'b0),/"
+
+# start_rule_mutant: source folder and substitution
+define start_rule_mutant
+	mkdir -p $(dir $@)
+	sed -e $(2) $(1)/$($*_source) > $@
+	test "$$(diff $(1)/$($*_source) $@ | grep -c '^>')" = 1
+endef
+
+$(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/%.sv): $(FORMAL_MUTANTS)/%.sv: $(wildcard rtl/*.sv)
+	$(call start_rule_mutant,rtl,$($*_edit))
+
+$(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/b1/%.sv): $(FORMAL_MUTANTS)/b1/%.sv: $(B1_SOURCE)/patched
+	$(call start_rule_mutant,$(B1_SOURCE)/rtl,$(or $($*_b1_edit),$($*_edit)))
+
+formal-start-rule: $(B1_SOURCE)/patched
+	mkdir -p $(FORMAL_BUILD)
+	$(call run_proof,start_rule_sequencer.sby,release)
+	$(call run_proof,start_rule_sequencer.sby,b1)
+	$(call run_proof,start_rule_delay.sby,release)
+	$(call run_proof,start_rule_delay.sby,b1)
+	$(call run_proof,start_rule_drains.sby,release)
+	$(call run_proof,start_rule_drains.sby,b1)
+	$(call run_proof,start_rule_reset.sby,release)
+	$(call run_proof,start_rule_reset.sby,b1)
+
+formal-start-rule-bad-input: $(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/%.sv) \
+                             $(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/b1/%.sv)
+	mkdir -p $(FORMAL_BUILD)
+	$(call run_bad_proof,start_rule_sequencer.sby,bad_input)
+	$(call run_bad_proof,start_rule_sequencer.sby,b1_bad_input)
+	$(call run_bad_proof,start_rule_delay.sby,bad_input)
+	$(call run_bad_proof,start_rule_delay.sby,b1_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,b1_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,rule_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,b1_rule_bad_input)
+	$(call run_bad_proof,start_rule_reset.sby,bad_input)
+	$(call run_bad_proof,start_rule_reset.sby,b1_bad_input)
