@@ -70,7 +70,7 @@ formal-mutants-bad-input: formal-start-rule-bad-input $(TILE_CONTROL_MUTANTS) $(
 
 # Start rule: a tile's drain starts only while idle. Four parts, each proved on the release-1.0
 # RTL and on the B1 copy, and each seen to fail on one mutated copy.
-B1_SOURCE := $(CURDIR)/build/b1src
+B1_SOURCE := $(FORMAL_BUILD)/b1src
 
 $(B1_SOURCE)/patched: $(wildcard rtl/*.sv) eco/b1/rtl.patch
 	rm -rf $(B1_SOURCE)
