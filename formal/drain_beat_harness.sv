@@ -23,7 +23,8 @@ module drain_beat_harness
   logic             drain_valid;
 
   drain_tiles u_tiles (
-    .clk, .rst_n, .start, .positions_m1, .drain_ready, .drain_valid, .drain_done(), .drain_idle
+    .clk, .rst_n, .start, .positions_m1, .drain_ready, .drain_valid, .drain_last(),
+    .drain_done(), .drain_idle
   );
 
   // The start rule, which the start_rule proofs give: a tile's drain starts only once its

@@ -9,6 +9,7 @@ module drain_tiles
   input  logic [POSITION_WIDTH-1:0] positions_m1,
   input  logic                      drain_ready,
   output logic                      drain_valid,
+  output logic                      drain_last,
   output logic                      drain_done,
   output logic [TILES-1:0]          drain_idle
 );
@@ -38,7 +39,7 @@ module drain_tiles
   mxu_drain_arbiter u_arbiter (
     .core_clk(clk), .core_reset_n(rst_n), .cfg_positions_m1(positions_m1),
     .dr_data, .dr_valid, .dr_ready,
-    .drain_word(), .drain_valid, .drain_ready, .drain_channel(), .drain_last(), .drain_done
+    .drain_word(), .drain_valid, .drain_ready, .drain_channel(), .drain_last, .drain_done
   );
 
 endmodule

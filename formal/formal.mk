@@ -68,8 +68,8 @@ formal-mutants-bad-input: formal-start-rule-bad-input $(TILE_CONTROL_MUTANTS) $(
 	$(call run_bad_proof,requantizer_stage2.sby,bad_input)
 	$(call run_bad_proof,drain_beat.sby,bad_input)
 
-# Start rule: a tile's drain starts only while idle. Four parts, each proved on the release-1.0
-# RTL and on the B1 copy, and each seen to fail on one mutated copy.
+# Start rule: a tile's drain starts only while idle. Five parts, each proved on the release-1.0
+# RTL and on the B1 copy, and each seen to fail on a mutated copy.
 B1_SOURCE := $(FORMAL_BUILD)/b1src
 
 $(B1_SOURCE)/patched: $(wildcard rtl/*.sv) eco/b1/rtl.patch
@@ -81,7 +81,8 @@ $(B1_SOURCE)/patched: $(wildcard rtl/*.sv) eco/b1/rtl.patch
 
 # Start-rule mutants, each a substitution on one file that must change exactly one line. The B1
 # copies take the same substitution unless one of their own is given.
-START_RULE_MUTANTS := sequencer_no_wait drain_tap_early done_at_tile6 tile_reset_no_test
+START_RULE_MUTANTS := sequencer_no_wait drain_tap_early done_at_tile6 tile_reset_no_test \
+                      launch_while_busy last_every_tile
 
 sequencer_no_wait_source  := mxu_sequencer.sv
 sequencer_no_wait_edit    := "s/^      drain_wait <= 1'b1;$$/      drain_wait <= 1'b0;/"
@@ -92,6 +93,10 @@ done_at_tile6_edit        := 's/^  assign tail_take = dr_valid\[TILES-1\] && dr_
 done_at_tile6_b1_edit     := 's/^  assign tail_take = slice_take\[TILES-1\];$$/  assign tail_take = slice_take[TILES-2];/'
 tile_reset_no_test_source := mxu_reset_control.sv
 tile_reset_no_test_edit   := "/g_tile_reset/,/^  end/ s/^      \.test_mode(test_mode),$$/      .test_mode(1'b0),/"
+launch_while_busy_source  := mxu_sequencer.sv
+launch_while_busy_edit    := 's/^  assign launch_go = (state == IDLE) \& start_pending \& !busy;$$/  assign launch_go = (state == IDLE) \& start_pending;/'
+last_every_tile_source    := mxu_drain_arbiter.sv
+last_every_tile_edit      := 's/^  assign drain_last    = (position == cfg_positions_m1) \&\& (tile == LAST_TILE) \&\& (word == LAST_WORD);$$/  assign drain_last    = (position == cfg_positions_m1) \&\& (word == LAST_WORD);/'
 
 # start_rule_mutant: source folder and substitution
 define start_rule_mutant
@@ -114,6 +119,10 @@ formal-start-rule: $(B1_SOURCE)/patched
 	$(call run_proof,start_rule_delay.sby,b1)
 	$(call run_proof,start_rule_drains.sby,release)
 	$(call run_proof,start_rule_drains.sby,b1)
+	$(call run_proof,start_rule_drains.sby,output)
+	$(call run_proof,start_rule_drains.sby,b1_output)
+	$(call run_proof,start_rule_launch.sby,release)
+	$(call run_proof,start_rule_launch.sby,b1)
 	$(call run_proof,start_rule_reset.sby,release)
 	$(call run_proof,start_rule_reset.sby,b1)
 
@@ -128,5 +137,13 @@ formal-start-rule-bad-input: $(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/%.sv) \
 	$(call run_bad_proof,start_rule_drains.sby,b1_bad_input)
 	$(call run_bad_proof,start_rule_drains.sby,rule_bad_input)
 	$(call run_bad_proof,start_rule_drains.sby,b1_rule_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,output_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,b1_output_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,output_rule_bad_input)
+	$(call run_bad_proof,start_rule_drains.sby,b1_output_rule_bad_input)
+	$(call run_bad_proof,start_rule_launch.sby,bad_input)
+	$(call run_bad_proof,start_rule_launch.sby,b1_bad_input)
+	$(call run_bad_proof,start_rule_launch.sby,rule_bad_input)
+	$(call run_bad_proof,start_rule_launch.sby,b1_rule_bad_input)
 	$(call run_bad_proof,start_rule_reset.sby,bad_input)
 	$(call run_bad_proof,start_rule_reset.sby,b1_bad_input)

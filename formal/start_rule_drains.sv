@@ -12,13 +12,14 @@ module start_rule_drains
   output logic       agree
 );
 
-  // Free inputs: the command at the issue register, the layer's position count and the
-  // requantizer's ready
+  // Free inputs: the command at the issue register, the layer's position count, and the
+  // requantizer's ready, or with the requantizer in place its out_tready
   logic                      command;
   logic [POSITION_WIDTH-1:0] positions_m1;
   logic                      drain_ready;
+  logic                      ready_input;
 
-  assign {command, positions_m1, drain_ready} = stimulus;
+  assign {command, positions_m1, ready_input} = stimulus;
 
   // Spine and tile delay, as start_rule_delay proves it, and the drain outstanding from the
   // command to its drain_done
@@ -36,16 +37,55 @@ module start_rule_drains
     .position_before(positions_before)
   );
 
+  logic drain_valid;
+  logic drain_last;
+
   drain_tiles u_tiles (
     .clk, .rst_n, .start({TILES{start}}), .positions_m1, .drain_ready,
-    .drain_valid(), .drain_done, .drain_idle
+    .drain_valid, .drain_last, .drain_done, .drain_idle
   );
 
+`ifdef OUTPUT
+  // Requantizer control, with the words, scales and settings at zero
+  logic tile_out_done;
+
+  mxu_requantizer u_requantizer (
+    .core_clk(clk), .core_reset_n(rst_n), .core_rst_n(rst_n),
+    .cfg_shift('0), .cfg_relu(1'b0), .cfg_scale('0),
+    .drain_word('0), .drain_valid, .drain_ready, .drain_channel('0), .drain_last,
+    .out_tdata(), .out_tvalid(), .out_tready(ready_input), .out_tlast(), .tile_out_done
+  );
+
+  // Output tiles outstanding (commands less tile_out_done pulses), and drains done but not
+  // yet out (drain_done pulses less tile_out_done pulses)
+  logic [7:0] outstanding;
+  logic [7:0] done_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      done_count <= '0;
+    end else begin
+      outstanding <= outstanding + 8'(command) - 8'(tile_out_done);
+      done_count <= done_count + 8'(drain_done) - 8'(tile_out_done);
+    end
+  end
+`else
+  assign drain_ready = ready_input;
+`endif
+
   // The sequencer's part of the rule, and a position count held from the cycle before the command
-  // until drain_done, as the layer registers hold it
+  // until drain_done, or with the requantizer until tile_out_done, as start_rule_launch proves
+  logic held;
+
+`ifdef OUTPUT
+  assign held = command || outstanding != '0;
+`else
+  assign held = command || pending;
+`endif
+
   assign legal = !rst_n
-                 || (!(command && pending)
-                     && !((command || pending) && positions_m1 != positions_before));
+                 || (!(command && pending) && !(held && positions_m1 != positions_before));
 
   // Word counts of the drain in progress, which runs from the cycle after the start to
   // drain_done. A count can be -2 because tile 7's slice may still hold the last two words of
@@ -162,13 +202,86 @@ module start_rule_drains
             && 3'(arbiter_word) == 3'd4 - 3'(slice_words[TILES-1]))
            || (arbiter_tile == '0 && arbiter_word == '0 && slice_words[TILES-1] == '0)));
 
+`ifdef OUTPUT
+  // Output side. The arbiter's position follows tile 7's taken count, the requantizer keeps the
+  // phase of each beat, and every last word in flight belongs to a drain whose drain_done has
+  // come (release 1.0 raises it while the word still waits in tile 7's slice).
+  logic [4:0] stage_valid;
+  logic [4:0] stage_last;
+  logic [1:0] pair_count;
+  logic       beat_last;
+  logic [2:0] stage_words;
+  logic [3:0] lasts;
+  logic [4:0] phase_holds;
+
+  assign stage_valid = u_requantizer.stage_valid;
+  assign stage_last = u_requantizer.stage_last;
+  assign pair_count = u_requantizer.u_packer.pair_count;
+  assign beat_last = u_requantizer.u_packer.beat_valid && u_requantizer.u_packer.out_tlast;
+
+  always_comb begin
+    stage_words = '0;
+    lasts = 4'(beat_last) + 4'(tile_out_done);
+    for (int i = 0; i < 5; i++) begin
+      stage_words = stage_words + 3'(stage_valid[i]);
+      lasts = lasts + 4'(stage_valid[i] && stage_last[i]);
+    end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_phase
+    logic [2:0] behind;
+
+    always_comb begin
+      behind = '0;
+      for (int j = 0; j < i; j++) begin
+        behind = behind + 3'(stage_valid[j]);
+      end
+    end
+
+    assign phase_holds[i] = !(stage_valid[i] && stage_last[i]) || behind[1:0] == arbiter_word;
+  end
+
+  logic signed [9:0] position_count;
+  logic              leftover;
+
+  assign position_count = 10'(u_tiles.u_arbiter.position) * 10'sd4
+                          + (arbiter_tile == 3'(TILES - 1) ? 10'(arbiter_word) : 10'sd0);
+
+`ifdef DONE_AT_TAKE
+  assign leftover = 1'b0;
+`else
+  assign leftover = in_progress ? (taken[TILES-1] < 0 || drain_done) : slice_words[TILES-1] != '0;
+`endif
+
+  logic output_holds;
+
+  assign output_holds = (in_progress
+                         ? (u_tiles.u_arbiter.position <= positions_m1
+                            && (taken[TILES-1] == position_count
+                                || taken[TILES-1] == position_count - drain_words
+                                || taken[TILES-1] == position_count + drain_words))
+                         : u_tiles.u_arbiter.position
+                           == (slice_words[TILES-1] != '0 ? positions_m1 : '0))
+                        && 2'(stage_words + 3'(pair_count)) == arbiter_word
+                        && &phase_holds
+                        && 10'(done_count) + 10'(drain_done) == 10'(lasts) + 10'(leftover)
+                        && outstanding == done_count + 8'(pending)
+                        && (!tile_out_done || outstanding != '0);
+`else
+  logic output_holds;
+
+  assign output_holds = 1'b1;
+`endif
+
   // The start rule, every drain idle between drains, and drain_done only for a started drain,
   // with the counts above, which make the rule inductive
   logic all_idle;
 
   assign all_idle = &drain_idle;
 
-`ifdef RULE_ONLY
+`ifdef OUTPUT_ONLY
+  assign agree = !rst_n || !tile_out_done || outstanding != '0;
+`elsif RULE_ONLY
   assign agree = !rst_n || !start || all_idle;
 `else
   assign agree = !rst_n
@@ -178,7 +291,8 @@ module start_rule_drains
                      && single
                      && (pending || !in_flight)
                      && &tile_holds
-                     && arbiter_holds);
+                     && arbiter_holds
+                     && output_holds);
 
 `endif
 
