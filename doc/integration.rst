@@ -499,6 +499,12 @@ the whole clock tree as A0 has them, wires included, so an NPU floorplan made
 with one revision takes the other. B0's sign-off proves each B0 netlist equal
 to the A0 netlist of its level, scan chains included.
 
+Revision B1 changes the top's logic and nothing else that the NPU sees. It
+is a functional ECO of the routed B0 top with the same outline, pins, tile
+places and clock tree, and it holds the B0 tile unchanged, so it takes B0's
+place in an NPU floorplan and uses B0's constraints. It fixes two faults of
+A0 and B0 (see Revision B1 below).
+
 How B0 differs
 --------------
 
@@ -532,10 +538,11 @@ How B0 differs
 The views
 ---------
 
-``make handoff`` writes the views of both revisions into
-``build/handoff/a0`` and ``build/handoff/b0``, with a folder for each level.
-It takes each revision's layout as the flow left it, and B0's must be built
-first (``make b0``).
+``make handoff`` writes the views of every revision into
+``build/handoff/a0``, ``build/handoff/b0`` and ``build/handoff/b1``, with a
+folder for each level. It takes each revision's layout as the flow left it,
+and B0's and B1's must be built first (``make b0``, ``make b1``). B1's tile
+folder is a copy of B0's, since B1 keeps the B0 tile.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +563,9 @@ first (``make b0``).
    * - ``*.sdc``
      - the constraints of each mode (functional and scan shift), with the
        files that they read
-   * - ``b0/eco/``
+   * - ``b0/eco/``, ``b1/eco/``
      - the ECO scripts, their constraints and their README, as they made B0
+       and B1, and for B1 its RTL and testbench patches
 
 How the NPU uses them
 ---------------------
@@ -575,8 +583,8 @@ The cluster's netlist instantiates ``mxu_tile`` eight times without
 containing it, so the tile's netlist of the same revision must be read with
 it, and the tile's SPEF once for each tile instance
 (``read_spef -path g_tile[0].u_tile`` and so on). The tile's LEF and Liberty
-are needed only to read the cluster hierarchically. The two revisions must
-never be mixed, since a B0 cluster holds B0 tiles.
+are needed only to read the cluster hierarchically. A0 must never be mixed
+with B0 or B1, since a B0 or B1 cluster holds B0 tiles.
 
 Estimates
 ---------
@@ -621,8 +629,8 @@ The following stay open in this release:
   tile's current over those vias, reads 0.92% on VDD and 1.47% on VSS.
 - Cluster mutant 90 survives the mutants check. It makes the requantizer's
   stage 2 wait for stage 3. Proofs added after this release show that no
-  input at the ports reaches the cycle where it differs, resting on one rule
-  argued by reading: a tile's drain starts only while idle.
+  input at the ports reaches the cycle where it differs, and further proofs
+  show the rule that they rest on: a tile's drain starts only while idle.
 - The SRAM models have a typical view only, so every SS and FF figure on an
   SRAM path, and the SRAMs' share of power and IR drop, are estimates (see
   Estimates above).
@@ -639,3 +647,23 @@ The following stay open in this release:
   Shorter cuts do no harm until 24 of them have come without a reset
   (record "Verification status", Sets cut short). Revision B1 clears the
   count at each header.
+
+Revision B1
+===========
+
+B1 fixes two faults that release 1.0's tests found in A0 and B0, both in the
+top (Snowfall-MXU specification, Revision B1):
+
+- A set cut short by ``wgt_tlast`` no longer disturbs later packets. The
+  router counts each tile's landed words from zero at every header, so the
+  following layers are exact and raise no flag. With A0 and B0, software
+  must reset the cluster after a WGT_FORMAT before the next layer.
+- A CLEAR no longer loses a parity error raised in its own cycle or the two
+  after it. The register block keeps the 64 parity flags, and the top holds
+  each tile's ``ctl_parity_clear`` high after reset, so the tiles' flags show
+  an error for one cycle only. Software sees no difference in the registers.
+
+B1's figures and verdicts, with the run that made each, are in the README and
+the run record "B1 ECO of the routed B0 top". Release 1.1, which judges A0,
+B0 and B1 in one run, has not been made yet.
+

@@ -235,9 +235,8 @@ The last mutants runs (``signoff run ... --only mutants -j 2``, folders
 ``build/signoff/mut_cluster`` and ``build/signoff/mut_tile``) drew the
 survivors below. Earlier survivors that a port can show (18, 22 and 32 at the
 cluster) already have better tests. Each survivor now has a test that kills
-it or a proof that no legal input at the ports shows it. The proof of mutant
-90 rests on one rule that is argued by reading and a simulation probe, not
-proven (see Mutant 90).
+it or a proof that no legal input at the ports shows it. The proofs of mutant
+90 rest on the start rule, which six further proofs now show (see Mutant 90).
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +256,8 @@ proven (see Mutant 90).
      - ``mxu_requantizer.sv:48``, ``!stage_valid[i]`` stuck at 0 in a
        stage's ready, so an empty stage waits for the stage after it
      - proofs ``requantizer_stage2`` (mutant) and ``drain_beat`` (rule),
-       under one input rule argued by reading (see Mutant 90)
+       under the start rule, which the ``start_rule_*`` proofs show (see
+       Mutant 90)
    * - cluster 106, 108, 109
      - ``mxu_tile_control.sv:139``, stage 7 (tile 7, and tile 3 through an
        inverted reset term) or stage 3 (tile 7) of the first-set delay line
@@ -365,7 +365,7 @@ Mutant 90
 ~~~~~~~~~
 
 Mutant 90 (cluster) survives the mutants check and is covered by two proofs
-that rest on one rule argued by reading. An earlier version of this record
+that rest on the start rule, which is proved in five parts below. An earlier version of this record
 read the mutant as a change to every stage's ready; it is not. The mutants
 run's own netlist (``build/signoff/mut_stall/mutants/mutated.v``) applies it
 to stage 2 alone, so that stage 2's ready becomes stage 3's. The two designs
@@ -394,13 +394,75 @@ word came later than its first. Two proofs follow that argument:
   synchronizers of the same pin, which assert together and release after
   the drains are idle.
 
-The start rule is not proven. By reading, the sequencer starts a drain only
-after an output tile's last set, and the next output tile's first vector
-waits for ``drain_done``, which rises once tile 7's drain has handed over its
-last word, after every other tile's. A copy of the tile drain that prints any
-start while the drain is busy (``build/m90``, not committed) printed none in
-the twelve bench runs in the four-state simulator. A copy of the requantizer
-that prints the one cycle where the mutant differs printed none either.
+The start rule is proved in five parts (``make formal-start-rule``), each on
+release 1.0 and on the B1 copy. The rule is the strong form that
+``drain_beat`` takes: at a start the drain has no read active and no word
+left (the RTL's own ``start_when_idle`` assertion checks the first only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - scope and assumptions
+     - shows
+     - engine, time
+   * - ``start_rule_sequencer``
+     - ``mxu_sequencer``, every input free
+     - a drain command leaves only after ``drain_done`` of the one before,
+       with the position count of the cycle before
+     - PDR, under 1 s
+   * - ``start_rule_delay``
+     - ``mxu_spine`` and eight ``mxu_tile_control``, one reset
+     - each command reaches every tile's drain exactly 16 cycles later,
+       with its count
+     - PDR, under 1 s
+   * - ``start_rule_drains``
+     - eight ``mxu_tile_drain`` and ``mxu_drain_arbiter``, any
+       ``drain_ready``; commands under the first proof's rule, the count held
+       during a drain
+     - every tile's drain is idle at each start, and ``drain_done`` comes
+       only for a started drain
+     - k-induction with a written invariant, about 15 s
+   * - ``start_rule_drains`` (output tasks)
+     - as above with ``mxu_requantizer`` giving ``drain_ready``
+     - the above, and ``tile_out_done`` only after its drain's
+       ``drain_done``
+     - k-induction, about 15 s
+   * - ``start_rule_launch``
+     - ``mxu_sequencer`` and ``mxu_registers``; ``tile_out_done`` under the
+       output tasks' rule
+     - the position count changes only with no output tile outstanding
+     - k-induction, about 2 s
+   * - ``start_rule_reset``
+     - ``mxu_reset_control``, synchronizers from random states
+     - once the pin has been low, both tile rows and the core leave reset in
+       the same cycle
+     - PDR, under 1 s
+
+The parts compose as follows. The reset proof gives the one reset that the
+others use. The delay proof turns each command into a start at every tile 16
+cycles later, so the drains proof may drive all eight drains from one delayed
+command. Its assumptions are what the sequencer and launch proofs show, and
+the launch proof's assumption is what the output tasks show. That circle is
+sound, because each guarantee is made of register outputs and so depends only
+on earlier cycles. The data paths are tied to zero, since the drains' and the
+requantizer's control never read them, and the register block's clock gates
+stand open in the launch proof, because they drive only the scale registers.
+Not covered: anything before the first reset, reset pulses shorter than a
+cycle, and the tools themselves. The drains invariant is written by hand and
+every term of it is asserted, so an error in it can only fail the proof, but
+a change to the drain, the arbiter or the requantizer's handshake will likely
+need it edited. ``make formal-start-rule-bad-input`` shows every part failing
+on a one-line mutant of each RTL (an interlock never armed, a drain tapped a
+stage early, ``drain_done`` counted at tile 6, every tile's last word taken as
+the last, a launch while busy, and the tile rows' synchronizers without
+``test_mode``). With ``drain_done`` at tile 6 and the rule alone, a drain
+starts at step 65 while tile 7 still holds words.
+
+Before these proofs, a copy of the tile drain that prints any start while the
+drain is busy (``build/m90``, not committed) printed none in the twelve bench
+runs in the four-state simulator, and a copy of the requantizer that prints
+the one cycle where the mutant differs printed none either.
 
 The bench's stall run also checks a figure that the specification gives
 since this change (Throughput): after a long stall at the end of an output
@@ -550,10 +612,10 @@ refused while another is pending in the cycle of a layer's end.
 Known weaknesses
 ----------------
 
-* Cluster mutant 90 survives the mutants check. Its proofs rest on the start
-  rule (a tile's drain starts only while idle), which is argued by reading and
-  a simulation probe, not proven (see Mutant 90). The proofs, like the
-  others, run outside CI and do not change the mutants check's figures.
+* Cluster mutant 90 survives the mutants check. Its proofs, and the proofs
+  of the start rule under them (see Mutant 90), run outside CI and do not
+  change the mutants check's figures. ``drain_beat`` takes 220 to 240 s of
+  its 600 s limit.
 * Tile mutants 15 and 27 are caught only by the tile testbench, which does
   not count at a release. The proofs of cluster mutants 5, 13, 106, 108 and
   109 run outside CI and do not change the mutants check's figures.
