@@ -7,6 +7,13 @@ require_files {ECO_CONES}
 source $::env(ECO_CONES)
 set db [ord::get_db]
 
+# Supply rules
+# The B0 top's database was read back from its DEF, which keeps no global connection rules, so the
+# repair session's global_connect would leave every new cell off the supply nets. These are the
+# top's rules, as its power grid script sets them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 # Registers by the name without synthesis's type suffix, which changes with the reset or enable that
 # synthesis finds (parity_clear is $_SDFF_PP0_ in B0 and $_DFF_P_ in B1)
 set register_by_base [dict create]
