@@ -119,6 +119,34 @@ def clock_nets(path):
     return nets
 
 
+def supply_members(path):
+    """Instances on each supply net of the DEF's SPECIALNETS, with '*' for a connection of all."""
+    members = {}
+    inside = False
+    statement = []
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if not inside:
+                if re.match(r"^SPECIALNETS\s+\d+\s*;", line):
+                    inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text = " ".join(statement)
+                statement = []
+                head = re.split(r"\s\+\s", text, maxsplit=1)[0]
+                words = head.split()
+                if len(words) < 2 or "USE POWER" not in text and "USE GROUND" not in text:
+                    continue
+                members[words[1]] = {instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                                     if instance != "PIN"}
+    if not inside:
+        raise ValueError(f"no SPECIALNETS section in {path}")
+    return members
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--a0", required=True, help="routed A0 DEF")
@@ -143,6 +171,7 @@ def main():
         cells_b0, blocks_b0 = logic_cells(check_floorplan.read_def(arguments.b0), macros)
         wires_a0 = clock_nets(arguments.a0)
         wires_b0 = clock_nets(arguments.b0)
+        supplies_b0 = supply_members(arguments.b0)
     except (OSError, ValueError) as error:
         print(f"FAIL input: {error}")
         print("b0 eco: 0 passed, 1 failed")
@@ -170,6 +199,23 @@ def main():
         if changed:
             detail += f", first {', '.join(changed[:5])}"
         results.append(("block_placement", not changed, detail))
+
+    # Supply connections
+    # A database read back from a DEF keeps no global connection rules, so cells that an ECO adds can
+    # miss their supply pins. Each supply net must reach every logic cell, listed or by '*'.
+    if not supplies_b0:
+        results.append(("supply_pins", False, "not measured: no supply net in the ECO's DEF"))
+    else:
+        off = {}
+        for net, instances in sorted(supplies_b0.items()):
+            if "*" not in instances:
+                off[net] = sorted(set(cells_b0) - instances)
+        missing = sum(len(names) for names in off.values())
+        detail = f"{len(supplies_b0)} supply nets ({', '.join(sorted(supplies_b0))}), {len(cells_b0)} logic cells"
+        if missing:
+            detail += ": " + "; ".join(f"{len(names)} off {net}, first {', '.join(names[:3])}"
+                                      for net, names in off.items() if names)
+        results.append(("supply_pins", not missing, detail))
 
     # Clock wiring
     if not wires_a0:

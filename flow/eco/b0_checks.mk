@@ -79,8 +79,8 @@ tile-b0-checks: $(B0_TILE_CHECKS)
 cluster-b0-checks: $(B0_CLUSTER_CHECKS)
 
 # Broken copies of a B0 tile DEF, each of which must fail its own item: every tenth logic cell
-# swapped to SLVT (over 10% touched), the first weight bank 0.5 um north, and one M2 wire of a leaf clock
-# net one track up. B0_BAD_BASE=build/b0dry/tile/mxu_tile_b0.def runs them on the dry run.
+# swapped to SLVT (over 10% touched), the first weight bank 0.5 um north, one M2 wire of a leaf clock
+# net one track up, and VDD's connection to every cell taken away. B0_BAD_BASE=build/b0dry/tile/mxu_tile_b0.def runs them on the dry run.
 B0_BAD_BASE ?= $(B0_TILE_DEF)
 B0_BAD      := $(B0_CHECKS)/bad_input
 
@@ -105,4 +105,7 @@ b0-checks-bad-input:
 	       { $$5 += 36; shifted = 1 } { print }' $(B0_BAD_BASE) > $(B0_BAD)/clock_wire.def
 	$(call b0_expect_fail,clock_wire,clock_wiring)
 	grep "1 of them rewired: clknet_leaf_" $(B0_BAD)/clock_wire.log
-	@echo "b0-checks-bad-input: 3 broken copies failed as expected"
+
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/s/ ( \* VDD )//' $(B0_BAD_BASE) > $(B0_BAD)/supply_off.def
+	$(call b0_expect_fail,supply_off,supply_pins)
+	@echo "b0-checks-bad-input: 4 broken copies failed as expected"
