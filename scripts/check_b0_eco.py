@@ -93,57 +93,40 @@ def wiring_of(statement):
     return sorted(segments)
 
 
-def clock_nets(path):
-    """Wiring of every net that the DEF marks USE CLOCK."""
-    nets = {}
+def section_statements(path, section):
+    """Each statement of a DEF section (NETS or SPECIALNETS) as one line of text."""
     inside = False
     statement = []
     with open(path, errors="replace") as handle:
         for line in handle:
             if not inside:
-                if re.match(r"^NETS\s+\d+\s*;", line):
+                if re.match(rf"^{section}\s+\d+\s*;", line):
                     inside = True
                 continue
-            if line.startswith("END NETS"):
-                break
+            if line.startswith(f"END {section}"):
+                return
             statement.append(line)
             if line.rstrip().endswith(";"):
-                text = " ".join(statement)
+                yield " ".join(statement)
                 statement = []
-                if "USE CLOCK" not in text:
-                    continue
-                name = text.split()[1]
-                nets[name] = wiring_of(text)
     if not inside:
-        raise ValueError(f"no NETS section in {path}")
-    return nets
+        raise ValueError(f"no {section} section in {path}")
+
+
+def clock_nets(path):
+    """Wiring of every net that the DEF marks USE CLOCK."""
+    return {text.split()[1]: wiring_of(text) for text in section_statements(path, "NETS") if "USE CLOCK" in text}
 
 
 def supply_members(path):
     """Instances on each supply net of the DEF's SPECIALNETS, with '*' for a connection of all."""
     members = {}
-    inside = False
-    statement = []
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            if not inside:
-                if re.match(r"^SPECIALNETS\s+\d+\s*;", line):
-                    inside = True
-                continue
-            if line.startswith("END SPECIALNETS"):
-                break
-            statement.append(line)
-            if line.rstrip().endswith(";"):
-                text = " ".join(statement)
-                statement = []
-                head = re.split(r"\s\+\s", text, maxsplit=1)[0]
-                words = head.split()
-                if len(words) < 2 or "USE POWER" not in text and "USE GROUND" not in text:
-                    continue
-                members[words[1]] = {instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                                     if instance != "PIN"}
-    if not inside:
-        raise ValueError(f"no SPECIALNETS section in {path}")
+    for text in section_statements(path, "SPECIALNETS"):
+        if "USE POWER" not in text and "USE GROUND" not in text:
+            continue
+        head = re.split(r"\s\+\s", text, maxsplit=1)[0]
+        members[head.split()[1]] = {instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                                    if instance != "PIN"}
     return members
 
 
