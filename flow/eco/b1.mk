@@ -110,3 +110,11 @@ b1-handoff:
 	cp $(B1_CLUSTER_OUT)/mxu_cluster_b1.spef $(HANDOFF_B1)/mxu_cluster/mxu_cluster.spef
 	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_B1)/mxu_cluster/
 	cp flow/eco/*.tcl flow/eco/b0.sdc flow/eco/b1_cones.py flow/eco/README.rst eco/b1/* $(HANDOFF_B1)/eco/
+
+# Picture of B1's new cells and their wiring
+.PHONY: b1-picture
+b1-picture: $(B1_CLUSTER_GDS)
+	PICTURE_DEF=$(B1_CLUSTER_DEF) PICTURE_PNG=$(B1_BUILD)/mxu_cluster_b1_cells.png \
+	  PICTURE_BEFORE=$(B1_CLUSTER_OUT)/instances_before.txt PICTURE_LEFS="$(ECO_TILE_LEF)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CURDIR)/flow/eco/b1_picture.tcl
