@@ -132,3 +132,36 @@ is -1.2 ps at B0's 10 ps, where the session read +0.7 ps. After the ECO (run b0-
 smaller: sign-off read hold 0.6 ps under the session on the tile and 0.2 ps under it at the top. A
 margin of 2 ps at the top gave +8.3 ps in the session for 280 hold buffers, against +9.6 ps for 612
 at 4 ps.
+
+B1 functional ECO
+=================
+
+Revision B1 changes logic in the top, so its ECO starts with a patch and then runs the same three
+sessions on a copy of the routed B0 top, with ``ECO_REVISION=B1`` and ``ECO_BASE=B0``. The tile is
+B0's.
+
+::
+
+    make b1-sources    # rtl/, tb/ and macros/ copied to build/b1/src, eco/b1/*.patch applied
+    make b1-synth      # the patched top synthesized as A0's is, the B0 tile as the black box
+    make cluster-b1    # cones, the ECO and its GDS in build/b1/cluster
+    make b1-bench      # every bench run of designs/mxu_cluster_b1.json on the patched sources
+
+``b1_cones.py`` reads the patched top's netlist and traces the D input of every register that
+``eco/b1/registers.txt`` names (by its name without synthesis's type suffix) back to register
+outputs, ports, tile pins, tie cells and nets that synthesis named after the RTL and that B0's
+netlist still holds. It writes the cells on the way, the leaves and the registers that read each
+leaf as a Tcl data file (``build/b1/cones.tcl``).
+
+``b1_patch.tcl`` is sourced by ``b0_eco.tcl`` through ``ECO_PATCH``, after the incremental global
+route has started and before the repair. It sets the top's supply rules, which a database read
+from a DEF lacks, finds each leaf's net (a port's or tile pin's signal on the net of its buffer
+chain nearest the registers that read it), builds the cone cells with an ``eco_b1_`` prefix, moves
+each register's D pin onto its cone and removes the old cone's cells that then drive nothing. The
+new cells start on the register they feed, and the legalization after the repair spreads them.
+The repair keeps 25% of the transition limit in hand (``B1_SLEW_MARGIN``), because the new nets
+have no extraction until the route.
+
+The B0 checks of the top run on B1's files as ``cluster-b1-*`` and ``b1-flat-timing``, with B0's
+DEF in the place of A0's. The ECO check also asks that every logic cell be on each supply net.
+
