@@ -321,7 +321,8 @@ Requests that meet
    * - an APB write of a staging register and a launch in one cycle
      - the launch copies the old value; the write lands in staging
    * - CLEAR and a new parity, framing, format or length error in one cycle
-     - the flag ends set
+     - the flag ends set (from revision B1 for a parity error, which A0 and
+       B0 clear; Snowfall-MXU specification, Revision B1)
    * - out_tready low
      - the requantizer and the drain stall, and the next output tile waits
        until the drain has finished; the requantizer's empty stages still take
