@@ -148,6 +148,58 @@ The B0 check script names its two inputs A0 and B0; here they are B0 and B1.
      - 0 of 301
      - 0 of 301
 
+Sign-off
+--------
+
+The B0 tile's sign-off ran again on this build first, because the top's
+``levels`` check reads it (SIGNOFF PASS, 30 checks). The first whole sign-off
+of the B1 top on b1-eco-6 (run b1-signoff-1, ``make signoff-cluster-b1``,
+commit 04f3312) passed 29 checks:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.5984 % (at most 1.6), 18.2 mV at g_tile[1].u_tile (249.27, 287.055)
+           fail drop/VSS: 2.598 % (at most 1.6), 18.2 mV at g_tile[6].u_tile (419.478, 47.817)
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for mxu_cluster_b1: run once with --record, and commit it
+   SIGNOFF FAIL mxu_cluster_b1 (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, faults
+
+Setup is +19.4 ps at SS, on A0's path into ``u_registers.staging_sets_m1``,
+and hold +3.2 ps with 10 ps of uncertainty. Equivalence proved all 5,222
+registers' next states, 102 outputs and 880 tile inputs equal to the patched
+top's synthesis, and the RTL check proved 5,094 registers and ran 64 random
+runs of 20,000 cycles for the rest without a difference. Coverage is 99.78% of
+lines and 98.96% of branches, and the mutants check caught 93.3% of all and
+80.0% of control mutants, with the survivors of A0 (5, 13, 90, 107, 109 and
+110). The IR item fails as A0's and B0's do, which its 'tool:' row of the
+pending list covers once the run reads it (the row was added while the run
+went on), and ``make cluster-b1-ir`` stands in at 0.88% on VDD and 1.47% on
+VSS. The record item needs B1's first figures in ``runs/signoff.csv``, so the
+run was repeated with ``--record`` (b1-signoff-2), with the same figures:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1517 s
+   PASS  mutants      2 of 2 items passed, 2036 s
+   PASS  drc          3 of 3 items passed, 2820 s
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mxu_cluster_b1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+B1's release run (``signoff run signoff/mxu_cluster_b1.toml --release``) has
+not been made; it belongs to release 1.1, and it would fail on the IR item as
+A0's and B0's do.
+
 The picture (``make b1-picture``) draws only the 367 cells that b1-eco-6
 added and the wiring of their nets over the tiles. The cones sit in the
 strip's middle, by the registers and the router's counts, and the long wires

@@ -232,7 +232,8 @@ synthesis of the tile and the column count", "Tile through placement",
 "Cluster top through placement", "Tile through routing and the first
 whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
 and its first whole sign-off", "B0 dry run on the A0 databases", "Hold
-buffers at the top by path class", "IR drop of the top's grid", "B0 ECO" and "Release 1.0"; "Sign-off
+buffers at the top by path class", "IR drop of the top's grid", "B0 ECO", "Release 1.0" and "B1 ECO of
+the routed B0 top"; "Sign-off
 excerpts" holds the verdict lines of the last whole run of each level. For the
 top, setup and hold are those of sign-off where its run passed slack, and
 otherwise of flat timing on the flow's parasitics; figures of the top rest on
@@ -341,3 +342,52 @@ the machine's 47 GB. ``cluster-ir`` failed with it, for want of the power file
 that run writes, and ``cluster-b0-dry`` failed on its two moved clock nets.
 The top's other own checks passed on that build. Since then a release run
 starts only on an otherwise idle machine.
+
+B1
+--
+
+B1's ECO runs on a copy of the routed B0 top of the build that holds them,
+and its sign-off run judges the result. The B0 tile's sign-off was run again
+on the same build first, since the top's ``levels`` check reads it (SIGNOFF
+PASS, 30 checks). Setup and hold are the ECO session's at SS and FF with B0's
+10 ps of hold uncertainty. Touched cells are counted against B0's logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - touched
+     - hold buffers
+     - verdict
+   * - b1-eco-6
+     - 04f3312
+     - counts cleared at each header, parity flags kept in the registers,
+       supply rules set before the repair
+     - +9.7
+     - +4.7
+     - 564 (1.79%)
+     - 1.09%
+     - every item of the ECO's summary passes; B0's checks on B1's files
+       pass
+   * - b1-signoff-1
+     - 04f3312
+     - ``make signoff-cluster-b1`` on b1-eco-6, sign-off's figures
+     - +19.4
+     - +3.2
+     -
+     -
+     - SIGNOFF FAIL: 29 pass, ir (its pending row came during the run),
+       record (no row for B1 yet)
+   * - b1-signoff-2
+     - 04f3312
+     - the same with ``--record``
+     - +19.4
+     - +3.2
+     -
+     -
+     - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row
+

@@ -69,6 +69,41 @@ mxu_cluster_b0,setup_slack_ns,0.021607
 mxu_cluster_b0,synth_cells,31473
 mxu_cluster_b0,timed_endpoints,22970
 mxu_cluster_b0,wire_length_um,393043
+mxu_cluster_b1,bench_columns,8
+mxu_cluster_b1,bench_cycles,19340
+mxu_cluster_b1,bench_latency_cycles,35
+mxu_cluster_b1,bench_latency_layer_cycles,64
+mxu_cluster_b1,bench_layer_macs_per_cycle,169.37
+mxu_cluster_b1,bench_layer_macs_per_cycle_formula,168.74
+mxu_cluster_b1,bench_macs_per_cycle,256
+mxu_cluster_b1,bench_streamed_k1028_p4_bound,32
+mxu_cluster_b1,bench_streamed_k1028_p4_macs_per_cycle,18.6
+mxu_cluster_b1,bench_streamed_k1028_p64_bound,256
+mxu_cluster_b1,bench_streamed_k1028_p64_macs_per_cycle,241.76
+mxu_cluster_b1,bench_streamed_k1028_p8_bound,64
+mxu_cluster_b1,bench_streamed_k1028_p8_macs_per_cycle,72.37
+mxu_cluster_b1,bench_streamed_k1152_p32_bound,256
+mxu_cluster_b1,bench_streamed_k1152_p32_macs_per_cycle,204.6
+mxu_cluster_b1,bench_streamed_k1152_p8_bound,64
+mxu_cluster_b1,bench_streamed_k1152_p8_macs_per_cycle,36.51
+mxu_cluster_b1,bench_streamed_k4096_p32_bound,256
+mxu_cluster_b1,bench_streamed_k4096_p32_macs_per_cycle,256
+mxu_cluster_b1,bench_window_end_ns,19053
+mxu_cluster_b1,bench_window_start_ns,6671
+mxu_cluster_b1,cell_area_um2,4333.74
+mxu_cluster_b1,core_area_um2,136027
+mxu_cluster_b1,die_area_um2,223821
+mxu_cluster_b1,excepted_endpoints,8170
+mxu_cluster_b1,exceptions,12
+mxu_cluster_b1,hold_slack_ns,0.003205
+mxu_cluster_b1,macs_per_cycle_per_column,32
+mxu_cluster_b1,max_delays_ns,16
+mxu_cluster_b1,period_ns,1
+mxu_cluster_b1,power_mw,705.762
+mxu_cluster_b1,setup_slack_ns,0.019404
+mxu_cluster_b1,synth_cells,19303
+mxu_cluster_b1,timed_endpoints,22970
+mxu_cluster_b1,wire_length_um,394622
 mxu_tile,bench_columns,8
 mxu_tile,bench_cycles,19340
 mxu_tile,bench_latency_cycles,35

@@ -1,8 +1,8 @@
 Sign-off excerpts
 =================
 
-The verdict lines of earlier whole ``signoff run`` of each level, as the
-command printed them (notes and most item lines left out). Those of the
+The verdict lines of earlier whole ``signoff run`` of each level and of B1's
+top, as the command printed them (notes and most item lines left out). Those of the
 release run, for both revisions at both levels, are in the record "Release
 1.0".
 
@@ -89,3 +89,44 @@ Top, cluster-route-8 (``signoff run signoff/mxu_cluster.toml --record``)
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN mxu_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+B1 top, b1-signoff-2 (``signoff run signoff/mxu_cluster_b1.toml --record``)
+---------------------------------------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 101 s
+   PASS  parasitics   3 of 3 items passed, 127 s
+   PASS  electrical   13 of 13 items passed, 131 s
+   PASS  slack        42 of 42 items passed, 134 s
+   PASS  corners      11 of 11 items passed, 142 s
+   PASS  placement    4 of 4 items passed, 164 s
+   PASS  frozen       5 of 5 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 356 s
+   PASS  crossings    6 of 6 items passed, 382 s
+   PASS  coverage     3 of 3 items passed, 416 s
+   PASS  bench        16 of 16 items passed, 547 s
+   PASS  clocks       16 of 16 items passed, 547 s
+   PASS  exceptions   3 of 3 items passed, 547 s
+   PASS  constrained  19 of 19 items passed, 548 s
+   PASS  sdc          23 of 23 items passed, 548 s
+   PASS  rtl          7 of 7 items passed, 622 s
+   PASS  grid         7 of 7 items passed, 626 s
+   PASS  power        4 of 4 items passed, 633 s
+   PASS  lvs          7 of 7 items passed, 866 s
+   PASS  macros       7 of 7 items passed, 891 s
+   PASS  gatesim      24 of 24 items passed, 935 s
+   PASS  routing      6 of 6 items passed, 1466 s
+   OPEN  ir           0 of 2 items passed, 1517 s
+   PASS  mutants      2 of 2 items passed, 2036 s
+   PASS  drc          3 of 3 items passed, 2820 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mxu_cluster_b1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
