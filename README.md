@@ -25,10 +25,11 @@ ECO of the routed B0 top, whose RTL and testbench changes are patches in
 `eco/b1/` that the build applies to a copy. The B1 figures below come from
 runs b1-eco-6 and b1-signoff-2 on the design and flow of commit 04f3312
 (record "B1 ECO of the routed B0 top"). Later commits change documents,
-records, the ECO check and the pending list's text. Release 1.1, one `make signoff` of A0, B0 and B1 from a clean
-checkout with its release runs, has not been run yet.
+records, the ECO check and the pending list's text. Release 1.1, one `make
+signoff` of A0, B0 and B1 from a clean checkout with its release runs, has
+not been run yet.
 
-| revision | level | `make signoff` | `signoff run --release` | run |
+| revision | level | sign-off run (`make signoff`, for B1 `make signoff-cluster-b1`) | `signoff run --release` | run |
 |---|---|---|---|---|
 | A0 | `mxu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | release-1.0 |
 | A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 29 pass, ir fails | release-1.0 |
@@ -37,8 +38,8 @@ checkout with its release runs, has not been run yet.
 | B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | not run | b1-signoff-2 |
 
 B1's tile is B0's, whose sign-off the B1 build repeated (SIGNOFF PASS, 30
-checks). A release run counts no pending row, so the
-cluster's release runs fail on the IR item alone.
+checks). A release run counts no pending row, so the cluster's release runs
+fail on the IR item alone.
 
 ## Targets and results
 
