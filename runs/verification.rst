@@ -628,10 +628,10 @@ Known weaknesses
 * Not checked by the bench: the exact cycle in which ``act_tready`` rises
   between output tiles (only a lower bound); scan. The wrap of LAYERS_DONE is
   checked only by ``make bench-wrap``, outside sign-off.
-* A CLEAR clears a parity error raised in its own core cycle or in the two
-  cycles after it, against the interface (Requests that meet). The sweep that
-  shows it fails on release 1.0 and B1 and is kept out of the bench (see
-  Same-cycle collisions).
+* On release 1.0 a CLEAR clears a parity error raised in its own core cycle
+  or in the two cycles after it, against the interface (Requests that meet).
+  B1 fixes it. The sweep that shows it fails on release 1.0, passes on B1 and
+  lives only in B1's testbench patch (see Same-cycle collisions).
 * A STATUS read in the cycle after BUSY falls shows the finished layer not yet
   counted in LAYERS_DONE (the START sweep's calibration read at offset 0). The
   interface does not say when a layer is counted.
@@ -658,7 +658,7 @@ Known weaknesses
   tile has drained) fits both revisions.
 * A ``wgt_tlast`` inside a set on release 1.0 leaves each tile's count of
   landed words part-way, and nothing resets it at the next header (see Sets
-  cut short). Cuts of four beats or more give wrong results in later layers
+  cut short). B1 fixes it. Cuts of four beats or more give wrong results in later layers
   with no error flag, and 24 shorter cuts overflow the count. The tests that
   show it live only in B1's testbench patch. The main packet run keeps cuts
   of 1 to 3 beats, which release 1.0 passes only while fewer than 24 of them
