@@ -196,9 +196,20 @@ run was repeated with ``--record`` (b1-signoff-2), with the same figures:
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN mxu_cluster_b1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
-B1's release run (``signoff run signoff/mxu_cluster_b1.toml --release``) has
-not been made; it belongs to release 1.1, and it would fail on the IR item as
-A0's and B0's do.
+B1's release run on the same build (run b1-release-1, ``signoff run
+signoff/mxu_cluster_b1.toml --release``) counts no pending row, so it fails on
+the IR item alone, as A0's and B0's do. Its record item compared all 37
+figures with b1-signoff-2's rows and passed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1577 s
+   PASS  drc          3 of 3 items passed, 2598 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF FAIL mxu_cluster_b1 (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+This run is not release 1.1, which must rebuild every revision from a clean
+checkout in one ``make signoff`` first.
 
 The picture (``make b1-picture``) draws only the 367 cells that b1-eco-6
 added and the wiring of their nets over the tiles. The cones sit in the

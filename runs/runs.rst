@@ -390,4 +390,13 @@ PASS, 30 checks). Setup and hold are the ECO session's at SS and FF with B0's
      -
      -
      - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row
+   * - b1-release-1
+     - 04f3312
+     - ``signoff run signoff/mxu_cluster_b1.toml --release`` on the same build
+     - +19.4
+     - +3.2
+     -
+     -
+     - SIGNOFF FAIL: 30 pass, ir fails (a release counts no pending row);
+       record 37 of 37
 

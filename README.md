@@ -35,11 +35,12 @@ not been run yet.
 | A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 29 pass, ir fails | release-1.0 |
 | B0 | `mxu_tile` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | release-1.0 |
 | B0 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails | release-1.0 |
-| B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | not run | b1-signoff-2 |
+| B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails | b1-signoff-2, b1-release-1 |
 
 B1's tile is B0's, whose sign-off the B1 build repeated (SIGNOFF PASS, 30
 checks). A release run counts no pending row, so the cluster's release runs
-fail on the IR item alone.
+fail on the IR item alone. B1's release run (b1-release-1) ran on the same
+build as its sign-off, not as part of a release.
 
 ## Targets and results
 
