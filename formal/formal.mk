@@ -1,10 +1,11 @@
-# Proofs of mutants that no legal input at the ports can show
-# These run outside CI. A proof passes only when the solver reports PASS, so a failure, a time-out
-# or an error fails the target.
+# Proofs outside CI: the mutants that no legal input at the ports can show, the start rule and
+# the error flags. A proof passes only when the solver reports PASS, so a failure, a time-out or
+# an error fails the target.
 FORMAL_BUILD   := $(CURDIR)/build/formal
 FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 
-.PHONY: formal-mutants formal-mutants-bad-input formal-start-rule formal-start-rule-bad-input
+.PHONY: formal-mutants formal-mutants-bad-input formal-start-rule formal-start-rule-bad-input \
+        formal-error-flags formal-error-flags-bad-input
 
 # run_proof: sby file and task
 define run_proof
@@ -148,3 +149,27 @@ formal-start-rule-bad-input: $(START_RULE_MUTANTS:%=$(FORMAL_MUTANTS)/%.sv) \
 	$(call run_bad_proof,start_rule_launch.sby,b1_rule_bad_input)
 	$(call run_bad_proof,start_rule_reset.sby,bad_input)
 	$(call run_bad_proof,start_rule_reset.sby,b1_bad_input)
+
+# Error flags against CLEAR, on the release-1.0 RTL and the B1 copy. Each bad input must change
+# exactly one line.
+$(FORMAL_MUTANTS)/length_clear_wins.sv: rtl/mxu_registers.sv
+	mkdir -p $(dir $@)
+	sed -e 's/^      wgt_length    <= wgt_length_error || (wgt_length \&\& !clear_write);$$/      wgt_length    <= (wgt_length_error || wgt_length) \&\& !clear_write;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+
+$(FORMAL_MUTANTS)/b1/parity_clear_wins.sv: $(FORMAL_B1_SOURCE)/patched
+	mkdir -p $(dir $@)
+	sed -e 's/^      parity_flags <= parity_error | (parity_flags \& ~{CHANNELS{clear_write}});$$/      parity_flags <= (parity_error | parity_flags) \& ~{CHANNELS{clear_write}};/' \
+	  $(FORMAL_B1_SOURCE)/rtl/mxu_registers.sv > $@
+	test "$$(diff $(FORMAL_B1_SOURCE)/rtl/mxu_registers.sv $@ | grep -c '^>')" = 1
+
+formal-error-flags: $(FORMAL_B1_SOURCE)/patched
+	mkdir -p $(FORMAL_BUILD)
+	$(call run_proof,error_flags.sby,release)
+	$(call run_proof,error_flags.sby,b1)
+
+formal-error-flags-bad-input: $(FORMAL_MUTANTS)/length_clear_wins.sv $(FORMAL_MUTANTS)/b1/parity_clear_wins.sv
+	mkdir -p $(FORMAL_BUILD)
+	$(call run_bad_proof,error_flags.sby,bad_input)
+	$(call run_bad_proof,error_flags.sby,b1_bad_input)
+	$(call run_bad_proof,error_flags.sby,release_parity_bad_input)

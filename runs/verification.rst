@@ -582,6 +582,20 @@ offset 1), a launch that takes a REQUANT or SCALE write of its own cycle (the
 next layer's first beat wrong at offset -1) and a START lost in the cycle
 after a layer's end (8 beats missing at offset 0).
 
+CLEAR against WGT_LENGTH has no sweep, because the bench cannot place the
+router's length error on a chosen cycle. The proof ``error_flags`` (``make
+formal-error-flags``, outside CI) covers it in the register block instead. With
+the bus, the error inputs and the layer strobes free, an error raised in any
+cycle reads as set in STATUS from the next cycle on, and a set flag stays set
+until a write to CTRL. It holds for ACT_FRAMING, WGT_FORMAT and WGT_LENGTH on
+release 1.0 and on B1, and on B1 for the 64 parity flags through STATUS and
+both PARITY words as well. The proof starts at the register block's error
+inputs. That the router raises WGT_LENGTH in the cycle the interface gives is
+not part of it. ``make formal-error-flags-bad-input`` shows it failing on a
+copy where CLEAR wins over WGT_LENGTH, on a B1 copy where CLEAR wins over a
+parity error, and on release 1.0 with the parity checks on, whose register
+block passes the tiles' flags through and keeps no parity flag of its own.
+
 The parity sweep fails on release 1.0, so it stays out of the main bench, as
 a listed fault of A0 and B0, in B1's testbench patch ``eco/b1/tb_collide.patch``.
 On release 1.0 its first wrong read is the STATUS read after the
@@ -604,10 +618,10 @@ most, 40 s together), so ``make bench-wrap`` runs it alone and ``make
 bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. In
 Verilator it passed in 98 s. It has not run on a netlist.
 
-Not run: CLEAR against WGT_LENGTH, which the bench cannot raise on a chosen
-cycle (its flag has the same update as WGT_FORMAT's), staging writes of SHAPE
-and TILES against a launch (the same always block as REQUANT), and a START
-refused while another is pending in the cycle of a layer's end.
+Not run: CLEAR against WGT_LENGTH in the bench (only the proof above covers
+it), staging writes of SHAPE and TILES against a launch (the same always block
+as REQUANT), and a START refused while another is pending in the cycle of a
+layer's end.
 
 Known weaknesses
 ----------------

@@ -98,8 +98,9 @@ Open, with the best figure and the cause:
 - Cluster mutant 90 survives sign-off's mutants check. Proofs show that no
   input at the ports reaches the cycle where it differs.
 - Not run: a cut inside the dictionary part, an extra cut set still arriving
-  at its fence, CLEAR against WGT_LENGTH, the LAYERS_DONE wrap in sign-off's
-  bench (it runs alone, `make bench-wrap`), scan capture and ATPG.
+  at its fence, the LAYERS_DONE wrap in sign-off's bench (it runs alone, `make
+  bench-wrap`), scan capture and ATPG. CLEAR against WGT_LENGTH is proved in
+  the register block (`make formal-error-flags`) and not run in the bench.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
   drop, rest on typical-only SRAM models and are estimates.
 
@@ -143,15 +144,15 @@ Own checks, each with a target that shows it failing on a broken input:
 | `cluster-ir`, `cluster-ir-vias` | the top's static drop with each tile's current spread over its vias |
 | `cluster-reset-reach`, `tile-route-timing` | reset paths through the synchronizers; SRAM clocks early against the registers |
 | `*-b0-*`, `*-b1-*` | the same checks on each ECO's files, and the ECO against the revision before: touched share, macros in place, every clock net's wiring |
-| `formal-mutants`, `formal-start-rule` | proofs of the mutants that no port shows, and of the start rule under them (not in CI) |
+| `formal-mutants`, `formal-start-rule`, `formal-error-flags` | proofs of the mutants that no port shows, of the start rule under them, and of the error flags against CLEAR (not in CI) |
 
 The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
 `timing-checks-bad-input`, `netlist-sim-bad-input`, `cluster-ir-bad-input`,
 `cluster-ir-vias-bad-input`, `reset-reach-bad-input`, `b0-checks-bad-input`,
 `tile-b0-bad`, `tile-b0-bad-wire`, `packet-bad-input`, `cut-bad-input`,
 `collide-bad-input`, `interlock-bad-input`, `bench-wrap-bad-input`,
-`tile-bench-bad-input`, `formal-mutants-bad-input` and
-`formal-start-rule-bad-input`.
+`tile-bench-bad-input`, `formal-mutants-bad-input`,
+`formal-start-rule-bad-input` and `formal-error-flags-bad-input`.
 
 | folder | what it holds |
 |---|---|
