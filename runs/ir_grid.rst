@@ -247,6 +247,22 @@ models a tile as one instance fed at its centre line, and as long as it does,
 no grid that keeps the bump plan brings it under 1.6%: the best tile (6.1 mV)
 already has a strap 0.35 um from the line and a bump column 8 um from it.
 
+Retry with sign-off 1.6d
+------------------------
+
+Sign-off's notes for version 1.6d ask for every 'tool:' row to be tried
+again. We ran its ir check alone on the B1 build of b1-signoff-2 (run
+ir-retry-1, ``signoff run signoff/mxu_cluster_b1.toml --only ir -j 4``, 24
+minutes). It read the same figures as before, on the same tiles::
+
+    fail drop/VDD: 2.5984 % (at most 1.6), 18.2 mV at g_tile[1].u_tile (249.27, 287.055)
+    fail drop/VSS: 2.598 % (at most 1.6), 18.2 mV at g_tile[6].u_tile (419.478, 47.817)
+
+Its solver script still sets each tile's power on the tile's instance and
+feeds the grid over the bumps alone, so the 'tool:' rows stand. A0's and
+B0's rows were not retried on their own builds, which the release run of
+this session judges again.
+
 Not checked
 -----------
 
