@@ -405,13 +405,35 @@ packet where set 256 did not overwrite it.
 A cut set after the last set that its layer reads is an extra set that is
 never counted as landed. Its words are written like those of any extra set,
 the layer's results are exact, and WGT_LENGTH is set only if the fence opens
-while the set is still arriving or landing.
+while the set is still arriving or landing. For example, a layer with S = 12
+and one output tile opens its fence soon after set 11 has landed. If the 13th
+set pauses after two beats until the fence has opened, and its third beat
+carries ``wgt_tlast``, WGT_LENGTH is set as well as WGT_FORMAT. The set began
+before the fence opened, so all three beats are written to slot 12.
+
+A ``wgt_tlast`` in the dictionary part ends the packet there, with
+WGT_FORMAT set. Each dictionary beat that came has written its four entries
+in each of its two tiles (Snowfall-MXU interface, Weight stream), and every
+entry that no beat reached keeps its value, from the last packet that wrote
+it or 0 after a core reset. The packet carries no set, so its layer is short
+of all of them: WGT_LENGTH is set, and every slot is read as it stands,
+through the dictionaries as the cut left them. The layer takes all of its
+activation vectors and gives all of its output beats, and its results follow
+exactly from those words and entries. A later packet without DICT finds the
+same entries.
+
+For example, a packet that ends on dictionary beat 69 has written entries 0
+to 7 of every column in every tile, and entries 8 to 11 of column 0 in every
+tile and of column 1 in tiles 0 to 3. Its layer, with S = 12, reads slots 0
+to 11 as the packet before it left them.
 
 The router counts each tile's landed words from zero again at every header,
-so a cut set leaves nothing behind in the count. Later packets and their
-layers are not affected: each set is reported landed only once all of its
-words have been written, their results are exact, and they raise no error
-flag.
+so a cut set leaves nothing behind in the count, and it never counts a
+dictionary word as a landed word. The parser also starts again at every
+header, so a DICT in the next packet writes its entries from beat 0 on. Later
+packets and their layers are not affected: each set is reported landed only
+once all of its words have been written, their results are exact, and they
+raise no error flag.
 
 Throughput
 ==========
