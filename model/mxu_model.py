@@ -293,6 +293,7 @@ class WeightPacket:
     """A layer's weight stream as the router takes it apart."""
 
     dictionaries: np.ndarray | None
+    dictionary_written: np.ndarray | None
     sets: np.ndarray
     format_error: bool
     partial_set: np.ndarray | None
@@ -308,6 +309,7 @@ def parse_packet(beats, count=None):
     """
     count = count or LandingCount()
     dictionaries = None
+    written = None
     dictionary_end = 1
     sets = []
     current = None
@@ -320,6 +322,7 @@ def parse_packet(beats, count=None):
             format_error = (data & ~HEADER_DICT) != 0
             if data & HEADER_DICT:
                 dictionaries = np.zeros((TILES, COLUMNS, DICTIONARY_ENTRIES), dtype=np.int64)
+                written = np.zeros((TILES, COLUMNS, DICTIONARY_ENTRIES), dtype=bool)
                 dictionary_end += DICTIONARY_BEATS
 
         elif number < dictionary_end:
@@ -327,9 +330,10 @@ def parse_packet(beats, count=None):
             pair = beat % PAIRS
             column = (beat // PAIRS) % COLUMNS
             group = beat // BEATS_PER_SET
+            span = slice(ROWS * group, ROWS * group + ROWS)
             for half in range(2):
-                entries = unpack_bytes(data >> 32 * half, ROWS)
-                dictionaries[2 * pair + half, column, ROWS * group:ROWS * group + ROWS] = entries
+                dictionaries[2 * pair + half, column, span] = unpack_bytes(data >> 32 * half, ROWS)
+                written[2 * pair + half, column, span] = True
 
         else:
             beat = (number - dictionary_end) % BEATS_PER_SET
@@ -350,6 +354,7 @@ def parse_packet(beats, count=None):
             cut_short = number < dictionary_end or current is not None
             return WeightPacket(
                 dictionaries=dictionaries,
+                dictionary_written=written,
                 sets=np.array(sets, dtype=np.int64).reshape(-1, TILES, COLUMNS),
                 format_error=format_error or cut_short,
                 partial_set=current,
@@ -377,6 +382,20 @@ def bank_image(packet, banks=None):
         came = packet.partial_set >= 0
         banks[:, :, slot][came] = packet.partial_set[came]
     return banks
+
+
+def dictionary_image(packet, dictionaries=None):
+    """Dictionary entries [tile][column][entry] once the packet's dictionary beats have been written.
+
+    Without dictionaries the packet is written over the entries of a core reset, 0.
+    An entry that no beat of the packet reached keeps its earlier value.
+    """
+    if dictionaries is None:
+        dictionaries = np.zeros((TILES, COLUMNS, DICTIONARY_ENTRIES), dtype=np.int64)
+    image = np.array(dictionaries, dtype=np.int64)
+    if packet.dictionaries is not None:
+        image[packet.dictionary_written] = packet.dictionaries[packet.dictionary_written]
+    return image
 
 
 def words_read(sets, tiles, packet, banks=None):

@@ -442,3 +442,107 @@ def test_carried_count_reports_early_after_four_beats(cut):
     assert (after.landed_at != on_time) == (cut >= 4)
     if cut >= 4:
         assert after.landed_at[0] <= 32 - 4 * min(cut // 4, 7)
+
+
+@pytest.mark.parametrize("cut", [3, 4, 30])
+def test_packet_after_an_extra_cut_set(cut):
+    # The fence of a one-tile layer with S = 12 may open while the 13th set still
+    # arrives. Its words land over slot 12 all the same, and the count decides
+    # the next packet as it does after a cut last set.
+    earlier = random_words(16, 40)
+    words = random_words(13, 41)
+    following = random_words(16, 42)
+    beats = cut_packet(words, cut) + mxu.build_packet(following, random_dictionaries(42))
+    banks = mxu.bank_image(mxu.parse_packet(mxu.build_packet(earlier)))
+
+    count = mxu.LandingCount()
+    packet = mxu.parse_packet(beats, count)
+    assert packet.format_error
+    assert len(packet.sets) == 12
+    assert np.array_equal(mxu.words_read(12, 1, packet, banks)[0], words[:12])
+    assert np.array_equal(mxu.bank_image(packet, banks)[:, :, 12], cut_words(words[12], earlier[12], cut))
+
+    on_time = [128 + 32 * number + 32 for number in range(16)]
+    assert mxu.parse_packet(beats[packet.beat_count:], count).landed_at == on_time
+    carried = CarriedCount()
+    mxu.parse_packet(beats, carried)
+    assert (mxu.parse_packet(beats[packet.beat_count:], carried).landed_at != on_time) == (cut >= 4)
+
+
+# Dictionary cut short by wgt_tlast
+
+def cut_dictionary_packet(words, dictionaries, cut):
+    """A packet whose wgt_tlast comes on dictionary beat cut - 1, so that it carries no set."""
+    beats = mxu.build_packet(words, dictionaries)[:1 + cut]
+    beats[-1] = (beats[-1][0], True)
+    return beats
+
+
+def reached_entries(cut):
+    """Entries [tile][column][entry] that the first cut dictionary beats write."""
+    reached = np.zeros((8, 8, 16), dtype=bool)
+    for tile, column, entry in np.ndindex(reached.shape):
+        reached[tile, column, entry] = 32 * (entry // 4) + 4 * column + tile // 2 < cut
+    return reached
+
+
+DICTIONARY_CUTS = [1, 4, 31, 32, 69, 70, 127, 128]
+
+
+@pytest.mark.parametrize("cut", DICTIONARY_CUTS)
+def test_cut_dictionary_counts_every_set_missing(cut):
+    earlier = random_words(16, 50)
+    old = random_dictionaries(50)
+    new = random_dictionaries(51)
+    first = mxu.parse_packet(mxu.build_packet(earlier, old))
+    banks = mxu.bank_image(first)
+
+    packet = mxu.parse_packet(cut_dictionary_packet(random_words(12, 52), new, cut))
+    assert packet.format_error
+    assert len(packet.sets) == 0
+    assert packet.partial_set is None
+    assert mxu.length_error(12, 2, 0)
+
+    # The beats that came wrote their entries, and the layer reads every slot as the earlier packet left it.
+    reached = reached_entries(cut)
+    assert reached.sum() == 8 * cut
+    assert np.array_equal(mxu.dictionary_image(packet, mxu.dictionary_image(first)), np.where(reached, new, old))
+    found = mxu.words_read(12, 2, packet, banks)
+    assert all(np.array_equal(found[tile], earlier[:12]) for tile in range(2))
+
+
+def test_cut_dictionary_example():
+    # Beat 69 is the last: entries 0 to 7 everywhere, 8 to 11 of column 0 and of column 1 in tiles 0 to 3.
+    written = reached_entries(70)
+    assert written[:, :, :8].all()
+    assert written[:, 0, 8:12].all()
+    assert written[:4, 1, 8:12].all() and not written[4:, 1, 8:12].any()
+    assert not written[:, 2:, 8:].any() and not written[:, :, 12:].any()
+
+
+@pytest.mark.parametrize("cut", DICTIONARY_CUTS)
+@pytest.mark.parametrize("count_type", [mxu.LandingCount, CarriedCount])
+def test_packets_after_a_cut_dictionary(cut, count_type):
+    old = random_dictionaries(53)
+    new = random_dictionaries(54)
+    fresh = random_dictionaries(55)
+    first = random_words(16, 56)
+    second = random_words(16, 57)
+    beats = (cut_dictionary_packet(random_words(12, 58), new, cut) + mxu.build_packet(first, fresh)
+             + mxu.build_packet(second))
+
+    # Dictionary beats never reach the landed-word count, so even a count kept across headers
+    # reports the next packet's sets on their own last beats.
+    count = count_type()
+    packet = mxu.parse_packet(beats, count)
+    mixed = mxu.dictionary_image(packet, old)
+    after = mxu.parse_packet(beats[packet.beat_count:], count)
+    assert not after.format_error
+    assert after.landed_at == [128 + 32 * number + 32 for number in range(16)]
+    assert np.array_equal(mxu.dictionary_image(after, mixed), fresh)
+
+    # A packet without DICT keeps the entries as they stand, and a cut one's mix is kept the same way.
+    last = mxu.parse_packet(beats[packet.beat_count + after.beat_count:], count)
+    assert last.landed_at == [32 * number + 32 for number in range(16)]
+    assert np.array_equal(mxu.dictionary_image(last, fresh), fresh)
+    assert np.array_equal(mxu.dictionary_image(last, mixed), np.where(reached_entries(cut), new, old))
