@@ -374,6 +374,7 @@ package mxu_bench_pkg;
     int missing_last;
     int packet_sets;
     int cut_beats;
+    int dictionary_cut;
 
     function new(int id, int positions, int sets, int tiles);
       this.id = id;
@@ -389,6 +390,7 @@ package mxu_bench_pkg;
       missing_last = -1;
       packet_sets = -1;
       cut_beats = 0;
+      dictionary_cut = 0;
       bank_word = new[sets * CHANNELS];
       vector = new[tiles * sets * positions];
       weight = new[sets * ROWS * CHANNELS];
@@ -429,8 +431,21 @@ package mxu_bench_pkg;
       cut_beats = beats;
       for (int beat = beats; beat < SET_BEATS; beat++)
         for (int half = 0; half < 2; half++)
-          bank_word[set * CHANNELS + COLUMNS * (2 * (beat % 4) + half) + beat / 4] =
-            source.bank_word[source_set * CHANNELS + COLUMNS * (2 * (beat % 4) + half) + beat / 4];
+          bank_word[set * CHANNELS + set_word(beat, half)] =
+            source.bank_word[source_set * CHANNELS + set_word(beat, half)];
+    endfunction
+
+    // The packet ends after its first dictionary beats and carries no set. The entries that no beat
+    // reached keep source's, and every set is read from its slot as source left it.
+    function void cut_dictionary(int beats, layer_spec source);
+      dictionary_cut = beats;
+      packet_sets = 0;
+      for (int beat = beats; beat < DICTIONARY_BEATS; beat++)
+        for (int half = 0; half < 2; half++)
+          for (int i = 0; i < 4; i++)
+            dictionary[dictionary_entry(beat, half, i)] = source.dictionary[dictionary_entry(beat, half, i)];
+      for (int i = 0; i < sets * CHANNELS; i++)
+        bank_word[i] = source.bank_word[i];
     endfunction
 
     function void copy_dictionary(layer_spec previous);
@@ -561,32 +576,30 @@ package mxu_bench_pkg;
       return data;
     endfunction
 
+    // Word of a set's beat: column beat div 4 of tile 2j + half, j = beat mod 4
+    function int set_word(int beat, int half);
+      return COLUMNS * (2 * (beat % 4) + half) + beat / 4;
+    endfunction
+
+    // Byte i of a dictionary beat's word: entry 4 g + i of column (beat div 4) mod 8, g = beat div 32
+    function int dictionary_entry(int beat, int half, int i);
+      return (COLUMNS * (2 * (beat % 4) + half) + (beat / 4) % COLUMNS) * DICTIONARY_SIZE
+             + 4 * (beat / (4 * COLUMNS)) + i;
+    endfunction
+
     // Stream beat b of stream set g, low word tile 2j and high word tile 2j+1
     function bit [63:0] set_beat(int stream_set, int beat);
       int set;
-      int pair;
-      int column;
       set = stream_set % sets;
-      pair = beat % 4;
-      column = beat / 4;
-      return {bank_word[set * CHANNELS + COLUMNS * (2 * pair + 1) + column],
-              bank_word[set * CHANNELS + COLUMNS * (2 * pair) + column]};
+      return {bank_word[set * CHANNELS + set_word(beat, 1)], bank_word[set * CHANNELS + set_word(beat, 0)]};
     endfunction
 
     function bit [63:0] dictionary_beat(int beat);
-      int pair;
-      int column;
-      int group;
-      bit [31:0] low;
-      bit [31:0] high;
-      pair = beat % 4;
-      column = (beat / 4) % COLUMNS;
-      group = beat / (4 * COLUMNS);
-      for (int i = 0; i < 4; i++) begin
-        low[8*i +: 8] = dictionary[(COLUMNS * (2 * pair) + column) * DICTIONARY_SIZE + 4 * group + i];
-        high[8*i +: 8] = dictionary[(COLUMNS * (2 * pair + 1) + column) * DICTIONARY_SIZE + 4 * group + i];
-      end
-      return {high, low};
+      bit [63:0] data;
+      for (int half = 0; half < 2; half++)
+        for (int i = 0; i < 4; i++)
+          data[32 * half + 8 * i +: 8] = dictionary[dictionary_entry(beat, half, i)];
+      return data;
     endfunction
 
     // The weight packet: header, dictionary if sent, then the sets in the order of use
@@ -599,9 +612,10 @@ package mxu_bench_pkg;
       entry.gap = 0;
       beats.push_back(entry);
       if (send_dictionary)
-        for (int b = 0; b < DICTIONARY_BEATS; b++) begin
+        for (int b = 0; b < (dictionary_cut > 0 ? dictionary_cut : DICTIONARY_BEATS); b++) begin
           entry.data = dictionary_beat(b);
           entry.gap = rng.chance(gap_percent) ? rng.range(1, gap_max) : 0;
+          entry.last = b == dictionary_cut - 1;
           beats.push_back(entry);
         end
       for (int g = 0; g < carried_sets(); g++) begin

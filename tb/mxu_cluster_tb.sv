@@ -694,7 +694,7 @@ module mxu_cluster_tb;
     foreach (beats[i])
       wgt_queue.push_back(beats[i]);
     registers.settled = 1'b0;
-    if (layer.reserved_header_bit || layer.cut_beats > 0)
+    if (layer.reserved_header_bit || layer.cut_beats > 0 || layer.dictionary_cut > 0)
       registers.wgt_format = 1'b1;
   endfunction
 
@@ -1276,6 +1276,14 @@ module mxu_cluster_tb;
       fail($sformatf("layer %0d still owes output beats after %0d cycles", layer.id, limit_cycles));
   endtask
 
+  // Where wgt_tlast cuts the packet: in the layer's last set, in a 13th set that the layer never reads,
+  // in such a set held back until the fence has opened, or in the dictionary part
+  typedef enum {CUT_LAST_SET, CUT_EXTRA_SET, CUT_LATE_SET, CUT_DICTIONARY} cut_place_t;
+
+  // The late extra set pauses after this many beats, for far longer than its layer needs to open the fence
+  localparam int LATE_BEATS = 2;
+  localparam int LATE_PAUSE = 200;
+
   // Weight packets with too many and too few sets, each between normal layers, every stream queued
   // ahead. The long packet carries 280 sets for a resident layer of 200 sets and three output tiles.
   // Sent without gaps, it fills slots 200 to 255 and then waits at the ring until the fence opens.
@@ -1339,7 +1347,11 @@ module mxu_cluster_tb;
     cut_case(1, 1'b0);
     cut_case(3, 1'b0);
     cut_case(2, 1'b1);
-    cut_case(3, 1'b0, 1'b1);
+    cut_case(3, 1'b0, CUT_EXTRA_SET);
+    cut_case(3, 1'b0, CUT_LATE_SET);
+
+    // Dictionary words never reach the landed-word count
+    cut_case(70, 1'b0, CUT_DICTIONARY);
     settle_and_check();
   endtask
 
@@ -1360,22 +1372,25 @@ module mxu_cluster_tb;
                      status, layer.id, status[STATUS_WGT_FORMAT], status[STATUS_WGT_LENGTH], format, length));
   endfunction
 
-  // A packet whose last set ends after cut beats, between whole packets (specification, Sets cut short).
-  // The cut layer reads that slot as the leading layer left it, or as its own set 0 left it when streamed.
-  // With extra, the cut set is a 13th set that the layer never reads. It lands long before the layer's
-  // fence opens, because output tile 1 still runs after it, so WGT_LENGTH stays clear. The following
-  // packet comes slowly, so its layer waits on each landing, and a set reported landed before all of its
-  // words are written shows in the following layer's results.
-  task automatic cut_case(int cut, bit streamed, bit extra = 1'b0);
+  // A packet cut short by wgt_tlast between whole packets (specification, Sets cut short). A cut last
+  // set is read as the leading layer left its slot, or as its own set 0 left it when streamed. An extra
+  // cut set lands long before the layer's fence opens, because output tile 1 still runs after it, so
+  // WGT_LENGTH stays clear. The late one belongs to a layer of one output tile, which opens its fence
+  // soon after set 11 lands, while the cut set waits after its first beats. A cut dictionary leaves the
+  // leading layer's entries where no beat came, and the layer reads the leading layer's slots. The
+  // following packet comes slowly, so its layer waits on each landing, and a set reported landed before
+  // all of its words are written shows in the following layer's results.
+  task automatic cut_case(int cut, bit streamed, cut_place_t place = CUT_LAST_SET);
     bit stage_scales;
+    bit extra;
     layer_spec leading;
     layer_spec cut_layer;
     layer_spec following;
     bit [31:0] status;
     apb_result_t result;
-    note($sformatf("%s packet cut after %0d beats of its last set%s", streamed ? "streamed" : "resident", cut,
-                   extra ? ", an extra one" : ""));
+    note($sformatf("%s packet cut after %0d beats (%s)", streamed ? "streamed" : "resident", cut, place.name()));
     stage_scales = cut_scales == null;
+    extra = place == CUT_EXTRA_SET || place == CUT_LATE_SET;
     leading = cut_case_layer(8, 16, 1);
     finish_layer(leading);
     if (stage_scales)
@@ -1384,9 +1399,12 @@ module mxu_cluster_tb;
       cut_layer = cut_case_layer(2, 257, 1);
       cut_layer.cut_short(cut, cut_layer, 0);
     end else if (extra) begin
-      cut_layer = cut_case_layer(8, 12, 2);
+      cut_layer = cut_case_layer(8, 12, place == CUT_LATE_SET ? 1 : 2);
       cut_layer.packet_sets = 13;
       cut_layer.cut_beats = cut;
+    end else if (place == CUT_DICTIONARY) begin
+      cut_layer = cut_case_layer(8, 12, 2);
+      cut_layer.cut_dictionary(cut, leading);
     end else begin
       cut_layer = cut_case_layer(8, 12, 2);
       cut_layer.cut_short(cut, leading, 11);
@@ -1399,6 +1417,8 @@ module mxu_cluster_tb;
 
     send_weights(leading, 10, 3);
     send_weights(cut_layer, streamed ? 0 : 10, 3);
+    if (place == CUT_LATE_SET)
+      wgt_queue[wgt_queue.size() - cut + LATE_BEATS].gap = LATE_PAUSE;
     send_weights(following, 100, 10);
     send_vectors(leading, 10, 3);
     send_vectors(cut_layer, 10, 3);
@@ -1407,12 +1427,12 @@ module mxu_cluster_tb;
     // The following layer is staged while the cut layer runs, and started once STATUS has been read
     launch(leading, stage_scales);
     launch(cut_layer, 1'b0);
-    registers.wgt_length = !extra;
+    registers.wgt_length = place != CUT_EXTRA_SET;
     wait_not_pending();
     program_layer(following, 1'b0);
     wait_layer_out(cut_layer);
     read_status(status);
-    check_weight_flags(cut_layer, status, 1'b1, !extra);
+    check_weight_flags(cut_layer, status, 1'b1, place != CUT_EXTRA_SET);
     reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
     start_layer(following);
     wait_layer_out(following);
