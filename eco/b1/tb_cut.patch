@@ -1,16 +1,17 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1340,6 +1340,92 @@
-     cut_case(3, 1'b0);
-     cut_case(2, 1'b1);
-     cut_case(3, 1'b0, 1'b1);
+@@ -1352,6 +1352,104 @@
+ 
+     // Dictionary words never reach the landed-word count
+     cut_case(70, 1'b0, CUT_DICTIONARY);
 +
 +    // Cuts of four beats or more, which release 1.0 carried into the next packet's count
 +    cut_case(4, 1'b0);
 +    cut_case(9, 1'b0);
 +    cut_case(30, 1'b0);
 +    cut_case(30, 1'b1);
-+    cut_case(30, 1'b0, 1'b1);
++    cut_case(30, 1'b0, CUT_EXTRA_SET);
++    cut_case(30, 1'b0, CUT_LATE_SET);
 +    cut_series(24);
 +    settle_and_check();
 +  endtask
@@ -73,27 +74,38 @@
 +    settle_and_check();
 +  endtask
 +
-+  // One cut case on its own
++  // One cut case on its own, in the last set unless +extra, +late or +dictionary places it elsewhere
 +  task automatic test_cut();
 +    int cut;
 +    int streamed;
 +    int extra;
++    int late;
++    int dictionary;
++    cut_place_t place;
 +    if (!$value$plusargs("cut=%d", cut))
 +      cut = 30;
 +    if (!$value$plusargs("streamed=%d", streamed))
 +      streamed = 0;
 +    if (!$value$plusargs("extra=%d", extra))
 +      extra = 0;
-+    if (cut < 1 || cut >= SET_BEATS)
-+      fail($sformatf("+cut=%0d is outside 1 to %0d", cut, SET_BEATS - 1));
++    if (!$value$plusargs("late=%d", late))
++      late = 0;
++    if (!$value$plusargs("dictionary=%d", dictionary))
++      dictionary = 0;
++    place = dictionary != 0 ? CUT_DICTIONARY : late != 0 ? CUT_LATE_SET : extra != 0 ? CUT_EXTRA_SET : CUT_LAST_SET;
++    if (place == CUT_DICTIONARY && (cut < 1 || cut > DICTIONARY_BEATS))
++      fail($sformatf("+cut=%0d is outside 1 to %0d", cut, DICTIONARY_BEATS));
++    else if (place != CUT_DICTIONARY && (cut <= (place == CUT_LATE_SET ? LATE_BEATS : 0) || cut >= SET_BEATS))
++      fail($sformatf("+cut=%0d is outside %0d to %0d", cut, place == CUT_LATE_SET ? LATE_BEATS + 1 : 1,
++                     SET_BEATS - 1));
 +    ready_mode = READY_RANDOM;
 +    ready_percent = 85;
 +    initial_reset();
-+    cut_case(cut, streamed != 0, extra != 0);
++    cut_case(cut, streamed != 0, place);
      settle_and_check();
    endtask
  
-@@ -2373,6 +2459,8 @@
+@@ -2374,6 +2472,8 @@
        "parity": test_parity();
        "stall": test_stall();
        "packet": test_packet();
