@@ -45,4 +45,34 @@ cut-bad-input:
 	grep -q "BENCH FAIL \[.*\] layer 3 tile 0" $(CUT_RELEASE)/cut30.log
 	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut_series +seed=20,$(CUT_RELEASE)/series.log); }
 	grep -q "a_sets_bound" $(CUT_RELEASE)/series.log
-	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats, and fails one of 30 and a series of 24 short cuts, as it must"
+	$(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=3 +late=1,$(CUT_RELEASE)/late3.log)
+	! { $(call cut_bench_run,$(CUT_RELEASE),+test=cut +seed=14 +cut=30 +late=1,$(CUT_RELEASE)/late30.log); }
+	grep -q "BENCH FAIL \[.*\] layer 3 tile 0" $(CUT_RELEASE)/late30.log
+	@echo "cut-bad-input: release 1.0 passes a cut of 2 beats and a late extra set cut after 3, and fails a cut of 30,"\
+	  "a late extra set cut after 30 and a series of 24 short cuts, as it must"
+
+# The packet run's dictionary cut and late extra set pass on release 1.0, so each must fail on a router
+# copy broken for it: a header that leaves the dictionary group where the cut left it, and a WGT_LENGTH
+# that misses a packet still open at the fence. Layer 23 follows the dictionary cut, and layer 19 is the
+# late extra set's own.
+DICT_CUT_BAD := $(CURDIR)/build/dict_cut_bad
+LATE_CUT_BAD := $(CURDIR)/build/late_cut_bad
+
+# router_bad_input: folder, sed script for the router, and the first failure that the packet run must give
+define router_bad_input
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb macros $(1)/
+	sed -e $(2) rtl/mxu_weight_router.sv > $(1)/rtl/mxu_weight_router.sv
+	! cmp -s rtl/mxu_weight_router.sv $(1)/rtl/mxu_weight_router.sv
+	! { $(call cut_bench_run,$(1),+test=packet +seed=12,$(1)/packet.log); }
+	grep -m1 "BENCH FAIL" $(1)/packet.log | grep -q $(3)
+endef
+
+.PHONY: dict-cut-bad-input late-cut-bad-input
+
+dict-cut-bad-input:
+	$(call router_bad_input,$(DICT_CUT_BAD),"/^            group       <= '0;/d","layer 23 tile 0 position 0 beat 0")
+	@echo "dict-cut-bad-input: the packet run fails after the dictionary cut on a router that keeps the group, as it must"
+
+late-cut-bad-input:
+	$(call router_bad_input,$(LATE_CUT_BAD),'s/fence_open & stream_busy;/fence_open \& (head_valid | words_out);/',"after layer 19: WGT_FORMAT 1 and WGT_LENGTH 0")
+	@echo "late-cut-bad-input: the packet run fails at the late extra set on a router that misses the open packet, as it must"
