@@ -123,34 +123,46 @@ here. The figures of that first form, against release 1.0:
 Sets cut short
 --------------
 
-The packet run ends with four cut cases. Each case queues a leading layer
-(S = 16), a layer whose packet ends ``wgt_tlast`` after a few beats of its
-last set, and a following layer (S = 16, P = 4, two output tiles) whose
-packet comes with a gap of 1 to 10 cycles before every beat, so that its
-sequencer waits on each landing. The cut layer is resident (S = 12, two
-output tiles, its slot 11 read as the leading layer left it where no beat
-came) or streamed (S = 257, one output tile, slot 0 read as its own set 0 left
-it). In the extra case the cut set is a 13th set of a resident layer with
-S = 12, which lands while output tile 1 still runs, well before the fence.
-Every output beat is checked. STATUS is read after the cut layer, where
-WGT_FORMAT must be set and WGT_LENGTH set unless the cut set is extra, then
-cleared, and read again after the following layer, where both must be clear
-(Snowfall-MXU specification, Sets cut short).
+The packet run ends with six cut cases. Each case queues a leading layer
+(S = 16), a layer whose packet ends ``wgt_tlast`` early, and a following
+layer (S = 16, P = 4, two output tiles) whose packet comes with a gap of 1 to
+10 cycles before every beat, so that its sequencer waits on each landing.
+Most cut layers are cut after a few beats of their last set. They are
+resident (S = 12, two output tiles, slot 11 read as the leading layer left
+it where no beat came) or streamed (S = 257, one output tile, slot 0 read as
+its own set 0 left it). In the extra case the cut set is a 13th set of a
+resident layer with S = 12, which lands while output tile 1 still runs, well
+before the fence. In the late extra case the layer has one output tile, and
+the 13th set pauses for 200 cycles after its first two beats, so the fence
+opens while the packet is still arriving. In the dictionary case the packet
+ends on dictionary beat 69 and carries no set, and the layer (S = 12, two
+output tiles) reads the leading layer's slots 0 to 11 through the entries
+that the cut left. Every output beat is checked. STATUS is read after the
+cut layer, where WGT_FORMAT must be set and WGT_LENGTH set unless the cut set
+is an extra one that landed before the fence, then cleared, and read again
+after the following layer, where both must be clear (Snowfall-MXU
+specification, Sets cut short).
 
-The main testbench cuts after 1 and 3 beats (resident), 2 beats (streamed)
-and 3 beats into an extra set, which release 1.0 passes. With them the packet
-run takes 60,634 cycles, 2.2 s in Verilator (sign-off run
+The main testbench cuts after 1 and 3 beats (resident), 2 beats (streamed),
+3 beats into an extra set, 3 beats into a late extra set and 70 beats into
+the dictionary, which release 1.0 passes. With them the packet run takes
+73,009 cycles. The late extra set and the dictionary cut add 6,310 and 6,355
+cycles of that. Before them it took 60,634 cycles, 2.2 s in Verilator (sign-off run
 ``build/signoff/cut_main_bench``, 12 of 12 runs passed, 17.3 s for all runs). Cuts of four beats or more fail on
 release 1.0, so they are kept in ``eco/b1/tb_cut.patch`` for revision B1's
 testbench: the packet run adds cuts after 4, 9 and 30 beats (resident), 30
-(streamed) and 30 into an extra set, and a series of 24 one-set packets cut
-after 1 to 3 beats, which takes it to 108,729 cycles. ``+test=cut`` and
-``+test=cut_series`` run one case alone. ``make
+(streamed), 30 into an extra set and 30 into a late extra set, and a series
+of 24 one-set packets cut after 1 to 3 beats, which takes it to 127,174
+cycles (6,250 of them for the late extra set). ``+test=cut`` and
+``+test=cut_series`` run one case alone, ``+test=cut`` with ``+streamed``,
+``+extra``, ``+late`` or ``+dictionary``. ``make
 b1-cut-bench`` runs the patched packet run on the B1 copy, and ``make
-cut-bad-input`` shows the release RTL failing the 30-beat cut and the series.
+cut-bad-input`` shows the release RTL failing the 30-beat cut, the late
+extra set cut after 30 beats and the series.
+
 All runs below are in the four-state simulator, ``+test=cut +seed=14`` with
-``+cut``, ``+streamed`` and ``+extra``, on the release RTL and on the B1 copy,
-each with the patched testbench.
+``+cut``, ``+streamed``, ``+extra``, ``+late`` and ``+dictionary``, on the
+release RTL and on the B1 copy, each with the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -185,20 +197,36 @@ each with the patched testbench.
    * - 10 and 30 beats into an extra set
      - fail: following layer, output tile 0, beat 0, cycles 7473 and 7329
      - pass
+   * - 3 beats into a late extra set
+     - pass, WGT_LENGTH set
+     - pass
+   * - 4 beats into a late extra set
+     - fail: following layer, output tile 0, beat 2, channel 23 is 0 and
+       should be -2, cycle 7285, 14 wrong beats, all in column 7
+     - pass
+   * - 30 beats into a late extra set
+     - fail: following layer, output tile 0, beat 0, cycle 7164
+     - pass
+   * - 1, 70 and 128 beats into the dictionary
+     - pass
+     - pass
    * - series of 24 cuts of 1 to 3 beats (``+test=cut_series +seed=20``)
      - fail: ``a_sets_bound`` of tiles 0 and 1 at cycle 6801, then WGT_LENGTH
        set after the following layer (cycle 10286), every beat right; 23
        cuts pass
      - pass
    * - patched packet run (``+test=packet +seed=12``)
-     - fail in the 4-beat case, layer 20, output tile 0, beat 2, cycle
-       66396
+     - fail in the 4-beat case, layer 26, output tile 0, beat 2, cycle
+       78709
      - pass
 
-In Verilator, with design files that point at the copies (not committed),
-the patched packet run passed on the B1 copy in 3.3 s. On the release RTL it
-failed on the same beat at cycle 66396, and the 30-beat cut and the series
-failed too.
+In Verilator the main packet run with the late extra set and the dictionary
+cut passed on release 1.0 in 3.4 s (sign-off run ``build/signoff/dict_bench``,
+design and bench only, 12 of 12 runs, 19.5 s for all runs), and the patched
+packet run passed on the B1 copy in 6.3 s (``build/signoff/dict_bench_b1``). The release RTL
+with the patched testbench has not run in Verilator since these cases were
+added. Before them it failed there on the same beat as in the four-state
+simulator, and the 30-beat cut and the series failed too.
 
 A sweep of every cut from 1 to 31 beats, resident and streamed, gave the same
 split: release 1.0 failed every cut of four beats or more and passed 1 to 3,
@@ -227,6 +255,20 @@ after each cut layer, a router that raises WGT_FORMAT on every ``wgt_tlast``
 fails the check after each following layer, a sequencer that raises
 WGT_LENGTH at every fence fails the extra case's check, and a bench that
 expects the cut set whole fails on the cut layer's first beat.
+
+The late extra set and the dictionary cut pass on release 1.0, so each has a
+router copy of its own (``make late-cut-bad-input`` and
+``dict-cut-bad-input``). A router whose WGT_LENGTH misses a packet that is
+still open at the pins, and counts only one in its input buffer or landing,
+fails the late case's STATUS check (``STATUS 00130010 after layer 19:
+WGT_FORMAT 1 and WGT_LENGTH 0, expected 1 and 1``, cycle 62114). A router
+whose header leaves the dictionary group where the cut left it writes the
+following packet's entries to the wrong groups and ends its dictionary part
+after 64 beats, and the run fails on the following layer's first beat
+(layer 23, cycle 71913). A bench that expects the cut layer to use the whole
+new dictionary fails on that layer's first beat (cycle 67843). Of the cut
+layer's 1,024 results, 636 differ between the mixed entries and the leading
+layer's, so its check does depend on the mix.
 
 Mutant check
 ------------
@@ -673,14 +715,23 @@ Known weaknesses
 * A ``wgt_tlast`` inside a set on release 1.0 leaves each tile's count of
   landed words part-way, and nothing resets it at the next header (see Sets
   cut short). B1 fixes it. Cuts of four beats or more give wrong results in later layers
-  with no error flag, and 24 shorter cuts overflow the count. The tests that
+  with no error flag, in a last set, an extra set or an extra set still
+  arriving at the fence, and 24 shorter cuts overflow the count. The tests that
   show it live only in B1's testbench patch. The main packet run keeps cuts
   of 1 to 3 beats, which release 1.0 passes only while fewer than 24 of them
   come between resets.
-* Not run: an extra cut set still arriving when its layer's fence opens
-  (WGT_LENGTH set), a cut inside the dictionary part, and a cut streamed
-  layer with more than one output tile, which the bench cannot describe
-  because it sends every output tile's copy of a set alike.
+* Not run: a cut streamed layer with more than one output tile, which the
+  bench cannot describe because it sends every output tile's copy of a set
+  alike, a ``wgt_tlast`` on a header with DICT set, a cut dictionary before a
+  streamed layer, and an extra cut set that begins only after the fence has
+  opened and so is dropped.
+* The late extra case relies on the bench's pause of 200 cycles to put the
+  fence inside the 13th set, which the pins do not show. A probe copy of the
+  bench that reads the router and the sequencer saw it there
+  (``+test=cut +seed=14 +cut=3 +late=1``: the set's first beat taken at cycle
+  2868, the fence open at 2892 with the packet open, WGT_LENGTH raised at 2893
+  and the third beat written at 3070). The bench does not read slot 12 after
+  the late set, because the following layer overwrites it.
 * Coverage misses these, which no legal stimulus reaches as far as we can
   tell: ``mxu_apb_slave.sv:127`` (the response state without
   ``apb_penable``), ``mxu_column_decoder.sv:61`` (the dictionary gate open

@@ -97,10 +97,10 @@ Open, with the best figure and the cause:
   run only in B1's bench (`make cut-bad-input` and the parity sweep).
 - Cluster mutant 90 survives sign-off's mutants check. Proofs show that no
   input at the ports reaches the cycle where it differs.
-- Not run: a cut inside the dictionary part, an extra cut set still arriving
-  at its fence, the LAYERS_DONE wrap in sign-off's bench (it runs alone, `make
-  bench-wrap`), scan capture and ATPG. CLEAR against WGT_LENGTH is proved in
-  the register block (`make formal-error-flags`) and not run in the bench.
+- Not run: a `wgt_tlast` on a header with DICT, a cut dictionary before a
+  streamed layer, the LAYERS_DONE wrap in sign-off's bench (it runs alone,
+  `make bench-wrap`), scan capture and ATPG. CLEAR against WGT_LENGTH is
+  proved in the register block (`make formal-error-flags`) and not run in the bench.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
   drop, rest on typical-only SRAM models and are estimates.
 
@@ -150,8 +150,9 @@ The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
 `timing-checks-bad-input`, `netlist-sim-bad-input`, `cluster-ir-bad-input`,
 `cluster-ir-vias-bad-input`, `reset-reach-bad-input`, `b0-checks-bad-input`,
 `tile-b0-bad`, `tile-b0-bad-wire`, `packet-bad-input`, `cut-bad-input`,
-`collide-bad-input`, `interlock-bad-input`, `bench-wrap-bad-input`,
-`tile-bench-bad-input`, `formal-mutants-bad-input`,
+`dict-cut-bad-input`, `late-cut-bad-input`, `collide-bad-input`,
+`interlock-bad-input`, `bench-wrap-bad-input`, `tile-bench-bad-input`,
+`formal-mutants-bad-input`,
 `formal-start-rule-bad-input` and `formal-error-flags-bad-input`.
 
 | folder | what it holds |
