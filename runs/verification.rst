@@ -207,7 +207,7 @@ release RTL and on the B1 copy, each with the patched testbench.
    * - 30 beats into a late extra set
      - fail: following layer, output tile 0, beat 0, cycle 7164
      - pass
-   * - 1, 70 and 128 beats into the dictionary
+   * - every cut of 1 to 128 beats into the dictionary
      - pass
      - pass
    * - series of 24 cuts of 1 to 3 beats (``+test=cut_series +seed=20``)
