@@ -232,8 +232,8 @@ synthesis of the tile and the column count", "Tile through placement",
 "Cluster top through placement", "Tile through routing and the first
 whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
 and its first whole sign-off", "B0 dry run on the A0 databases", "Hold
-buffers at the top by path class", "IR drop of the top's grid", "B0 ECO", "Release 1.0" and "B1 ECO of
-the routed B0 top"; "Sign-off
+buffers at the top by path class", "IR drop of the top's grid", "B0 ECO", "Release 1.0", "B1 ECO of
+the routed B0 top" and "Release 1.1"; "Sign-off
 excerpts" holds the verdict lines of the last whole run of each level. For the
 top, setup and hold are those of sign-off where its run passed slack, and
 otherwise of flat timing on the flow's parasitics; figures of the top rest on
@@ -329,6 +329,18 @@ layout.
      - 3 (0.01%), 1.10%; tile 185 (0.79%), 1.06%
      - A0 and B0: tile SIGNOFF PASS, top SIGNOFF OPEN (ir); with
        ``--release``: tile SIGNOFF PASS, top SIGNOFF FAIL (ir)
+   * - release-1.1
+     - 08f0dd4
+     - clean clone, one ``make signoff`` of A0, B0 and B1 (record "Release
+       1.1")
+     - +21.6 (A0 and B0)
+     - +7.8 (A0), +2.8 (B0)
+     - 31,473
+     - 561 (1.10%)
+     - 3 (0.01%), 1.10%; tile 185 (0.79%), 1.06%
+     - every figure as release-1.0; A0 and B0: tile SIGNOFF PASS, top
+       SIGNOFF OPEN (ir); with ``--release``: tile SIGNOFF PASS, top
+       SIGNOFF FAIL (ir)
 
 Cluster-route-11 (the 40 ps crossing uncertainty on the old grid) was built
 and then left unmeasured, because the new grid came in before its checks ran.
@@ -399,4 +411,12 @@ PASS, 30 checks). Setup and hold are the ECO session's at SS and FF with B0's
      -
      - SIGNOFF FAIL: 30 pass, ir fails (a release counts no pending row);
        record 37 of 37
+   * - release-1.1
+     - 08f0dd4
+     - B1's part of release 1.1's one ``make signoff``, then ``--release``
+     - +19.4
+     - +3.2
+     - 564 (1.79%)
+     - 1.09%
+     - SIGNOFF OPEN: 29 pass, ir open; with ``--release``: SIGNOFF FAIL: 30 pass, ir fails
 

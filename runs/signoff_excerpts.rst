@@ -3,8 +3,8 @@ Sign-off excerpts
 
 The verdict lines of earlier whole ``signoff run`` of each level and of B1's
 top, as the command printed them (notes and most item lines left out). Those of the
-release run, for both revisions at both levels, are in the record "Release
-1.0".
+release runs are in the records "Release 1.0" (A0 and B0) and "Release 1.1"
+(A0, B0 and B1).
 
 Tile, tile-route-4 (``signoff run signoff/mxu_tile.toml --record``)
 --------------------------------------------------------------------
