@@ -44,8 +44,9 @@ and documents. They change no RTL, constraint or flow file, and release
 
 ## Targets and results
 
-Every figure is from run release-1.1. Release 1.0 gave the same figures for A0
-and B0, and b1-eco-6 and b1-signoff-2 the same for B1.
+Every layout, timing and sign-off figure is from run release-1.1. Release
+1.0 gave the same figures for A0 and B0, and b1-eco-6 and b1-signoff-2 the
+same for B1.
 
 | target | specification | A0 | B0 | B1 | run |
 |---|---|---|---|---|---|
@@ -80,12 +81,16 @@ Closed:
   test's result on the release RTL is in the record "Verification status".
 - B1 at the top: its ECO, B0's own checks on its files, and its sign-off and
   release runs.
+- After release 1.1, and outside its sign-off runs: a `wgt_tlast` in the
+  dictionary part and an extra cut set still arriving at its fence, both in
+  the packet run, and CLEAR against WGT_LENGTH, proved in the register
+  block (`make formal-error-flags`).
 
 Open, with the best figure and the cause:
 
 - Sign-off's static IR drop at the top, in every revision: 2.60% against
-  1.6% (release-1.1), the same with sign-off 1.6d as before. The check feeds each tile's 86.8 mW in on the tile's
-  centre line, although every one of the top's vias onto the tile's straps
+  1.6% (release-1.1), the same with sign-off 1.6d as before. The check
+  feeds each tile's 86.8 mW in on the tile's centre line, although every one of the top's vias onto the tile's straps
   lands on a supply pin of the tile's abstract. It is a 'tool:' row of
   `signoff/pending`, and our own check, which spreads each tile's current
   over those vias, stands in at 0.88% and 1.47% (`make cluster-ir`).
@@ -99,7 +104,7 @@ Open, with the best figure and the cause:
 - Not run: a `wgt_tlast` on a header with DICT, a cut dictionary before a
   streamed layer, the LAYERS_DONE wrap in sign-off's bench (it runs alone,
   `make bench-wrap`), scan capture and ATPG. CLEAR against WGT_LENGTH is
-  proved in the register block (`make formal-error-flags`) and not run in the bench.
+  proved but not run in the bench.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
   drop, rest on typical-only SRAM models and are estimates.
 
