@@ -664,6 +664,6 @@ top (Snowfall-MXU specification, Revision B1):
   an error for one cycle only. Software sees no difference in the registers.
 
 B1's figures and verdicts, with the run that made each, are in the README and
-the run record "B1 ECO of the routed B0 top". Release 1.1, which judges A0,
-B0 and B1 in one run, has not been made yet.
+the run record "B1 ECO of the routed B0 top". Release 1.1 judged A0, B0 and
+B1 in one run (run record "Release 1.1"), with the same figures.
 

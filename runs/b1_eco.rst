@@ -208,8 +208,9 @@ figures with b1-signoff-2's rows and passed:
    PASS  record       37 of 37 items passed, 0 s
    SIGNOFF FAIL mxu_cluster_b1 (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
 
-This run is not release 1.1, which must rebuild every revision from a clean
-checkout in one ``make signoff`` first.
+This run is not release 1.1, which rebuilt every revision from a clean
+checkout in one ``make signoff`` and gave B1 the same figures and verdicts
+(record "Release 1.1").
 
 The picture (``make b1-picture``) draws only the 367 cells that b1-eco-6
 added and the wiring of their nets over the tiles. The cones sit in the
