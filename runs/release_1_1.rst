@@ -54,7 +54,8 @@ Verdicts
      - SIGNOFF PASS, 30 checks (48 min)
    * - B0 top, ``signoff/mxu_cluster_b0.toml``
      - SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row
-     - not finished at this commit (first try killed for memory after 6 min)
+     - SIGNOFF FAIL: 30 checks pass, ir fails (42 min; a first try was
+       killed for memory after 6 min)
    * - B1 top, ``signoff/mxu_cluster_b1.toml``
      - SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row
      - SIGNOFF FAIL: 30 checks pass, ir fails (44 min)
@@ -230,8 +231,10 @@ their own counts, as the verdict table gives them.
 Not done
 --------
 
-The release runs shared the machine with ``make signoff`` and with each
-other, as described above. No run was repeated on an idle machine. CI was not
+The tiles' and A0's release runs shared the machine with ``make signoff``
+and with each other, as described above, and B1's overlapped the last two
+minutes of ``make signoff`` and ``make handoff``. No run was repeated on an
+idle machine. CI was not
 part of the release. It ran separately on a clean clone of commit 84055ec,
 with an empty HOME and four threads beside the release runs, and passed
 (``ci: 6 passed``, 31.6 min).

@@ -33,7 +33,7 @@ changes are patches in `eco/b1/` that the build applies to a copy (record
 | A0 | `mxu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 29 pass, ir fails |
 | B0 | `mxu_tile` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B0 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | not finished at this commit: the first try was killed for memory, and the second runs |
+| B0 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails |
 | B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails |
 
 B1's tile is B0's. A release run counts no pending row, so the top's release
