@@ -13,12 +13,12 @@ expanded in the tile. The cluster does 256 MACs a cycle.
 
 ## Revisions and status
 
-Release 1.1 holds revisions A0 and B0 of both levels and revision B1 of the
-top. It is the design and flow of commit 08f0dd4, built and judged by one
-`make signoff` on a clean clone with an empty build folder (run release-1.1,
-record "Release 1.1" in [runs/](runs/runs.rst)). Release 1.0 (commit
-551f7fb) held A0 and B0 alone, and release 1.1 rebuilt them with every
-recorded figure unchanged.
+Release 1.1 is commit 755349e. It holds revisions A0 and B0 of both levels
+and revision B1 of the top: the design and flow of commit 08f0dd4, built and
+judged by one `make signoff` on a clean clone with an empty build folder (run
+release-1.1, record "Release 1.1" in [runs/](runs/runs.rst)). Release 1.0
+(commit 551f7fb) held A0 and B0 alone, and release 1.1 rebuilt them with
+every recorded figure unchanged.
 
 Revision B1 fixes two faults of A0 and B0 that tests written after release
 1.0 found: a weight set cut short by `wgt_tlast` corrupts the next layer's
