@@ -143,6 +143,9 @@ include flow/eco/b0_checks.mk
 include flow/eco/b1.mk
 include tools/b1_tools.mk
 
+# B2 spare cells at both levels
+include flow/eco/b2.mk
+
 # Mutant proofs, outside CI
 include formal/formal.mk
 
@@ -158,28 +161,32 @@ SIGNOFF_CLUSTER_STEPS    = cluster-gds signoff-cluster cluster-targets cluster-c
 SIGNOFF_B0_TILE_STEPS    = tile-b0 signoff-tile-b0 $(B0_TILE_CHECKS)
 SIGNOFF_B0_CLUSTER_STEPS = cluster-b0 signoff-cluster-b0 $(B0_CLUSTER_CHECKS)
 SIGNOFF_B1_CLUSTER_STEPS = cluster-b1 b1-bench signoff-cluster-b1 $(B1_CLUSTER_CHECKS)
+SIGNOFF_B2_TILE_STEPS    = tile-b2 signoff-tile-b2 $(B2_TILE_CHECKS)
+SIGNOFF_B2_CLUSTER_STEPS = cluster-b2 signoff-cluster-b2 $(B2_CLUSTER_CHECKS)
 
 .PHONY: signoff signoff-tile signoff-cluster signoff-tile-b0 signoff-cluster-b0
 
 # --record renews runs/signoff.csv from a release run, which is then committed.
 SIGNOFF_FLAGS ?=
 
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/$(1)
+
 signoff-tile:
-	$(SIGNOFF) run signoff/mxu_tile.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_tile
+	$(call signoff_run,mxu_tile)
 
 signoff-cluster:
-	$(SIGNOFF) run signoff/mxu_cluster.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_cluster
+	$(call signoff_run,mxu_cluster)
 
 signoff-tile-b0:
-	$(SIGNOFF) run signoff/mxu_tile_b0.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_tile_b0
+	$(call signoff_run,mxu_tile_b0)
 
 signoff-cluster-b0:
-	$(SIGNOFF) run signoff/mxu_cluster_b0.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_cluster_b0
+	$(call signoff_run,mxu_cluster_b0)
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_TILE_STEPS) $(SIGNOFF_CLUSTER_STEPS) $(SIGNOFF_B0_TILE_STEPS) $(SIGNOFF_B0_CLUSTER_STEPS) \
-	            $(SIGNOFF_B1_CLUSTER_STEPS); do \
+	            $(SIGNOFF_B1_CLUSTER_STEPS) $(SIGNOFF_B2_TILE_STEPS) $(SIGNOFF_B2_CLUSTER_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--a0", required=True, help="routed A0 DEF")
     parser.add_argument("--b0", required=True, help="B0 DEF")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files or globs")
+    parser.add_argument("--frozen-placement", action="store_true",
+                        help="an ECO that may only add cells: every cell of the start stays as it was")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -142,9 +144,7 @@ def main():
     for pattern in [os.path.join(platform, "*.lef")] + arguments.lef:
         found = sorted(glob.glob(pattern))
         if not found:
-            print(f"FAIL input: {pattern} matches nothing")
-            print("b0 eco: 0 passed, 1 failed")
-            return 1
+            return check_floorplan.report("b0 eco", [("input", False, f"{pattern} matches nothing")])
         lefs += found
 
     results = []
@@ -156,9 +156,7 @@ def main():
         wires_b0 = clock_nets(arguments.b0)
         supplies_b0 = supply_members(arguments.b0)
     except (OSError, ValueError) as error:
-        print(f"FAIL input: {error}")
-        print("b0 eco: 0 passed, 1 failed")
-        return 1
+        return check_floorplan.report("b0 eco", [("input", False, str(error))])
 
     # Instances touched
     counts, examples = compare_cells(cells_a0, cells_b0)
@@ -170,8 +168,19 @@ def main():
         kinds = ", ".join(f"{kind.replace('_', ' ')} {count}" for kind, count in counts.items())
         firsts = ", ".join(f"{kind.replace('_', ' ')} {name}" for kind, name in examples.items())
         results.append(("touched_share", percent <= TOUCHED_LIMIT_PCT,
-                        f"{percent:.2f}% ({touched} of {len(cells_a0)} A0 logic cells: {kinds}"
+                        f"{percent:.2f}% ({touched} of {len(cells_a0)} logic cells before the ECO: {kinds}"
                         f"{'; first ' + firsts if firsts else ''}), limit {TOUCHED_LIMIT_PCT}%"))
+
+    # Placement of the start's cells, for an ECO that only adds
+    if arguments.frozen_placement:
+        changed = {kind: count for kind, count in counts.items() if kind != "added" and count}
+        detail = f"{len(cells_a0)} logic cells of the start"
+        if changed:
+            detail += ": " + ", ".join(f"{kind.replace('_', ' ')} {count} (first {examples[kind]})"
+                                       for kind, count in changed.items())
+        else:
+            detail += " in their places with their masters"
+        results.append(("frozen_placement", not changed, detail))
 
     # Macros and tiles
     changed = sorted(name for name in set(blocks_a0) | set(blocks_b0) if blocks_a0.get(name) != blocks_b0.get(name))
@@ -227,11 +236,7 @@ def main():
         detail = f"{len(wires_a0)} clock nets of A0 with {segments} wire segments"
         results.append(("clock_wiring", not problems, detail + (": " + "; ".join(problems) if problems else ", all unchanged")))
 
-    for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-    failed = sum(1 for result in results if not result[1])
-    print(f"b0 eco: {len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    return check_floorplan.report("b0 eco", results)
 
 
 if __name__ == "__main__":

@@ -129,6 +129,15 @@ def read_def(path):
     return design
 
 
+def report(title, results):
+    """Prints each (name, passed, detail) and a count, and returns the exit status."""
+    for name, passed, detail in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    failed = sum(1 for result in results if not result[1])
+    print(f"{title}: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -301,9 +310,7 @@ def main():
     for pattern in arguments.lef:
         found = glob.glob(pattern)
         if not found:
-            print(f"FAIL lef: {pattern} matches nothing")
-            print("0 passed, 1 failed")
-            return 1
+            return report("floorplan", [("lef", False, f"{pattern} matches nothing")])
         lefs += found
 
     try:
@@ -311,16 +318,9 @@ def main():
         design = read_def(arguments.def_path)
         settings = read_settings(arguments.config)
     except (OSError, ValueError) as error:
-        print(f"FAIL input: {error}")
-        print("0 passed, 1 failed")
-        return 1
+        return report("floorplan", [("input", False, str(error))])
 
-    results = check(arguments.level, design, settings, sizes)
-    for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-    failed = sum(1 for result in results if not result[1])
-    print(f"floorplan: {len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    return report("floorplan", check(arguments.level, design, settings, sizes))
 
 
 if __name__ == "__main__":

@@ -218,23 +218,14 @@ def main():
     for pattern in [os.path.join(platform, "*.lef")] + arguments.lef:
         found = sorted(glob.glob(pattern))
         if not found:
-            print(f"FAIL input: {pattern} matches nothing")
-            print("targets: 0 passed, 1 failed")
-            return 1
+            return check_floorplan.report("targets", [("input", False, f"{pattern} matches nothing")])
         lefs += found
 
     try:
         results = measure(arguments.level, arguments.def_path, lefs)
     except (OSError, ValueError) as error:
-        print(f"FAIL input: {error}")
-        print("targets: 0 passed, 1 failed")
-        return 1
-
-    for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-    failed = sum(1 for result in results if not result[1])
-    print(f"targets: {len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+        return check_floorplan.report("targets", [("input", False, str(error))])
+    return check_floorplan.report("targets", results)
 
 
 if __name__ == "__main__":

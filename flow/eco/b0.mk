@@ -32,7 +32,7 @@ eco_env = ECO_OUT=$(1) ECO_DB=$(2) ECO_SPEF=$(basename $(2)).spef ECO_SDC_DIR=$(
 
 eco_lefs = $(call eco_flow_var,$(1),TECH_LEF) $(call eco_flow_var,$(1),SC_LEF) $(call eco_flow_var,$(1),ADDITIONAL_LEFS)
 
-ECO_TILE_ENV = $(call eco_env,$(1),$(TILE_RESULTS)/6_final.odb,mxu_tile, \
+ECO_TILE_ENV = $(call eco_env,$(1),$(or $(2),$(TILE_RESULTS)/6_final.odb),mxu_tile, \
   $(call eco_flow_var,$(TILE_BACKEND_FLOW),SLOW_LIB_FILES),$(call eco_flow_var,$(TILE_BACKEND_FLOW),FAST_LIB_FILES), \
   $(call eco_lefs,$(TILE_BACKEND_FLOW)))
 ECO_CLUSTER_ENV = $(call eco_env,$(1),$(or $(2),$(CLUSTER_RESULTS)/6_final.odb),mxu_cluster, \

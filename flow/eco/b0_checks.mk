@@ -12,9 +12,10 @@ B0_CLUSTER_NETLIST ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.v
 B0_CLUSTER_DB      ?= $(B0_RESULTS)/cluster/mxu_cluster_b0.odb
 B0_TILE_VIEWS      ?= $(B0_RESULTS)/tile_views
 
-# The A0 layouts that the ECO started from
-B0_A0_TILE_DEF    = $(TILE_RESULTS)/6_final.def
-B0_A0_CLUSTER_DEF = $(CLUSTER_RESULTS)/6_final.def
+# The A0 layouts that the ECO started from, and what the ECO check holds frozen beyond the macros
+B0_A0_TILE_DEF    ?= $(TILE_RESULTS)/6_final.def
+B0_A0_CLUSTER_DEF ?= $(CLUSTER_RESULTS)/6_final.def
+B0_ECO_CHECK_FLAGS ?=
 
 # Timing checks read the B0 constraints, constraints/<level>/b0_<mode>.sdc.
 B0_TIMING = $(MAKE) --no-print-directory TIMING_MODES="b0_func b0_shift" TIMING_CHECKS_BUILD=$(B0_CHECKS)/timing
@@ -30,10 +31,10 @@ CHECK_B0_ECO := python3 scripts/check_b0_eco.py
 
 # Touched share, macro placement and clock wiring against A0
 tile-b0-eco-check:
-	$(CHECK_B0_ECO) --a0 $(B0_A0_TILE_DEF) --b0 $(B0_TILE_DEF)
+	$(CHECK_B0_ECO) --a0 $(B0_A0_TILE_DEF) --b0 $(B0_TILE_DEF) $(B0_ECO_CHECK_FLAGS)
 
 cluster-b0-eco-check:
-	$(CHECK_B0_ECO) --a0 $(B0_A0_CLUSTER_DEF) --b0 $(B0_CLUSTER_DEF) --lef $(B0_TILE_VIEWS)/mxu_tile.lef
+	$(CHECK_B0_ECO) --a0 $(B0_A0_CLUSTER_DEF) --b0 $(B0_CLUSTER_DEF) --lef $(B0_TILE_VIEWS)/mxu_tile.lef $(B0_ECO_CHECK_FLAGS)
 
 # Hold-buffer share, SLVT share, utilization, channels and pins
 tile-b0-targets:

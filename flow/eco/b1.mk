@@ -91,7 +91,7 @@ $(B1_CLUSTER_CHECKS):
 cluster-b1-checks: $(B1_CLUSTER_CHECKS)
 
 signoff-cluster-b1:
-	$(SIGNOFF) run signoff/mxu_cluster_b1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/mxu_cluster_b1
+	$(call signoff_run,mxu_cluster_b1)
 
 # Hand-off of B1, as the ECO left it. The tile is B0's, copied so that the revision's folder is whole.
 HANDOFF_B1 := $(HANDOFF)/b1

@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+"""Spare cells of a level: their places before an ECO, and the check of a layout that holds them."""
+
+import argparse
+import glob
+import math
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan  # noqa: E402
+import check_targets  # noqa: E402
+
+# Spare plan of the specification's Late changes section
+PREFIX = "spare_"
+GROUP = (
+    ("inv", "INVx1_ASAP7_75t_R", 6),
+    ("mux", "AO32x1_ASAP7_75t_R", 4),
+    ("buf", "BUFx2_ASAP7_75t_R", 2),
+    ("and3", "AND3x1_ASAP7_75t_R", 2),
+    ("nor2", "NOR2x1_ASAP7_75t_R", 2),
+    ("nand2", "NAND2x1_ASAP7_75t_R", 1),
+    ("aoi21", "AOI21x1_ASAP7_75t_R", 1),
+    ("oai21", "OAI21x1_ASAP7_75t_R", 1),
+    ("xor2", "XOR2x1_ASAP7_75t_R", 1),
+    ("flop", "SDFHx1_ASAP7_75t_R", 1),
+)
+TIE_MASTER = "TIELOx1_ASAP7_75t_R"
+TIE_PIN = "L"
+# Masters with shapes on M2, which must stand clear of the clock wiring
+M2_MASTERS = ("XOR2x1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R")
+TIES_PER_GROUP = 2
+MIN_SHARE_PCT = 2.0
+MAX_TIE_LOADS = 30
+MAX_TIE_REACH_UM = 10.0
+BIN_UM = 10.0
+MAX_BIN_UTILIZATION = 0.70
+CONTROL_WEIGHT = 8.0
+REACH_UM = 50.0
+
+LEVELS = {
+    "mxu_tile": {
+        "groups": 24,
+        "control": ("g_column", "u_control", "g_pair", "u_drain", "u_write_buffer"),
+        "max_distance_um": 72.0,
+    },
+    "mxu_cluster": {
+        "groups": 64,
+        "control": ("u_weight_router", "u_registers", "u_sequencer", "u_drain_arbiter", "u_requantizer"),
+        "max_distance_um": 90.0,
+    },
+}
+
+# Keep-outs
+# In the tile, spares stay out of the macro channels and a 3 um band under each macro, where the SRAM
+# paths' hold buffers stand. At the top they stay in the central strip and 5 um clear of the tiles'
+# pin edges, since the channels and the boundary paths take the repeaters and hold buffers.
+MACRO_BAND_UM = 3.0
+MACRO_SIDE_UM = 2.5
+TILE_EDGE_BAND_UM = 5.0
+
+
+def master_function(master):
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
+
+
+def read_level(def_path, lef_patterns):
+    lefs = []
+    for pattern in lef_patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise ValueError(f"{pattern} matches nothing")
+        lefs += found
+    macros, _ = check_targets.read_lefs(lefs)
+    design = check_floorplan.read_def(def_path)
+    cells, blocks, fill = [], [], []
+    for component in design["components"]:
+        view = macros.get(component["master"])
+        if view is None or view["size"] is None:
+            raise ValueError(f"master {component['master']} has no LEF view")
+        width, height = view["size"]
+        entry = dict(component, width=width, height=height, name=component["name"].replace("\\", ""))
+        if view["class"].startswith("BLOCK"):
+            blocks.append(entry)
+        elif view["class"].startswith(check_targets.NOT_CELL_CLASSES) or \
+                component["master"].startswith(check_targets.NOT_CELL_PREFIXES):
+            fill.append(entry)
+        else:
+            cells.append(entry)
+    return design, cells, blocks, fill
+
+
+def keep_outs(level, design, blocks):
+    """Rectangles (x0, y0, x1, y1) where no spare may stand."""
+    boxes = []
+    if level == "mxu_tile":
+        for block in blocks:
+            boxes.append((block["x"] - MACRO_SIDE_UM, block["y"] - MACRO_BAND_UM,
+                          block["x"] + block["width"] + MACRO_SIDE_UM, design["die"][3]))
+    else:
+        lower = [block for block in blocks if block["y"] < design["die"][3] / 2]
+        upper = [block for block in blocks if block["y"] >= design["die"][3] / 2]
+        strip_bottom = max(block["y"] + block["height"] for block in lower) + TILE_EDGE_BAND_UM
+        strip_top = min(block["y"] for block in upper) - TILE_EDGE_BAND_UM
+        boxes.append((design["die"][0], design["die"][1], design["die"][2], strip_bottom))
+        boxes.append((design["die"][0], strip_top, design["die"][2], design["die"][3]))
+    return boxes
+
+
+def inside(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+def bin_of(x, y):
+    return (int(x // BIN_UM), int(y // BIN_UM))
+
+
+def utilization(cells):
+    area = {}
+    for cell in cells:
+        key = bin_of(cell["x"], cell["y"])
+        area[key] = area.get(key, 0.0) + cell["width"] * cell["height"]
+    return {key: value / (BIN_UM * BIN_UM) for key, value in area.items()}
+
+
+def row_bins(design):
+    bins = set()
+    for x0, y0, x1, _ in design["rows"]:
+        for column in range(int(x0 // BIN_UM), int((x1 - 1e-6) // BIN_UM) + 1):
+            bins.add((column, int(y0 // BIN_UM)))
+    return bins
+
+
+def module_of(name):
+    """The top module of a hierarchical name, or "" for a cell that synthesis or repair named."""
+    return re.sub(r"\[.*$", "", name.split(".")[0]) if "." in name else ""
+
+
+def weights(cells, control):
+    """Each cell's weight: control logic counts more. Cells that synthesis renamed take the module
+    that most named cells of their bin belong to."""
+    votes = {}
+    for cell in cells:
+        module = module_of(cell["name"])
+        if module:
+            key = bin_of(cell["x"], cell["y"])
+            votes.setdefault(key, {}).setdefault(module, 0)
+            votes[key][module] += 1
+    result = []
+    for cell in cells:
+        module = module_of(cell["name"])
+        if not module:
+            counts = votes.get(bin_of(cell["x"], cell["y"]), {})
+            module = max(counts, key=counts.get) if counts else ""
+        result.append(CONTROL_WEIGHT if module in control else 1.0)
+    return result
+
+
+def plan(level, design, cells, blocks):
+    settings = LEVELS[level]
+    boxes = keep_outs(level, design, blocks)
+    load = utilization(cells)
+    candidates = []
+    for key in sorted(row_bins(design)):
+        x = (key[0] + 0.5) * BIN_UM
+        y = (key[1] + 0.5) * BIN_UM
+        # The whole bin must be clear of the keep-outs, since legalization spreads a group by a few um.
+        corner_x, corner_y = key[0] * BIN_UM, key[1] * BIN_UM
+        if load.get(key, 0.0) > MAX_BIN_UTILIZATION or any(
+                box[0] < corner_x + BIN_UM and box[2] > corner_x and box[1] < corner_y + BIN_UM and box[3] > corner_y
+                for box in boxes):
+            continue
+        if not (design["die"][0] < x < design["die"][2] and design["die"][1] < y < design["die"][3]):
+            continue
+        candidates.append((x, y))
+    if len(candidates) < settings["groups"]:
+        raise ValueError(f"{len(candidates)} free bins for {settings['groups']} groups")
+    points = [(cell["x"] + cell["width"] / 2, cell["y"] + cell["height"] / 2) for cell in cells]
+    weight = weights(cells, settings["control"])
+
+    # Weighted k-means on the logic, each centre held to a free bin of its own
+    generator = random.Random(1)
+    centres = [points[generator.choices(range(len(points)), weights=weight)[0]]]
+    while len(centres) < settings["groups"]:
+        nearest = [min(abs(px - cx) + abs(py - cy) for cx, cy in centres) for px, py in points]
+        chances = [w * d * d for w, d in zip(weight, nearest)]
+        centres.append(points[generator.choices(range(len(points)), weights=chances)[0]])
+    for _ in range(40):
+        sums = [[0.0, 0.0, 0.0] for _ in centres]
+        for (px, py), w in zip(points, weight):
+            best = min(range(len(centres)), key=lambda i: abs(px - centres[i][0]) + abs(py - centres[i][1]))
+            sums[best][0] += w * px
+            sums[best][1] += w * py
+            sums[best][2] += w
+        taken = set()
+        moved = []
+        for (sx, sy, sw), centre in zip(sums, centres):
+            target = (sx / sw, sy / sw) if sw else centre
+            choice = min((c for c in candidates if c not in taken),
+                         key=lambda c: abs(c[0] - target[0]) + abs(c[1] - target[1]))
+            taken.add(choice)
+            moved.append(choice)
+        if moved == centres:
+            break
+        centres = moved
+    return sorted(centres, key=lambda c: (c[1], c[0]))
+
+
+def write_tcl(path, level, centres):
+    with open(path, "w") as handle:
+        handle.write(f"# Spare groups of {level}, written by scripts/spare_plan.py\n")
+        handle.write(f"set spare_prefix {PREFIX}\n")
+        handle.write(f"set spare_tie_master {TIE_MASTER}\n")
+        handle.write(f"set spare_tie_pin {TIE_PIN}\n")
+        handle.write(f"set spare_m2_masters {{{' '.join(M2_MASTERS)}}}\n")
+        handle.write(f"set spare_ties_per_group {TIES_PER_GROUP}\n")
+        handle.write("set spare_cells {\n")
+        for kind, master, count in GROUP:
+            handle.write(f"    {{{kind} {master} {count}}}\n")
+        handle.write("}\nset spare_groups {\n")
+        for index, (x, y) in enumerate(centres):
+            handle.write(f"    {{g{index} {x:.3f} {y:.3f}}}\n")
+        handle.write("}\n")
+
+
+def read_nets(path):
+    """Each net's (instance, pin) pairs, from the NETS section."""
+    text = open(path, errors="replace").read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError("no NETS section")
+    nets = {}
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        head = entry.split("+")[0]
+        nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return nets
+
+
+def check(level, design, cells, blocks, fill, def_path, pin_directions):
+    settings = LEVELS[level]
+    results = []
+    spares = [cell for cell in cells if cell["name"].startswith(PREFIX)]
+    ties = [cell for cell in spares if cell["master"] == TIE_MASTER]
+    gates = [cell for cell in spares if cell["master"] != TIE_MASTER]
+    logic = [cell for cell in cells if not cell["name"].startswith(PREFIX)]
+
+    # Count and mix
+    share = 100.0 * len(gates) / len(logic) if logic else 0.0
+    results.append(("spare_share", share >= MIN_SHARE_PCT,
+                    f"{len(gates)} spares and {len(ties)} tie cells beside {len(logic)} logic cells, "
+                    f"{share:.2f}% against at least {MIN_SHARE_PCT}%"))
+    groups = {}
+    for cell in spares:
+        match = re.match(re.escape(PREFIX) + r"(g\d+)_", cell["name"])
+        groups.setdefault(match.group(1) if match else "", []).append(cell)
+    expected = sorted((master, count) for _, master, count in GROUP) + [(TIE_MASTER, TIES_PER_GROUP)]
+    wrong = []
+    for name, members in sorted(groups.items()):
+        mix = {}
+        for cell in members:
+            mix[cell["master"]] = mix.get(cell["master"], 0) + 1
+        if not name or sorted(mix.items()) != sorted(expected):
+            wrong.append(name or "unnamed")
+    results.append(("group_mix", bool(groups) and not wrong and len(groups) == settings["groups"],
+                    f"{len(groups)} groups against {settings['groups']}, {len(wrong)} with another mix"
+                    + (f", first {', '.join(wrong[:3])}" if wrong else "")))
+    loose = [cell["name"] for cell in spares if cell["status"] != "FIXED"]
+    results.append(("spares_fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} FIXED"
+                    + (f", first loose {loose[0]}" if loose else "")))
+
+    # Ties and open outputs
+    nets = read_nets(def_path)
+    by_pin = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            by_pin[(inst, pin)] = net
+    place = {cell["name"]: cell for cell in spares}
+    problems = []
+    tie_loads = {}
+    for cell in gates:
+        for pin, direction in pin_directions[cell["master"]].items():
+            net = by_pin.get((cell["name"], pin))
+            if direction == "OUTPUT":
+                if net is not None and len(nets[net]) > 1:
+                    problems.append(f"{cell['name']}/{pin} drives {net}")
+                continue
+            drivers = [inst for inst, _ in nets.get(net, []) if place.get(inst, {}).get("master") == TIE_MASTER]
+            if net is None or len(drivers) != 1 or any(not inst.startswith(PREFIX) for inst, _ in nets[net]):
+                problems.append(f"{cell['name']}/{pin} is not on a spare tie net")
+                continue
+            tie = place[drivers[0]]
+            tie_loads[tie["name"]] = tie_loads.get(tie["name"], 0) + 1
+            reach = abs(tie["x"] - cell["x"]) + abs(tie["y"] - cell["y"])
+            if reach > MAX_TIE_REACH_UM:
+                problems.append(f"{cell['name']}/{pin} is {reach:.1f} um from its tie cell")
+    worst = max(tie_loads.values()) if tie_loads else 0
+    if worst > MAX_TIE_LOADS:
+        problems.append(f"a tie cell drives {worst} pins")
+    results.append(("ties", not problems and bool(tie_loads),
+                    f"{sum(tie_loads.values())} spare inputs on {len(tie_loads)} tie cells, at most {worst} "
+                    f"a tie (limit {MAX_TIE_LOADS}), within {MAX_TIE_REACH_UM} um"
+                    + (f"; {len(problems)} faults, first {problems[0]}" if problems else "")))
+
+    # Keep-outs and the room left for repair
+    boxes = keep_outs(level, design, blocks)
+    outside = [cell["name"] for cell in spares if any(inside(box, cell["x"], cell["y"]) for box in boxes)]
+    results.append(("keep_outs", not outside, f"{len(outside)} spare cells in a keep-out"
+                    + (f", first {outside[0]}" if outside else "")))
+    load = utilization(cells)
+    spare_bins = {bin_of(cell["x"], cell["y"]) for cell in spares}
+    crowded = sorted(key for key in spare_bins if load.get(key, 0.0) > MAX_BIN_UTILIZATION + 0.05)
+    worst_bin = max((load.get(key, 0.0) for key in spare_bins), default=0.0)
+    results.append(("room_left", not crowded,
+                    f"{len(spare_bins)} {BIN_UM:.0f} um bins hold spares, the fullest at {100 * worst_bin:.1f}% "
+                    f"with the spares (limit {100 * (MAX_BIN_UTILIZATION + 0.05):.0f}%)"))
+
+    # Distance from every logic cell to the nearest spare of each kind
+    if gates:
+        by_kind = {}
+        for cell in gates:
+            by_kind.setdefault(cell["master"], []).append((cell["x"], cell["y"]))
+        far = []
+        for kind, master, _ in GROUP:
+            spots = by_kind.get(master, [])
+            if not spots:
+                far.append((math.inf, kind, "no spare"))
+                continue
+            worst_cell = max(logic, key=lambda cell: min(abs(cell["x"] - x) + abs(cell["y"] - y) for x, y in spots))
+            distance = min(abs(worst_cell["x"] - x) + abs(worst_cell["y"] - y) for x, y in spots)
+            far.append((distance, kind, worst_cell["name"]))
+        longest = max(far)
+        detail = ", ".join(f"{kind} {distance:.1f}" for distance, kind, _ in far)
+        results.append(("distance", longest[0] <= settings["max_distance_um"],
+                        f"largest Manhattan distance from a logic cell to a spare, um: {detail}; limit "
+                        f"{settings['max_distance_um']}, farthest {longest[2]} from a {longest[1]}"))
+    else:
+        results.append(("distance", False, "not measured: no spare in the layout"))
+    return results
+
+
+def pin_directions_of(lef_patterns):
+    directions = {}
+    for pattern in lef_patterns:
+        for path in sorted(glob.glob(pattern)):
+            macro = pin = None
+            for line in open(path, errors="replace"):
+                words = line.split()
+                if len(words) == 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    directions[macro] = {}
+                elif macro and len(words) == 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[:1] == ["DIRECTION"]:
+                    directions[macro][pin] = words[1]
+                elif macro and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                    directions[macro].pop(pin, None)
+                    pin = None
+                elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
+                    pin = None
+    return directions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=("plan", "check"))
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files or globs")
+    parser.add_argument("--tcl", help="plan: the spare groups for the ECO")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "*.lef")
+    lefs = [platform] + arguments.lef
+    try:
+        design, cells, blocks, fill = read_level(arguments.def_path, lefs)
+        if arguments.mode == "plan":
+            if any(cell["name"].startswith(PREFIX) for cell in cells):
+                raise ValueError(f"{arguments.def_path} already holds spares")
+            centres = plan(arguments.level, design, cells, blocks)
+            write_tcl(arguments.tcl, arguments.level, centres)
+            print(f"spare plan: {len(centres)} groups of {sum(c for _, _, c in GROUP)} spares for "
+                  f"{arguments.level}, written to {arguments.tcl}")
+            return 0
+        results = check(arguments.level, design, cells, blocks, fill, arguments.def_path,
+                        pin_directions_of(lefs))
+    except (OSError, ValueError) as error:
+        return check_floorplan.report("spares", [("input", False, str(error))])
+    return check_floorplan.report("spares", results)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
