@@ -746,3 +746,168 @@ is met at B0's 10 ps of uncertainty, data and clock transitions stay at most
 100 ps, hold buffers stay at most 8% of the cell area, and every clock net's
 wiring stays as B0 has it. B1 is proved equivalent to the synthesis of the
 patched RTL.
+
+Late changes and spare cells
+============================
+
+Once a revision's base layers are ordered, a fix may change only the metal and
+via layers. It can then only rewire cells that are already placed, so each
+level carries spare cells from revision B2 on. A later fix is synthesized onto
+the spare types alone and mapped onto placed spares near the logic that it
+changes, and onto cells that the fix leaves unused.
+
+Spare groups
+------------
+
+Spares stand in groups of 21 cells with two tie cells each. The mix comes from
+the functions that our own ECOs used. B0's repair of the tile added 69 buffers
+and 69 hold buffers and resized 47 cells, 42 of them inverters. B1 added 367
+cells to the top: 119 inverters, 66 AO32, 45 buffers, 45 AND2 and AND3, 21
+NAND2, 14 full adders, 13 OR2, 11 NOR2, 15 AOI211 and OA211, and 18 others.
+ASAP7 has no multiplexer, so the group's mux is an AO32, which is a 2:1 mux
+when one input of its three-input product is joined to another, and also
+serves B1's AO32 cells as they are. An AND3 serves as an AND2 in the same way.
+
+===============  ======  ==================================================
+Cell             Count   Serves
+===============  ======  ==================================================
+``INVx1``        6       inverters, and the second stage of OR, AO21, OA21
+``AO32x1``       4       2:1 mux, AO22, AO32
+``BUFx2``        2       buffers and hold buffers
+``AND3x1``       2       AND2, AND3, and with a second one AND4 and AND5
+``NOR2x1``       2       NOR2, OR2 with an inverter
+``NAND2x1``      1       NAND2
+``AOI21x1``      1       AOI21, AO21 with an inverter
+``OAI21x1``      1       OAI21, OA211 with an inverter and a NOR2
+``XOR2x1``       1       XOR2, XNOR2 with an inverter, sums
+``SDFHx1``       1       a register, with scan
+``TIELOx1``      2       ties every input of the group low
+===============  ======  ==================================================
+
+Every spare is RVT, the threshold of about 65% of the cells at both levels, and
+every name starts with ``spare_``: ``spare_g<group>_<kind>_<n>`` for the
+spares and ``spare_g<group>_tie_<n>`` for the tie cells. Each tie cell drives
+at most 30 inputs, none more than 10 um away, and the group's 52 inputs are
+split over its two tie cells. Outputs are left open. Every spare is placed
+FIXED, and the ECO session sets ``dont_touch`` on the spares and their tie
+nets, which a later ECO session must set again, since a DEF does not keep it.
+
+The spare flop has its clock, data, scan input and scan enable tied low, and
+it is on no scan chain. The clock tree is frozen in every revision after B0,
+and a spare flop put on a clock net now would change that tree in B2 itself.
+A fix that uses a spare flop connects its clock pin to the nearest leaf net of
+its clock, lists the flop under the frozen clock tree's exceptions and checks
+the skew at sign-off. The flop then stays off the scan chains, so a fix that
+adds state must say what scan loses.
+
+Counts and placement
+--------------------
+
+=========  ======  ======  ===========  ==================  =============
+Level      Groups  Spares  Tie cells    Share of the level  Touched in B2
+=========  ======  ======  ===========  ==================  =============
+tile       24      504     48           2.13% of 23,639     2.34%
+top        64      1,344   128          4.25% of 31,656     4.65%
+=========  ======  ======  ===========  ==================  =============
+
+Each level holds at least 2% of its logic cells as spares. The tile takes
+that share. The top takes the share that carries B1's patch, which the table
+in the next section shows, and still stays under the 5% of instances that an
+ECO may touch.
+
+The groups are spread by a weighted k-means over the level's logic cells,
+with each cell of the control logic counted eight times: the column
+decoders, tile control, accumulator pairs, drain and write buffer in the tile,
+and the weight router, registers, sequencer, drain arbiter and requantizer at
+the top. A cell that synthesis renamed takes the module of most named cells in
+its 10 um bin. Each group takes a 10 um bin of its own, which must lie wholly
+outside the keep-outs and be at most 70% full before the spares go in. The
+keep-outs leave the room that the specification's known risks need:
+
+- In the tile, the macro channels and a 3 um band under each macro, where the
+  SRAM paths' hold buffers stand.
+- At the top, everything outside the central strip, and a 5 um band along the
+  tiles' pin edges, where the channel repeaters and the hold buffers of the
+  boundary paths (spine, weight writes, drain) stand.
+
+The systolic shifts' hold buffers need room next to their flops in the PE
+array, so a bin with spares must keep at least a quarter of its sites free
+after them (at most 75% full). The ECO legalizes the spares with every other
+cell locked. A spare flop or XOR2 has M2 shapes, and one that lands under a
+clock wire, which the route holds as it is, is moved on until it is clear.
+
+The largest Manhattan distance from any logic cell to the nearest spare of
+each type is held to a limit at each level:
+
+=====  =======  ===================================================  ===========
+Level  Limit    Measured, by type (b2-eco-2)                          Farthest
+=====  =======  ===================================================  ===========
+tile   72 um    66.7 (mux) to 68.7 um (flop)                          north-west corner, beside weight bank 0
+top    90 um    81.9 (XOR2) to 83.4 um (AOI21)                        east end of the strip, by tile 3's pin edge
+=====  =======  ===================================================  ===========
+
+Both farthest cells stand in keep-outs. Of the tile's 23,639 logic cells 3,846
+are in the macro channels and bands, and of the top's 31,656 cells 9,762 are in
+the channels and pin-edge bands. Outside the keep-outs the farthest cell is
+37.8 um from a spare flop in the tile and 81.2 um at the top, and half of the
+cells are within 9.0 um of one in the tile and 7.9 um at the top.
+
+Carrying B1's patch
+-------------------
+
+``make b2-spare-carry`` maps every cell that B1 added onto B2's spares, as a
+metal-only B1 would have needed it. A cell first takes a cell of its own
+function that B1 freed (B1 removed 186 cells of old cones), and otherwise its
+function's spare kinds, each the nearest unused spare of that kind within
+50 um, with a second choice of kinds where the first runs out (an AND2 as a
+NAND2 and an inverter). Each cell counts in the region of the nearest named
+cell. On b2-eco-2 every cell is carried:
+
+==================  =====  ============  ===========  ======
+Region              Cells  Freed reused  Spares used  Unmet
+==================  =====  ============  ===========  ======
+``u_registers``     183    7             185          0
+``u_weight_router`` 150    78            105          0
+``u_apb_crossing``  22     5             18           0
+``u_apb_slave``     8      0             9            0
+``u_requantizer``   3      1             2            0
+``u_spine``         1      0             1            0
+==================  =====  ============  ===========  ======
+
+The farthest spare used is 48.9 um from the cell it stands for. The map counts
+cells, not wires or timing. It does not check that the longer wires of a
+rewired fix meet timing, which a metal-only revision's own sign-off must show.
+
+Revision B2
+===========
+
+B2 adds the spare groups as an ECO on the routed databases, the B0 tile and
+the B1 top, and changes no function. The tile becomes ``mxu_tile_b2`` and the
+top ``mxu_cluster_b2`` with B2's tile views. Spares go into free sites, the
+fill and decap cells give way only in the gaps that the spares take, and no
+other cell moves. The clock tree, macros, pins, pin order, outline and the
+placement of every existing cell are frozen against the revision before (B0 for
+the tile, B1 for the top), and every clock net keeps its wiring shape by shape.
+Sign-off's equivalence proves B2's tile equal to B0's netlist and B2's top
+equal to the synthesis of B1's patched RTL.
+
+B2 keeps B0's constraints and targets: at most 5% of each level's instances
+touched, spares and tie cells counted as added; zero setup WNS and TNS at SS
+in both modes; hold at 10 ps of uncertainty; 100 ps on data and clock pins;
+hold buffers at most 8% of cell area; and the tile's static IR drop within its
+0.4% share. B2 changes no existing net, so its repair runs with no margin and
+only mends a limit that the spares would break.
+
+Metal-only revisions
+====================
+
+A revision after B2 that fixes a fault once the base layers are ordered
+changes metal and via layers only. Its RTL and testbench changes are patches
+applied after B1's, the fix is synthesized onto the spare types alone, and its
+cells are mapped onto placed spares and onto cells that the fix leaves unused.
+No cell is added, removed, resized, swapped or moved, fillers and decap cells
+included, and its sign-off configuration freezes the base layers, ports, pins,
+pin order, outline and clock tree against B2. A spare flop that joins a clock
+net is listed under the clock tree's exceptions, with its reason. B2's targets
+hold, and the revision's record gives the spares used against the plan's
+count.
