@@ -13,6 +13,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND2x")
 
+# Spare flops stand off every chain until a fix uses one (specification, Spare groups).
+SPARE_PREFIX = "spare_"
+
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
   | (?P<constant>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)
@@ -247,6 +250,7 @@ class Tracer:
         self.loads = {}
         self.drivers = {}
         self.segments = {}
+        self.spares_off_chain = 0
 
     def drivers_of(self, module):
         if module.name not in self.drivers:
@@ -407,6 +411,9 @@ class Tracer:
         problems = []
         for name, (cell, pins) in module.instances.items():
             if (SCAN_FLOP.match(cell) or NEGATIVE_EDGE_FLOP.match(cell)) and pretty(name) not in on_chain:
+                if pretty(name).startswith(SPARE_PREFIX):
+                    self.spares_off_chain += 1
+                    continue
                 problems.append(f"scan flop {pretty(name)} is on no chain")
             elif cell in self.modules:
                 for bit in self.modules[cell].bits_of(self.scan_in):
@@ -497,7 +504,8 @@ def main():
     for index, chain in enumerate(chains):
         print(f"chain {index}: {chain['start']} to {chain['end']}, {chain['flops']} flops, "
               f"{chain['latches']} latches, {chain['inversions']} inversions")
-    print(f"SCAN TRACE PASS {args.top}: {len(chains)} chains, {sum(c['flops'] for c in chains)} flops")
+    spares = f", {tracer.spares_off_chain} spare flops off the chains" if tracer.spares_off_chain else ""
+    print(f"SCAN TRACE PASS {args.top}: {len(chains)} chains, {sum(c['flops'] for c in chains)} flops{spares}")
 
     if args.json:
         with open(args.json, "w") as handle:

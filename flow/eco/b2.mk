@@ -110,7 +110,8 @@ $(filter-out %-spares b2-spare-carry,$(B2_TILE_CHECKS) $(B2_CLUSTER_CHECKS)):
 	$(B2_CHECKS_RUN) $(subst b2,b0,$@)
 
 # The spare check must fail on a tile whose first group lost its flop and whose second group's
-# inverter was moved into the channel between the first two weight banks.
+# inverter was moved into the channel between the first two weight banks, and the chain trace, which
+# lets spare flops stand off the chains, must fail on a spare flop that lost its prefix.
 B2_BAD = $(B2_BUILD)/bad_input
 b2-spares-bad-input:
 	rm -rf $(B2_BAD) && mkdir -p $(B2_BAD)
@@ -119,7 +120,10 @@ b2-spares-bad-input:
 	! $(SPARE_PLAN) check --level mxu_tile --def $(B2_BAD)/mxu_tile_b2.def > $(B2_BAD)/check.log
 	grep -q "^FAIL group_mix" $(B2_BAD)/check.log
 	grep -q "^FAIL keep_outs" $(B2_BAD)/check.log
-	@echo "b2-spares-bad-input: the spare check fails on the broken tile, as it must"
+	sed -e 's/ spare_g0_flop_0 / stray_g0_flop_0 /' $(B2_TILE_OUT)/mxu_tile_b2.v > $(B2_BAD)/mxu_tile_b2.v
+	! python3 scripts/scan_chains.py $(B2_BAD)/mxu_tile_b2.v --top mxu_tile > $(B2_BAD)/chains.log
+	grep -q "SCAN TRACE FAIL scan flop stray_g0_flop_0 is on no chain" $(B2_BAD)/chains.log
+	@echo "b2-spares-bad-input: the spare check fails on the broken tile, and the chain trace on a renamed spare flop, as they must"
 
 signoff-tile-b2:
 	$(call signoff_run,mxu_tile_b2)
