@@ -505,6 +505,10 @@ places and clock tree, and it holds the B0 tile unchanged, so it takes B0's
 place in an NPU floorplan and uses B0's constraints. It fixes two faults of
 A0 and B0 (see Revision B1 below).
 
+Revision B2 adds spare cells to the B0 tile and the B1 top and changes no
+function, pin, outline or clock tree, so it takes B1's place and uses B0's
+constraints too (see Revision B2 and the ECO plan below).
+
 How B0 differs
 --------------
 
@@ -539,10 +543,12 @@ The views
 ---------
 
 ``make handoff`` writes the views of every revision into
-``build/handoff/a0``, ``build/handoff/b0`` and ``build/handoff/b1``, with a
-folder for each level. It takes each revision's layout as the flow left it,
-and B0's and B1's must be built first (``make b0``, ``make b1``). B1's tile
-folder is a copy of B0's, since B1 keeps the B0 tile.
+``build/handoff/a0``, ``build/handoff/b0``, ``build/handoff/b1`` and
+``build/handoff/b2``, with a folder for each level. It takes each revision's
+layout as the flow left it, and B0's, B1's and B2's must be built first
+(``make b0``, ``make b1``, ``make b2``). B1's tile folder is a copy of B0's,
+since B1 keeps the B0 tile. B2's folders also hold each level's DEF, which
+places the spares.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +590,8 @@ containing it, so the tile's netlist of the same revision must be read with
 it, and the tile's SPEF once for each tile instance
 (``read_spef -path g_tile[0].u_tile`` and so on). The tile's LEF and Liberty
 are needed only to read the cluster hierarchically. A0 must never be mixed
-with B0 or B1, since a B0 or B1 cluster holds B0 tiles.
+with B0 or B1, since a B0 or B1 cluster holds B0 tiles, and a B2 cluster
+holds B2 tiles.
 
 Estimates
 ---------
@@ -666,4 +673,35 @@ top (Snowfall-MXU specification, Revision B1):
 B1's figures and verdicts, with the run that made each, are in the README and
 the run record "B1 ECO of the routed B0 top". Release 1.1 judged A0, B0 and
 B1 in one run (run record "Release 1.1"), with the same figures.
+
+Revision B2 and the ECO plan
+============================
+
+B2 is the ECO plan of the block. Each level holds spare cells in groups of 21
+with two tie cells, spread over its standard-cell area and denser beside the
+control logic (Snowfall-MXU specification, Late changes and spare cells):
+
+=========  ======  ======  =========  =============================
+Level      Groups  Spares  Tie cells  Largest distance to a spare
+=========  ======  ======  =========  =============================
+tile       24      504     48         68.7 um (flop)
+top        64      1,344   128        83.4 um (AOI21)
+=========  ======  ======  =========  =============================
+
+Every spare and tie cell is named ``spare_g<group>_<kind>_<n>`` or
+``spare_g<group>_tie_<n>``, stands FIXED, has every input tied low through
+its group's ``TIELOx1`` cells and every output open. A DEF does not keep
+``dont_touch``, so a tool that reads B2's views must set it on ``spare_*``
+and their tie nets (``spare_*_low_*``) before any repair, or the repair may
+size, buffer or remove them. The spare flops (``SDFHx1``) have their clock
+tied low and are on no scan chain, so B2's scan chains are B1's.
+
+A fix after the base layers are ordered changes metal and via layers only:
+it is synthesized onto the spare types, mapped onto placed spares and onto
+cells that the fix leaves unused, and routed with the clock wiring held as
+B2 has it. A fix that uses a spare flop connects it to a leaf net of its
+clock, which changes that net's load, and the NPU's timing of the cluster
+must then be repeated with the new views. B1's own patch (367 cells) would
+have fitted the top's spares within 50 um of each cell it needed. The
+release record gives B2's figures and verdicts.
 
