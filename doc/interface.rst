@@ -318,6 +318,11 @@ Requests that meet
      - the access is cut and may or may not have taken effect
    * - a START and the end of the running layer in one cycle
      - the START is taken, the layer ends, then the new one launches
+   * - a START and the end of the running layer in one cycle, with
+       another layer pending
+     - the START is refused, as in every cycle in which PENDING reads high;
+       the pending layer launches, and a START is taken from the cycle after
+       that launch
    * - an APB write of a staging register and a launch in one cycle
      - the launch copies the old value; the write lands in staging
    * - CLEAR and a new parity, framing, format or length error in one cycle

@@ -400,7 +400,10 @@ set 11 finds in slot 11 the new words of columns 0 and 1 in every tile and of
 column 2 in tiles 0 to 3. Its other 44 words are those of the last packet
 that wrote slot 11. A streamed layer with S = 257 and one output tile whose
 last set is cut the same way reads slot 0, which holds set 0 of the same
-packet where set 256 did not overwrite it.
+packet where set 256 did not overwrite it. With two output tiles the cut set
+is stream set 513, which only output tile 1 reads, from slot 1. Where the cut
+did not reach, slot 1 still holds stream set 257, output tile 1's own copy of
+set 0, while output tile 0 has read set 256 whole from slot 0.
 
 A cut set after the last set that its layer reads is an extra set that is
 never counted as landed. Its words are written like those of any extra set,
@@ -409,7 +412,11 @@ while the set is still arriving or landing. For example, a layer with S = 12
 and one output tile opens its fence soon after set 11 has landed. If the 13th
 set pauses after two beats until the fence has opened, and its third beat
 carries ``wgt_tlast``, WGT_LENGTH is set as well as WGT_FORMAT. The set began
-before the fence opened, so all three beats are written to slot 12.
+before the fence opened, so all three beats are written to slot 12. If the
+13th set's first beat comes only after the fence has opened, the router takes
+every beat of the set up to ``wgt_tlast`` and drops it. Slot 12 keeps the
+words it held, no count holds a word of the set, and WGT_LENGTH is set as well
+as WGT_FORMAT.
 
 A ``wgt_tlast`` in the dictionary part ends the packet there, with
 WGT_FORMAT set. Each dictionary beat that came has written its four entries
@@ -427,13 +434,17 @@ to 7 of every column in every tile, and entries 8 to 11 of column 0 in every
 tile and of column 1 in tiles 0 to 3. Its layer, with S = 12, reads slots 0
 to 11 as the packet before it left them.
 
+A ``wgt_tlast`` on the header ends the packet before any dictionary beat,
+even with DICT set. WGT_FORMAT is set, every entry keeps its value, and the
+layer is short of all of its sets, as after a cut in the dictionary part.
+
 The router counts each tile's landed words from zero again at every header,
 so a cut set leaves nothing behind in the count, and it never counts a
 dictionary word as a landed word. The parser also starts again at every
 header, so a DICT in the next packet writes its entries from beat 0 on. Later
-packets and their layers are not affected: each set is reported landed only
-once all of its words have been written, their results are exact, and they
-raise no error flag.
+packets and their layers, resident or streamed, are not affected: each set is
+reported landed only once all of its words have been written, their results
+are exact, and they raise no error flag.
 
 Throughput
 ==========

@@ -299,13 +299,16 @@ class WeightPacket:
     partial_set: np.ndarray | None
     beat_count: int
     landed_at: list
+    dropped_sets: int = 0
 
 
-def parse_packet(beats, count=None):
+def parse_packet(beats, count=None, fence=None):
     """Dictionaries and bank words of each stream set of the packet at the head of beats.
 
     Words land in stream order, one beat a step, and landed_at gives the beat
-    of the packet on which count reports each set landed in every tile.
+    of the packet on which count reports each set landed in every tile. fence
+    is the number of the packet's first beat taken after its layer's fence has
+    opened: a set that begins there or later is taken and dropped, cut or not.
     """
     count = count or LandingCount()
     dictionaries = None
@@ -315,6 +318,8 @@ def parse_packet(beats, count=None):
     current = None
     format_error = False
     landed_at = []
+    dropping = False
+    dropped = 0
 
     for number, (data, last) in enumerate(beats):
         if number == 0:
@@ -339,14 +344,19 @@ def parse_packet(beats, count=None):
             beat = (number - dictionary_end) % BEATS_PER_SET
             if beat == 0:
                 current = np.full((TILES, COLUMNS), -1, dtype=np.int64)
+                dropping = fence is not None and number >= fence
             pair = beat % PAIRS
             column = beat // PAIRS
-            current[2 * pair, column] = data & WORD_MASK
-            current[2 * pair + 1, column] = (data >> 32) & WORD_MASK
-            if count.land(2 * pair) | count.land(2 * pair + 1):
-                landed_at.append(number)
+            if not dropping:
+                current[2 * pair, column] = data & WORD_MASK
+                current[2 * pair + 1, column] = (data >> 32) & WORD_MASK
+                if count.land(2 * pair) | count.land(2 * pair + 1):
+                    landed_at.append(number)
             if beat == BEATS_PER_SET - 1:
-                sets.append(current)
+                if dropping:
+                    dropped += 1
+                else:
+                    sets.append(current)
                 current = None
 
         # A wgt_tlast ends the packet wherever it comes.
@@ -357,9 +367,10 @@ def parse_packet(beats, count=None):
                 dictionary_written=written,
                 sets=np.array(sets, dtype=np.int64).reshape(-1, TILES, COLUMNS),
                 format_error=format_error or cut_short,
-                partial_set=current,
+                partial_set=None if dropping else current,
                 beat_count=number + 1,
                 landed_at=landed_at,
+                dropped_sets=dropped + int(dropping and current is not None),
             )
 
     raise ValueError("packet ends without wgt_tlast")

@@ -143,6 +143,28 @@ def test_last_on_header():
     assert mxu.parse_packet([(0, True)]).format_error
 
 
+def test_last_on_header_with_dictionary():
+    old = random_dictionaries(14)
+    fresh = random_dictionaries(15)
+    following = random_words(4, 15)
+    beats = [(mxu.HEADER_DICT, True)] + mxu.build_packet(following, fresh)
+
+    # No entry is written, and the layer is short of every set.
+    count = mxu.LandingCount()
+    packet = mxu.parse_packet(beats, count)
+    assert packet.format_error
+    assert packet.beat_count == 1
+    assert len(packet.sets) == 0 and packet.partial_set is None
+    assert mxu.length_error(12, 2, 0)
+    assert np.array_equal(mxu.dictionary_image(packet, old), old)
+
+    # The next packet's DICT writes its entries from beat 0, and its sets land on their own last beats.
+    after = mxu.parse_packet(beats[1:], count)
+    assert not after.format_error
+    assert np.array_equal(mxu.dictionary_image(after, old), fresh)
+    assert after.landed_at == [128 + 32 * number + 32 for number in range(4)]
+
+
 def test_missing_last():
     beats = [(data, False) for data, _ in mxu.build_packet(random_words(2, 13))]
     with pytest.raises(ValueError):
@@ -383,6 +405,23 @@ def test_cut_set_of_a_streamed_layer():
     assert np.array_equal(found[0, 256], cut_words(words[256], words[0], cut))
 
 
+@pytest.mark.parametrize("cut", [1, 4, 30])
+def test_cut_set_of_a_streamed_layer_with_two_tiles(cut):
+    sets = 257
+    words = random_words(sets, 35)
+    packet = mxu.parse_packet(cut_packet(words, cut, tiles=2))
+    assert len(packet.sets) == 2 * sets - 1
+    assert mxu.length_error(sets, 2, len(packet.sets))
+
+    # Stream set 513 goes to slot 1, which output tile 1 alone reads. Where the cut did not reach it
+    # still holds stream set 257, output tile 1's set 0. Output tile 0 read set 256 whole from slot 0.
+    found = mxu.words_read(sets, 2, packet)
+    assert np.array_equal(found[0], words)
+    assert np.array_equal(found[1, :256], words[:256])
+    assert np.array_equal(found[1, 256], cut_words(words[256], words[0], cut))
+    assert mxu.stream_slot(mxu.stream_set_of(sets, 1, 256)) == 1
+
+
 @pytest.mark.parametrize("cut", [3, 30])
 def test_extra_cut_set(cut):
     earlier = random_words(16, 38)
@@ -469,6 +508,32 @@ def test_packet_after_an_extra_cut_set(cut):
     assert (mxu.parse_packet(beats[packet.beat_count:], carried).landed_at != on_time) == (cut >= 4)
 
 
+@pytest.mark.parametrize("cut", [1, 3, 30])
+@pytest.mark.parametrize("count_type", [mxu.LandingCount, CarriedCount])
+def test_extra_cut_set_after_the_fence(cut, count_type):
+    # The 13th set's first beat comes after the fence has opened, so its beats are taken and dropped.
+    # Slot 12 keeps the earlier packet's words, and no count holds a word of the set.
+    earlier = random_words(16, 43)
+    words = random_words(13, 44)
+    following = random_words(16, 45)
+    beats = cut_packet(words, cut) + mxu.build_packet(following, random_dictionaries(45))
+    banks = mxu.bank_image(mxu.parse_packet(mxu.build_packet(earlier)))
+
+    count = count_type()
+    packet = mxu.parse_packet(beats, count, fence=1 + 12 * 32)
+    assert packet.format_error
+    assert len(packet.sets) == 12
+    assert packet.partial_set is None and packet.dropped_sets == 1
+    assert np.array_equal(mxu.bank_image(packet, banks)[:, :, 12:16], banks[:, :, 12:16])
+    assert mxu.parse_packet(beats[packet.beat_count:], count).landed_at == [128 + 32 * number + 32
+                                                                          for number in range(16)]
+
+    # A fence inside the set drops nothing, since the set had begun.
+    begun = mxu.parse_packet(beats, fence=1 + 12 * 32 + 1)
+    assert begun.dropped_sets == 0
+    assert np.array_equal(mxu.bank_image(begun, banks)[:, :, 12], cut_words(words[12], earlier[12], cut))
+
+
 # Dictionary cut short by wgt_tlast
 
 def cut_dictionary_packet(words, dictionaries, cut):
@@ -546,3 +611,22 @@ def test_packets_after_a_cut_dictionary(cut, count_type):
     assert last.landed_at == [32 * number + 32 for number in range(16)]
     assert np.array_equal(mxu.dictionary_image(last, fresh), fresh)
     assert np.array_equal(mxu.dictionary_image(last, mixed), np.where(reached_entries(cut), new, old))
+
+
+@pytest.mark.parametrize("cut", [1, 70, 128])
+@pytest.mark.parametrize("count_type", [mxu.LandingCount, CarriedCount])
+def test_streamed_packet_after_a_cut_dictionary(cut, count_type):
+    sets = 257
+    streamed = random_words(sets, 59)
+    fresh = random_dictionaries(60)
+    beats = (cut_dictionary_packet(random_words(12, 61), random_dictionaries(62), cut)
+             + mxu.build_packet(streamed, fresh))
+
+    # Every stream set of the streamed packet lands on its own last beat and is read as sent.
+    count = count_type()
+    packet = mxu.parse_packet(beats, count)
+    after = mxu.parse_packet(beats[packet.beat_count:], count)
+    assert not after.format_error
+    assert after.landed_at == [128 + 32 * number + 32 for number in range(sets)]
+    assert np.array_equal(mxu.words_read(sets, 1, after)[0], streamed)
+    assert np.array_equal(mxu.dictionary_image(after, mxu.dictionary_image(packet)), fresh)
