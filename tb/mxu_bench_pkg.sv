@@ -375,6 +375,10 @@ package mxu_bench_pkg;
     int packet_sets;
     int cut_beats;
     int dictionary_cut;
+    bit header_cut;
+    // Output tiles whose copy of a set differs from bank_word, by copy_key: whole copies of 64 words
+    bit [31:0] copy_word[int];
+    bit copy_differs[int];
 
     function new(int id, int positions, int sets, int tiles);
       this.id = id;
@@ -391,6 +395,7 @@ package mxu_bench_pkg;
       packet_sets = -1;
       cut_beats = 0;
       dictionary_cut = 0;
+      header_cut = 0;
       bank_word = new[sets * CHANNELS];
       vector = new[tiles * sets * positions];
       weight = new[sets * ROWS * CHANNELS];
@@ -423,8 +428,8 @@ package mxu_bench_pkg;
     endfunction
 
     // The packet's last set ends after its first beats. The slot keeps source's words of source_set where
-    // no beat came (specification, Sets cut short), so the layer's sums are taken over those. A streamed
-    // layer must have one output tile here, because each output tile's copy of the set is sent whole.
+    // no beat came (specification, Sets cut short), so the layer's sums are taken over those. A resident
+    // layer reads the slot in every output tile.
     function void cut_short(int beats, layer_spec source, int source_set);
       int set;
       set = sets - 1;
@@ -433,6 +438,35 @@ package mxu_bench_pkg;
         for (int half = 0; half < 2; half++)
           bank_word[set * CHANNELS + set_word(beat, half)] =
             source.bank_word[source_set * CHANNELS + set_word(beat, half)];
+    endfunction
+
+    // A streamed layer's last stream set ends after its first beats. Only the last output tile reads it,
+    // from the slot that stream set g - 256 of the same packet left, so that tile gets a copy of its own.
+    function void cut_stream(int beats);
+      int last;
+      int earlier;
+      int key;
+      last = stream_sets() - 1;
+      earlier = last - BANK_DEPTH;
+      cut_beats = beats;
+      for (int beat = 0; beat < SET_BEATS; beat++)
+        for (int half = 0; half < 2; half++) begin
+          key = copy_key(tiles - 1, sets - 1, set_word(beat, half));
+          copy_word[key] = beat < beats ? tile_word(tiles - 1, sets - 1, set_word(beat, half))
+                                        : tile_word(earlier / sets, earlier % sets, set_word(beat, half));
+        end
+      copy_differs[(tiles - 1) * sets + sets - 1] = 1'b1;
+    endfunction
+
+    function int copy_key(int tile, int set, int channel);
+      return (tile * sets + set) * CHANNELS + channel;
+    endfunction
+
+    // Word of channel's bank in output tile tile's copy of a set
+    function bit [31:0] tile_word(int tile, int set, int channel);
+      if (copy_word.exists(copy_key(tile, set, channel)))
+        return copy_word[copy_key(tile, set, channel)];
+      return bank_word[set * CHANNELS + channel];
     endfunction
 
     // The packet ends after its first dictionary beats and carries no set. The entries that no beat
@@ -446,6 +480,12 @@ package mxu_bench_pkg;
             dictionary[dictionary_entry(beat, half, i)] = source.dictionary[dictionary_entry(beat, half, i)];
       for (int i = 0; i < sets * CHANNELS; i++)
         bank_word[i] = source.bank_word[i];
+    endfunction
+
+    // wgt_tlast on the header, with DICT set: no entry and no set is written
+    function void cut_header(layer_spec source);
+      cut_dictionary(0, source);
+      header_cut = 1'b1;
     endfunction
 
     function void copy_dictionary(layer_spec previous);
@@ -505,8 +545,12 @@ package mxu_bench_pkg;
     endfunction
 
     function int decode(int set, int row, int channel);
+      return decode_word(bank_word[set * CHANNELS + channel], row, channel);
+    endfunction
+
+    function int decode_word(bit [31:0] word, int row, int channel);
       bit [7:0] code;
-      code = bank_word[set * CHANNELS + channel][8*row +: 8];
+      code = word[8*row +: 8];
       if (^code == 1'b0)
         return 0;
       case (code[1:0])
@@ -521,6 +565,8 @@ package mxu_bench_pkg;
     function void compute_sums();
       longint total;
       int activation[ROWS];
+      int copy_weight[ROWS * CHANNELS];
+      bit copied;
       parity_flags = '0;
       for (int set = 0; set < sets; set++)
         for (int row = 0; row < ROWS; row++)
@@ -532,17 +578,27 @@ package mxu_bench_pkg;
       foreach (sum[i])
         sum[i] = 0;
       for (int tile = 0; tile < tiles; tile++)
-        for (int set = 0; set < sets; set++)
+        for (int set = 0; set < sets; set++) begin
+          copied = copy_differs.exists(tile * sets + set);
+          if (copied)
+            for (int row = 0; row < ROWS; row++)
+              for (int channel = 0; channel < CHANNELS; channel++) begin
+                copy_weight[row * CHANNELS + channel] = decode_word(tile_word(tile, set, channel), row, channel);
+                if (^tile_word(tile, set, channel)[8*row +: 8] == 1'b0)
+                  parity_flags[channel] = 1'b1;
+              end
           for (int position = 0; position < positions; position++) begin
             for (int row = 0; row < ROWS; row++)
               activation[row] = signed_byte(vector[vector_index(tile, set, position)][8*row +: 8]);
             for (int channel = 0; channel < CHANNELS; channel++) begin
               total = 0;
               for (int row = 0; row < ROWS; row++)
-                total += longint'(activation[row] * weight[(set * ROWS + row) * CHANNELS + channel]);
+                total += longint'(activation[row] * (copied ? copy_weight[row * CHANNELS + channel]
+                                                            : weight[(set * ROWS + row) * CHANNELS + channel]));
               sum[(tile * positions + position) * CHANNELS + channel] += total;
             end
           end
+        end
     endfunction
 
     // Pick a shift that keeps the median channel inside INT8, with some spread
@@ -587,11 +643,14 @@ package mxu_bench_pkg;
              + 4 * (beat / (4 * COLUMNS)) + i;
     endfunction
 
-    // Stream beat b of stream set g, low word tile 2j and high word tile 2j+1
+    // Stream beat b of stream set g, low word tile 2j and high word tile 2j+1, from the copy of the
+    // output tile that reads it
     function bit [63:0] set_beat(int stream_set, int beat);
+      int tile;
       int set;
+      tile = stream_set / sets;
       set = stream_set % sets;
-      return {bank_word[set * CHANNELS + set_word(beat, 1)], bank_word[set * CHANNELS + set_word(beat, 0)]};
+      return {tile_word(tile, set, set_word(beat, 1)), tile_word(tile, set, set_word(beat, 0))};
     endfunction
 
     function bit [63:0] dictionary_beat(int beat);
@@ -608,9 +667,11 @@ package mxu_bench_pkg;
       weight_entry_t entry;
       int set_beats;
       entry.data = {55'h0, reserved_header_bit, 7'h0, send_dictionary};
-      entry.last = 1'b0;
+      entry.last = header_cut;
       entry.gap = 0;
       beats.push_back(entry);
+      if (header_cut)
+        return beats;
       if (send_dictionary)
         for (int b = 0; b < (dictionary_cut > 0 ? dictionary_cut : DICTIONARY_BEATS); b++) begin
           entry.data = dictionary_beat(b);

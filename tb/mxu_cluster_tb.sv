@@ -694,7 +694,7 @@ module mxu_cluster_tb;
     foreach (beats[i])
       wgt_queue.push_back(beats[i]);
     registers.settled = 1'b0;
-    if (layer.reserved_header_bit || layer.cut_beats > 0 || layer.dictionary_cut > 0)
+    if (layer.reserved_header_bit || layer.cut_beats > 0 || layer.dictionary_cut > 0 || layer.header_cut)
       registers.wgt_format = 1'b1;
   endfunction
 
@@ -1277,8 +1277,9 @@ module mxu_cluster_tb;
   endtask
 
   // Where wgt_tlast cuts the packet: in the layer's last set, in a 13th set that the layer never reads,
-  // in such a set held back until the fence has opened, or in the dictionary part
-  typedef enum {CUT_LAST_SET, CUT_EXTRA_SET, CUT_LATE_SET, CUT_DICTIONARY} cut_place_t;
+  // in such a set held back after its first beats until the fence has opened, in such a set held back
+  // before its first beat, in the dictionary part, or on a header with DICT
+  typedef enum {CUT_LAST_SET, CUT_EXTRA_SET, CUT_LATE_SET, CUT_DROPPED_SET, CUT_DICTIONARY, CUT_HEADER} cut_place_t;
 
   // The late extra set pauses after this many beats, for far longer than its layer needs to open the fence
   localparam int LATE_BEATS = 2;
@@ -1352,6 +1353,13 @@ module mxu_cluster_tb;
 
     // Dictionary words never reach the landed-word count
     cut_case(70, 1'b0, CUT_DICTIONARY);
+
+    // Cuts that leave no word behind, a streamed layer whose output tiles read different copies of its
+    // last set, and a streamed packet after a cut dictionary
+    cut_case(0, 1'b0, CUT_HEADER);
+    cut_case(30, 1'b0, CUT_DROPPED_SET);
+    cut_case(2, 2);
+    cut_case(70, 1'b0, CUT_DICTIONARY, 1'b1);
     settle_and_check();
   endtask
 
@@ -1373,14 +1381,18 @@ module mxu_cluster_tb;
   endfunction
 
   // A packet cut short by wgt_tlast between whole packets (specification, Sets cut short). A cut last
-  // set is read as the leading layer left its slot, or as its own set 0 left it when streamed. An extra
-  // cut set lands long before the layer's fence opens, because output tile 1 still runs after it, so
-  // WGT_LENGTH stays clear. The late one belongs to a layer of one output tile, which opens its fence
-  // soon after set 11 lands, while the cut set waits after its first beats. A cut dictionary leaves the
-  // leading layer's entries where no beat came, and the layer reads the leading layer's slots. The
-  // following packet comes slowly, so its layer waits on each landing, and a set reported landed before
-  // all of its words are written shows in the following layer's results.
-  task automatic cut_case(int cut, bit streamed, cut_place_t place = CUT_LAST_SET);
+  // set is read as the leading layer left its slot, or as its own stream set g - 256 left it when streamed,
+  // in the last output tile only. An extra cut set lands long before the layer's fence opens, because
+  // output tile 1 still runs after it, so WGT_LENGTH stays clear. The late one belongs to a layer of one
+  // output tile, which opens its fence soon after set 11 lands, while the cut set waits after its first
+  // beats. The dropped one waits before its first beat, so it begins after the fence and is dropped. A
+  // cut dictionary or header leaves the leading layer's entries where no beat came, and the layer reads
+  // the leading layer's slots. The following packet comes slowly, so its layer waits on each landing, and
+  // a set reported landed before all of its words are written shows in the following layer's results.
+  // After a dropped set the following packet stops after 12 sets, so its layer reads slots 12 to 15 as
+  // the leading layer left them.
+  task automatic cut_case(int cut, int streamed_tiles, cut_place_t place = CUT_LAST_SET,
+                          bit streamed_following = 1'b0);
     bit stage_scales;
     bit extra;
     layer_spec leading;
@@ -1388,38 +1400,54 @@ module mxu_cluster_tb;
     layer_spec following;
     bit [31:0] status;
     apb_result_t result;
-    note($sformatf("%s packet cut after %0d beats (%s)", streamed ? "streamed" : "resident", cut, place.name()));
+    note($sformatf("%s packet cut after %0d beats (%s)%s",
+                   streamed_tiles > 0 ? $sformatf("streamed %0d-tile", streamed_tiles) : "resident", cut,
+                   place.name(), streamed_following ? ", streamed layer after it" : ""));
     stage_scales = cut_scales == null;
-    extra = place == CUT_EXTRA_SET || place == CUT_LATE_SET;
+    extra = place == CUT_EXTRA_SET || place == CUT_LATE_SET || place == CUT_DROPPED_SET;
     leading = cut_case_layer(8, 16, 1);
     finish_layer(leading);
     if (stage_scales)
       cut_scales = leading;
-    if (streamed) begin
-      cut_layer = cut_case_layer(2, 257, 1);
-      cut_layer.cut_short(cut, cut_layer, 0);
+    if (streamed_tiles > 0) begin
+      cut_layer = cut_case_layer(2, 257, streamed_tiles);
+      cut_layer.cut_stream(cut);
     end else if (extra) begin
-      cut_layer = cut_case_layer(8, 12, place == CUT_LATE_SET ? 1 : 2);
+      cut_layer = cut_case_layer(8, 12, place == CUT_EXTRA_SET ? 2 : 1);
       cut_layer.packet_sets = 13;
       cut_layer.cut_beats = cut;
     end else if (place == CUT_DICTIONARY) begin
       cut_layer = cut_case_layer(8, 12, 2);
       cut_layer.cut_dictionary(cut, leading);
+    end else if (place == CUT_HEADER) begin
+      cut_layer = cut_case_layer(8, 12, 2);
+      cut_layer.cut_header(leading);
     end else begin
       cut_layer = cut_case_layer(8, 12, 2);
       cut_layer.cut_short(cut, leading, 11);
     end
     finish_layer(cut_layer);
     // ReLU would hide a wrong negative sum at 0
-    following = cut_case_layer(4, 16, 2);
+    following = streamed_following ? cut_case_layer(2, 257, 1) : cut_case_layer(4, 16, 2);
     following.relu = 1'b0;
+    if (place == CUT_DROPPED_SET) begin
+      following.packet_sets = 12;
+      for (int i = 12 * CHANNELS; i < 16 * CHANNELS; i++)
+        following.bank_word[i] = leading.bank_word[i];
+    end
     finish_layer(following);
 
     send_weights(leading, 10, 3);
-    send_weights(cut_layer, streamed ? 0 : 10, 3);
+    send_weights(cut_layer, streamed_tiles > 0 ? 0 : 10, 3);
     if (place == CUT_LATE_SET)
       wgt_queue[wgt_queue.size() - cut + LATE_BEATS].gap = LATE_PAUSE;
-    send_weights(following, 100, 10);
+    if (place == CUT_DROPPED_SET)
+      wgt_queue[wgt_queue.size() - cut].gap = LATE_PAUSE;
+    // A streamed layer waits on every landing anyway, because a set takes 32 beats
+    if (streamed_following)
+      send_weights(following);
+    else
+      send_weights(following, 100, 10);
     send_vectors(leading, 10, 3);
     send_vectors(cut_layer, 10, 3);
     send_vectors(following, 10, 3);
@@ -1435,9 +1463,12 @@ module mxu_cluster_tb;
     check_weight_flags(cut_layer, status, 1'b1, place != CUT_EXTRA_SET);
     reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
     start_layer(following);
+    registers.wgt_length = place == CUT_DROPPED_SET;
     wait_layer_out(following);
     read_status(status);
-    check_weight_flags(following, status, 1'b0, 1'b0);
+    check_weight_flags(following, status, 1'b0, place == CUT_DROPPED_SET);
+    if (place == CUT_DROPPED_SET)
+      reg_write(ADDRESS_CTRL, CTRL_CLEAR, 4'h1, result);
   endtask
 
   // Register access rules on a quiet cluster
@@ -2353,6 +2384,8 @@ module mxu_cluster_tb;
     case (test_name)
       "workload": budget_cycles = 60000;
       "streamed": budget_cycles = 300000;
+      // B1's packet run adds the cuts that release 1.0 fails, about 190,000 cycles, so twice that
+      "packet": budget_cycles = 400000;
       "wrap": budget_cycles = 8000000;
       default: budget_cycles = 150000;
     endcase

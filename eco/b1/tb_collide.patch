@@ -1,6 +1,6 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1460,7 +1460,7 @@
+@@ -1635,7 +1635,7 @@
    // ---------------------------------------------------------------------
    // Same-cycle collisions
  
@@ -9,7 +9,7 @@
  
    weight_entry_t held_weights[$];
    vector_entry_t held_vectors[$];
-@@ -1654,6 +1654,24 @@
+@@ -1829,6 +1829,24 @@
              held_weights = first.weight_beats(rng, 0, 0);
              held_watch = HELD_WEIGHTS;
            end
@@ -34,7 +34,7 @@
            default: begin
              flag = STATUS_ACT_FRAMING;
              flag_name = "ACT_FRAMING";
-@@ -1734,6 +1752,7 @@
+@@ -1909,6 +1927,7 @@
      collide_sweep(COLLIDE_REQUANT, "REQUANT write against a launch", 0, 5, 11);
      collide_sweep(COLLIDE_FORMAT, "CLEAR against WGT_FORMAT", 0, 6, 12);
      collide_sweep(COLLIDE_FRAMING, "CLEAR against ACT_FRAMING", 0, 6, 12);

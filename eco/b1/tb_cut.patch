@@ -1,15 +1,16 @@
 --- a/tb/mxu_cluster_tb.sv
 +++ b/tb/mxu_cluster_tb.sv
-@@ -1352,6 +1352,104 @@
- 
-     // Dictionary words never reach the landed-word count
-     cut_case(70, 1'b0, CUT_DICTIONARY);
+@@ -1360,6 +1360,119 @@
+     cut_case(30, 1'b0, CUT_DROPPED_SET);
+     cut_case(2, 2);
+     cut_case(70, 1'b0, CUT_DICTIONARY, 1'b1);
 +
 +    // Cuts of four beats or more, which release 1.0 carried into the next packet's count
 +    cut_case(4, 1'b0);
 +    cut_case(9, 1'b0);
 +    cut_case(30, 1'b0);
 +    cut_case(30, 1'b1);
++    cut_case(30, 2);
 +    cut_case(30, 1'b0, CUT_EXTRA_SET);
 +    cut_case(30, 1'b0, CUT_LATE_SET);
 +    cut_series(24);
@@ -74,13 +75,18 @@
 +    settle_and_check();
 +  endtask
 +
-+  // One cut case on its own, in the last set unless +extra, +late or +dictionary places it elsewhere
++  // One cut case on its own, in the last set unless +extra, +late, +dropped, +dictionary or +header
++  // places it elsewhere. +streamed gives the output tiles of a streamed cut layer, and +following=1
++  // makes the following layer streamed.
 +  task automatic test_cut();
 +    int cut;
 +    int streamed;
 +    int extra;
 +    int late;
++    int dropped;
 +    int dictionary;
++    int header;
++    int following;
 +    cut_place_t place;
 +    if (!$value$plusargs("cut=%d", cut))
 +      cut = 30;
@@ -90,10 +96,19 @@
 +      extra = 0;
 +    if (!$value$plusargs("late=%d", late))
 +      late = 0;
++    if (!$value$plusargs("dropped=%d", dropped))
++      dropped = 0;
 +    if (!$value$plusargs("dictionary=%d", dictionary))
 +      dictionary = 0;
-+    place = dictionary != 0 ? CUT_DICTIONARY : late != 0 ? CUT_LATE_SET : extra != 0 ? CUT_EXTRA_SET : CUT_LAST_SET;
-+    if (place == CUT_DICTIONARY && (cut < 1 || cut > DICTIONARY_BEATS))
++    if (!$value$plusargs("header=%d", header))
++      header = 0;
++    if (!$value$plusargs("following=%d", following))
++      following = 0;
++    place = header != 0 ? CUT_HEADER : dictionary != 0 ? CUT_DICTIONARY : dropped != 0 ? CUT_DROPPED_SET
++          : late != 0 ? CUT_LATE_SET : extra != 0 ? CUT_EXTRA_SET : CUT_LAST_SET;
++    if (place == CUT_HEADER)
++      cut = 0;
++    else if (place == CUT_DICTIONARY && (cut < 1 || cut > DICTIONARY_BEATS))
 +      fail($sformatf("+cut=%0d is outside 1 to %0d", cut, DICTIONARY_BEATS));
 +    else if (place != CUT_DICTIONARY && (cut <= (place == CUT_LATE_SET ? LATE_BEATS : 0) || cut >= SET_BEATS))
 +      fail($sformatf("+cut=%0d is outside %0d to %0d", cut, place == CUT_LATE_SET ? LATE_BEATS + 1 : 1,
@@ -101,11 +116,11 @@
 +    ready_mode = READY_RANDOM;
 +    ready_percent = 85;
 +    initial_reset();
-+    cut_case(cut, streamed != 0, place);
++    cut_case(cut, streamed, place, following != 0);
      settle_and_check();
    endtask
  
-@@ -2374,6 +2472,8 @@
+@@ -2485,6 +2598,8 @@
        "parity": test_parity();
        "stall": test_stall();
        "packet": test_packet();
