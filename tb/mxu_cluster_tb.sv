@@ -1635,11 +1635,16 @@ module mxu_cluster_tb;
   // ---------------------------------------------------------------------
   // Same-cycle collisions
 
-  typedef enum {COLLIDE_START, COLLIDE_SCALE, COLLIDE_REQUANT, COLLIDE_FORMAT, COLLIDE_FRAMING} collide_t;
+  typedef enum {COLLIDE_START, COLLIDE_PENDING, COLLIDE_SCALE, COLLIDE_REQUANT, COLLIDE_SHAPE, COLLIDE_TILES,
+                COLLIDE_FORMAT, COLLIDE_FRAMING, COLLIDE_LENGTH} collide_t;
 
   weight_entry_t held_weights[$];
   vector_entry_t held_vectors[$];
   layer_spec collide_base;
+  // Set 1 of the short packets' layers, read from its slot as this layer left it
+  layer_spec collide_slots;
+  // STATUS of each delay's calibration read, by delay
+  bit [31:0] calibration_status[int];
 
   function automatic void release_held();
     case (held_watch)
@@ -1651,10 +1656,10 @@ module mxu_cluster_tb;
   endfunction
 
   // One-vector layers that share the first one's dictionary and staging values, so only the swept
-  // register is ever written between them
-  function automatic layer_spec collide_layer();
+  // register is ever written between them. A SHAPE or TILES sweep and the short packets need more.
+  function automatic layer_spec collide_layer(int positions = 1, int sets = 1, int tiles = 1);
     layer_spec layer;
-    layer = make_layer(1, 1, 1, PROFILE_NORMAL, collide_base);
+    layer = make_layer(positions, sets, tiles, PROFILE_NORMAL, collide_base);
     layer.scale = collide_base.scale;
     layer.shift = collide_base.shift;
     layer.relu = collide_base.relu;
@@ -1730,34 +1735,70 @@ module mxu_cluster_tb;
     return -1;
   endfunction
 
+  // The layer's packet goes in but for its last beat, which is held, and the layer is started. Its
+  // preload waits for that set, and the packet's other beats land well inside the 40 cycles.
+  task automatic hold_last_weight_beat(layer_spec layer);
+    held_weights = layer.weight_beats(rng, 0, 0);
+    while (held_weights.size() > 1)
+      wgt_queue.push_back(held_weights.pop_front());
+    send_vectors(layer);
+    start_layer(layer);
+    wait_weights_sent();
+    repeat (40)
+      @(posedge core_clk);
+    held_watch = HELD_WEIGHTS;
+  endtask
+
   // One attempt. With calibrate set the access is a STATUS read, and earlier tells whether the event
   // had taken effect ahead of the read's cycle. Otherwise it is the access under test, and order says
-  // where the event fell against it: -1 earlier, 0 in the same cycle, 1 later.
+  // where the event fell against it: -1 earlier, 0 in the same cycle, 1 later. A START is taken
+  // exactly when the calibration read of its delay found PENDING low.
   task automatic collide_attempt(collide_t kind, int lead, int delay, bit calibrate, int order,
                                  output bit earlier, output longint offset, output string outcome);
     layer_spec first;
+    layer_spec waiting;
     layer_spec second;
     apb_result_t result;
     bit [31:0] status;
     bit [11:0] address;
     bit [31:0] value;
     bit [15:0] new_scale[CHANNELS];
+    bit [15:0] done_before;
+    bit starting;
+    bit expect_taken;
     int channel;
     int flag;
     string flag_name;
     earlier = 1'b0;
     outcome = "";
     case (kind)
-      COLLIDE_START, COLLIDE_SCALE, COLLIDE_REQUANT: begin
+      COLLIDE_START, COLLIDE_PENDING, COLLIDE_SCALE, COLLIDE_REQUANT, COLLIDE_SHAPE, COLLIDE_TILES: begin
+        starting = kind == COLLIDE_START || kind == COLLIDE_PENDING;
+        expect_taken = kind == COLLIDE_START
+                       || (calibration_status.exists(delay) && !calibration_status[delay][STATUS_PENDING]);
         first = collide_layer();
         send_weights(first);
         send_vectors(first);
         hold_layer = first.id;
         ready_mode = READY_HOLD;
+        done_before = registers.layers_done;
         start_layer(first);
+        if (kind == COLLIDE_PENDING) begin
+          wait_not_pending();
+          waiting = collide_layer();
+          send_weights(waiting);
+          send_vectors(waiting);
+          start_layer(waiting);
+        end
         address = ADDRESS_CTRL;
         value = CTRL_START;
-        second = collide_layer();
+        // The launch reads two positions or two output tiles only once the write is ahead of it
+        if (kind == COLLIDE_SHAPE && !calibrate && order > 0)
+          second = collide_layer(2, 1, 1);
+        else if (kind == COLLIDE_TILES && !calibrate && order > 0)
+          second = collide_layer(1, 1, 2);
+        else
+          second = collide_layer();
         if (kind == COLLIDE_SCALE) begin
           new_scale = collide_base.scale;
           channel = -1;
@@ -1778,29 +1819,42 @@ module mxu_cluster_tb;
           value = second.requant_value();
           if (calibrate || order <= 0)
             second.shift = collide_base.shift;
+        end else if (kind == COLLIDE_SHAPE || kind == COLLIDE_TILES) begin
+          address = kind == COLLIDE_SHAPE ? ADDRESS_SHAPE : ADDRESS_TILES;
+          value = 32'h1;
         end
-        if (kind != COLLIDE_START || !calibrate) begin
+        if (!starting || (!calibrate && expect_taken)) begin
           send_weights(second);
           send_vectors(second);
         end
-        if (kind != COLLIDE_START)
+        if (!starting)
           start_layer(second);
-        else if (!calibrate)
+        else if (!calibrate && expect_taken)
           expect_layer(second);
         wait_held_beat();
         held_watch = HELD_OUTPUT;
         collide_access(!calibrate, calibrate ? ADDRESS_STATUS : address, value, lead, delay, result, offset);
-        earlier = calibrate && !result.data[kind == COLLIDE_START ? STATUS_BUSY : STATUS_PENDING];
+        if (kind == COLLIDE_PENDING)
+          earlier = calibrate && (!result.data[STATUS_BUSY] || result.data[31:16] != done_before);
+        else
+          earlier = calibrate && !result.data[kind == COLLIDE_START ? STATUS_BUSY : STATUS_PENDING];
         if (calibrate) begin
+          calibration_status[delay] = result.data;
           outcome = $sformatf("STATUS %08h", result.data);
-        end else if (kind == COLLIDE_START) begin
+        end else if (starting) begin
           outcome = result.error ? "START refused" : "START taken";
-          if (result.error) begin
-            fail($sformatf("START at offset %0d from layer %0d's end refused", offset, first.id));
+          if (result.error == expect_taken)
+            fail($sformatf("START at offset %0d from layer %0d's end %s, with PENDING %s in calibration", offset,
+                           first.id, result.error ? "refused" : "taken", expect_taken ? "low" : "high"));
+          if (result.error && expect_taken) begin
             repeat (second.output_beats().size())
               void'(expected.pop_back());
             vectors_owed -= second.vector_count();
             registers.layers_done--;
+          end else if (!result.error && !expect_taken) begin
+            send_weights(second);
+            send_vectors(second);
+            expect_layer(second);
           end
         end else begin
           outcome = order > 0 ? "new value used" : "old value used";
@@ -1811,15 +1865,20 @@ module mxu_cluster_tb;
         end
         wait_outputs();
         registers.pending = 1'b0;
-        if (!calibrate && kind != COLLIDE_START) begin
+        if (!calibrate && !starting) begin
           // The write lands in staging whichever layer it reached
           read_check(address);
-          write_check(address, kind == COLLIDE_SCALE ? 32'(collide_base.scale[channel]) : collide_base.requant_value());
+          case (kind)
+            COLLIDE_SCALE: write_check(address, 32'(collide_base.scale[channel]));
+            COLLIDE_REQUANT: write_check(address, collide_base.requant_value());
+            COLLIDE_SHAPE: write_check(address, collide_base.shape_value());
+            default: write_check(address, 32'(collide_base.tiles - 1));
+          endcase
         end
       end
 
       default: begin
-        first = collide_layer();
+        first = kind == COLLIDE_LENGTH ? collide_layer(1, 2, 1) : collide_layer();
         case (kind)
           COLLIDE_FORMAT: begin
             flag = STATUS_WGT_FORMAT;
@@ -1828,6 +1887,17 @@ module mxu_cluster_tb;
             wait_input_ready(1'b1);
             held_weights = first.weight_beats(rng, 0, 0);
             held_watch = HELD_WEIGHTS;
+          end
+          COLLIDE_LENGTH: begin
+            // A one-set packet for two sets: the layer finds the packet short once set 0 has landed, so
+            // holding the packet's last beat times the error. Set 1 is read as collide_slots left it.
+            flag = STATUS_WGT_LENGTH;
+            flag_name = "WGT_LENGTH";
+            for (int n = 0; n < CHANNELS; n++)
+              first.bank_word[CHANNELS + n] = collide_slots.bank_word[CHANNELS + n];
+            first.packet_sets = 1;
+            first.compute_sums();
+            hold_last_weight_beat(first);
           end
           default: begin
             flag = STATUS_ACT_FRAMING;
@@ -1905,10 +1975,18 @@ module mxu_cluster_tb;
     finish_layer(collide_base);
     launch_and_wait(collide_base);
     collide_sweep(COLLIDE_START, "START against a layer's end", 0, 7, 13);
+    collide_sweep(COLLIDE_PENDING, "START against a layer's end with one pending", 0, 5, 13);
     collide_sweep(COLLIDE_SCALE, "SCALE write against a launch", 0, 5, 11);
     collide_sweep(COLLIDE_REQUANT, "REQUANT write against a launch", 0, 5, 11);
+    collide_sweep(COLLIDE_SHAPE, "SHAPE write against a launch", 0, 5, 11);
+    collide_sweep(COLLIDE_TILES, "TILES write against a launch", 0, 5, 11);
     collide_sweep(COLLIDE_FORMAT, "CLEAR against WGT_FORMAT", 0, 6, 12);
     collide_sweep(COLLIDE_FRAMING, "CLEAR against ACT_FRAMING", 0, 6, 12);
+
+    // The short packets' layers have two sets, staged here, and read set 1 as this layer leaves it
+    collide_slots = collide_layer(1, 2, 1);
+    launch_and_wait(collide_slots);
+    collide_sweep(COLLIDE_LENGTH, "CLEAR against WGT_LENGTH", 4, 17, 23);
     settle_and_check();
   endtask
 
