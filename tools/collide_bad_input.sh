@@ -10,7 +10,11 @@ mutants=(
   "clear_wins@CLEAR against@s/<= \([a-z_]*\)_error || (\1 \&\& !clear_write)/<= (\1_error || \1) \&\& !clear_write/"
   "requant_through@REQUANT write@s/cfg_shift        <= staging_shift;/cfg_shift        <= (write_enable \&\& bus_address == ADDRESS_REQUANT) ? bus_write_data[4:0] : staging_shift;/"
   "scale_through@SCALE write@s/^      cfg_scale <= staging_scale;/      for (int n = 0; n < CHANNELS; n++) cfg_scale[16*n +: 16] <= (write_enable \&\& scale_selected \&\& scale_index == 6'(n)) ? bus_write_data[15:0] : staging_scale[16*n +: 16];/"
-  "start_lost@START against@s/|| start_write;/|| (start_write \&\& !layer_done);/"
+  "start_lost@START against a layer's end:@s/|| start_write;/|| (start_write \&\& !layer_done);/"
+  "pending_start@with one pending@s/bus_write_data\[0\] \&\& start_pending;/bus_write_data[0] \&\& start_pending \&\& !layer_done;/"
+  "shape_through@SHAPE write@s/cfg_positions_m1 <= staging_positions_m1;/cfg_positions_m1 <= (write_enable \&\& bus_address == ADDRESS_SHAPE) ? bus_write_data[5:0] : staging_positions_m1;/"
+  "tiles_through@TILES write@s/cfg_tiles_m1     <= staging_tiles_m1;/cfg_tiles_m1     <= (write_enable \&\& bus_address == ADDRESS_TILES) ? bus_write_data[15:0] : staging_tiles_m1;/"
+  "length_clear_wins@CLEAR against WGT_LENGTH@s/<= wgt_length_error || (wgt_length \&\& !clear_write)/<= (wgt_length_error || wgt_length) \&\& !clear_write/"
 )
 
 failed=0
