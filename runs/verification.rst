@@ -5,7 +5,10 @@ The cluster testbench checks every output beat against a reference written
 from the specification. Its eleven runs took about 20 s in Verilator and
 17 s in the four-state simulator at commit f9866ef. With the packet run there are twelve, which
 took 13.0 s of simulation in Verilator in the sign-off run
-``build/signoff/packet`` and 35 s in the four-state simulator with compilation. The tile is tested
+``build/signoff/packet`` and 35 s in the four-state simulator with compilation. With the
+cut cases and sweeps added since, the twelve runs took 26.5 s of simulation in Verilator
+(sign-off run ``build/signoff/cases_bench``, 12 of 12 passed) and 22 s in the four-state
+simulator with compilation (``make bench-simulator``). The tile is tested
 where it stands, as eight instances in the cluster's bench, and at its own
 ports by the tile testbench below.
 
@@ -123,7 +126,7 @@ here. The figures of that first form, against release 1.0:
 Sets cut short
 --------------
 
-The packet run ends with six cut cases. Each case queues a leading layer
+The packet run ends with ten cut cases. Each case queues a leading layer
 (S = 16), a layer whose packet ends ``wgt_tlast`` early, and a following
 layer (S = 16, P = 4, two output tiles) whose packet comes with a gap of 1 to
 10 cycles before every beat, so that its sequencer waits on each landing.
@@ -216,8 +219,8 @@ release RTL and on the B1 copy, each with the patched testbench.
        cuts pass
      - pass
    * - patched packet run (``+test=packet +seed=12``)
-     - fail in the 4-beat case, layer 26, output tile 0, beat 2, cycle
-       78709
+     - fail in the 4-beat case, layer 38, output tile 0, beat 2, channel 23
+       is -7 and should be 3, cycle 122470
      - pass
 
 In Verilator the main packet run with the late extra set and the dictionary
@@ -227,6 +230,127 @@ packet run passed on the B1 copy in 6.3 s (``build/signoff/dict_bench_b1``). The
 with the patched testbench has not run in Verilator since these cases were
 added. Before them it failed there on the same beat as in the four-state
 simulator, and the 30-beat cut and the series failed too.
+
+Cuts that leave no word behind, and cuts with more than one output tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four more cases close the packet run, after the dictionary cut. Each one has
+the leading and following layers of the others.
+
+* The header case sends a packet of one beat, a header with DICT and
+  ``wgt_tlast``. Its layer (S = 12, two output tiles) reads the leading
+  layer's slots 0 to 11 through the leading layer's whole dictionary.
+* In the dropped case the 13th set of a one-tile layer with S = 12 pauses
+  for 200 cycles before its first beat and is cut after 30 beats. The set
+  begins after the fence has opened, so the router drops it. To see that
+  slot 12 was not written, the following packet stops after 12 of its 16
+  sets, and its layer reads slots 12 to 15 as the leading layer left them.
+  WGT_LENGTH is then expected set after the following layer too.
+* The two-tile streamed case cuts a layer with S = 257 and two output tiles
+  after 2 beats of stream set 513. The bench now keeps a copy of a set for
+  each output tile where the two differ (``copy_word`` in the bench's
+  package), and sends each stream set from the copy of the output tile that
+  reads it. Output tile 0 reads set 256 whole from slot 0, and output tile
+  1 reads slot 1, where stream set 257 is left wherever the cut did not
+  reach.
+* The streamed-following case repeats the dictionary cut after 70 beats and
+  follows it with a streamed layer (S = 257, P = 2, one output tile), whose
+  packet comes without gaps, because its sequencer waits on every landing
+  anyway.
+
+B1's patch adds the two-tile streamed cut after 30 beats. ``+test=cut`` now
+takes ``+header``, ``+dropped``, ``+following=1`` (a streamed following
+layer) and ``+streamed=N`` (N output tiles). All runs are in the four-state
+simulator, and the cycles are each case's share of the packet run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - release 1.0
+     - B1 copy
+   * - ``wgt_tlast`` on a header with DICT
+     - 6,180
+     - pass, WGT_FORMAT and WGT_LENGTH set
+     - pass
+   * - extra set cut after 30 beats, begun after the fence
+     - 5,555
+     - pass, WGT_FORMAT and WGT_LENGTH set, slot 12 as the leading layer
+       left it
+     - pass
+   * - streamed, two output tiles, cut after 2 beats
+     - 21,855
+     - pass
+     - pass
+   * - streamed, two output tiles, cut after 30 beats (B1's patch,
+       ``+test=cut +seed=14 +cut=30 +streamed=2`` alone on release 1.0)
+     - 22,035
+     - fail: following layer, output tile 0, beat 0, channel 2 is 8 and
+       should be 7, cycle 22818
+     - pass
+   * - dictionary cut after 70 beats, then a streamed layer
+     - 10,100
+     - pass
+     - pass
+
+The two runs that changed, before and after these cases and the sweeps of
+Same-cycle collisions. Verilator's figures are the simulation times of the
+sign-off runs ``build/signoff/cases_bench`` (release 1.0) and
+``build/signoff/cases_bench_b1`` (the B1 copy, 12 of 12 passed, 28.3 s for
+all runs), and the four-state simulator's include compilation with two
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - release 1.0: cycles, Verilator, four-state
+     - B1: cycles, Verilator, four-state
+   * - ``+test=packet +seed=12``
+     - 73,009 (B1 127,174)
+     - 116,699, 5.4 s, 3.6 s
+     - 192,634, 8.7 s, 3.4 s
+   * - ``+test=sequence +seed=5 +collide``
+     - 36,957
+     - 52,312, 1.7 s, 1.6 s
+     - 55,372, 2.3 s, 2.3 s
+
+The watchdog of 150,000 cycles that every run but three had would have
+stopped B1's packet run. The packet run now has its own budget of 400,000
+cycles, about twice B1's run, with the reason beside it in the bench.
+
+Each case passes on release 1.0, so each has a copy of release 1.0 broken for
+it, on which the case runs alone through B1's ``+test=cut``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - broken copy
+     - first failure
+   * - ``make header-cut-bad-input``
+     - router whose ``wgt_tlast`` on a header leaves the parser in the
+       dictionary part
+     - following layer, position 0, beat 0, cycle 7351
+   * - ``make dropped-cut-bad-input``
+     - router that drops no set after the fence
+     - following layer, position 0, beat 0, cycle 6554
+   * - ``make streamed-cut-bad-input``
+     - sequencer that reads slot 0 after a streamed layer's last set, so
+       output tile 1 starts at slot 0
+     - cut layer, output tile 1, beat 0, cycle 18848
+   * - ``make dict-stream-bad-input``
+     - router whose header leaves the dictionary group where the cut left it
+     - following streamed layer, beat 0, cycle 11401
+
+The model tests ``test_last_on_header_with_dictionary``,
+``test_extra_cut_set_after_the_fence``,
+``test_cut_set_of_a_streamed_layer_with_two_tiles`` and
+``test_streamed_packet_after_a_cut_dictionary`` give the same outcomes, and
+``parse_packet`` takes the beat at which the fence opens for the second
+(237 tests passed).
 
 A sweep of every cut from 1 to 31 beats, resident and streamed, gave the same
 split: release 1.0 failed every cut of four beats or more and passed 1 to 3,
@@ -565,7 +689,7 @@ count. Tile 15 and 27 are therefore caught only by an extra bench.
 Same-cycle collisions
 ---------------------
 
-The sequence run ends with five sweeps that put an APB access and an event in
+The sequence run ends with nine sweeps that put an APB access and an event in
 one core cycle (``+test=sequence +seed=5 +collide``). An access can start only
 on an ``apb_clk`` edge, five core cycles apart, so we hold the event back at
 the pins instead (a layer's last output beat, a weight packet or an
@@ -593,11 +717,25 @@ run. The bench names no signal inside the top.
      - the layer's last output beat
      - -2 to 4 (1)
      - START taken at every offset, the next layer's beats right
+   * - START against a layer's end, with another layer pending
+     - the layer's last output beat
+     - -4 to 4 (1)
+     - START refused at -1 to 4, where the calibration read finds PENDING
+       high, and taken at -4 to -2, the pending and the new layer's beats
+       right
    * - SCALE write against a launch
      - the last beat of the layer before
      - -4 to 2 (-1)
      - old value at -4 to -1, new from 0, staging holds the new value
    * - REQUANT write against a launch
+     - the last beat of the layer before
+     - -4 to 2 (-1)
+     - as SCALE
+   * - SHAPE write against a launch (P from 1 to 2)
+     - the last beat of the layer before
+     - -4 to 2 (-1)
+     - as SCALE
+   * - TILES write against a launch (T from 1 to 2)
      - the last beat of the layer before
      - -4 to 2 (-1)
      - as SCALE
@@ -614,19 +752,51 @@ run. The bench names no signal inside the top.
      - -15 to -9 (-12)
      - release 1.0 fails: PARITY clear at -12, -11 and -10, set only from
        -9. B1 passes: set from -12
+   * - CLEAR against WGT_LENGTH
+     - the last beat of a one-set packet for a layer of two sets
+     - -11 to -5 (-8)
+     - flag clear at -11 to -9, set from -8
 
-The sweeps add about 16,000 cycles to the sequence run (36,957 cycles, 1.1 s
-in the four-state simulator and 1.5 s in Verilator), and all twelve runs
-passed in the four-state simulator after the change. They have not been run on
-a netlist. ``make collide-bad-input`` shows each sweep failing on a broken
-register file: a CLEAR that wins over a new error (WGT_FORMAT clear at
-offset 1), a launch that takes a REQUANT or SCALE write of its own cycle (the
-next layer's first beat wrong at offset -1) and a START lost in the cycle
-after a layer's end (8 beats missing at offset 0).
+The first five sweeps added about 16,000 cycles to the sequence run (36,957
+cycles, 1.1 s in the four-state simulator and 1.5 s in Verilator). With the
+four new ones it takes 52,312 cycles, 1.7 s in Verilator (sign-off run
+``build/signoff/cases_bench``), and 55,372 cycles on the B1 copy with the
+parity sweep. Every sweep passes on release 1.0 and on B1 in the four-state
+simulator. They have not been run on a netlist. ``make collide-bad-input``
+shows each sweep failing on a broken register file:
 
-CLEAR against WGT_LENGTH has no sweep, because the bench cannot place the
-router's length error on a chosen cycle. The proof ``error_flags`` (``make
-formal-error-flags``, outside CI) covers it in the register block instead. With
+.. list-table::
+   :header-rows: 1
+
+   * - broken register file
+     - first failure
+   * - CLEAR wins over a new error
+     - WGT_FORMAT clear at offset 1
+   * - a launch takes a REQUANT or SCALE write of its own cycle
+     - the next layer's first beat wrong at offset -1
+   * - a START lost in the cycle after a layer's end
+     - 8 beats missing at offset 0
+   * - a START taken while another is pending, in the cycle after a layer's
+       end
+     - ``START at offset 0 from layer 74's end taken, with PENDING high in
+       calibration`` (cycle 28392)
+   * - a launch takes a SHAPE or TILES write of its own cycle
+     - ``act_tready high with no started layer waiting for vectors`` at
+       offset -1 (cycles 37472 and 40664)
+   * - CLEAR wins over WGT_LENGTH
+     - ``WGT_LENGTH clear after a CLEAR with the error in the same cycle
+       (offset -8)`` (cycle 51287)
+
+The WGT_LENGTH sweep holds the last beat of a packet that carries one set
+for a layer of two. Once that set has landed and the layer waits for set 1,
+the sequencer finds the packet short and raises the error, so the held beat
+times it. The layer reads set 1 from the slot that a two-set layer run just
+before the sweep left. The sweep therefore meets the sequencer's length
+error. The router's own, raised when a fence opens on a packet that is still
+arriving, is not placed on a chosen cycle by the bench. The proof
+``error_flags`` (``make formal-error-flags``, outside CI) covers CLEAR
+against WGT_LENGTH in the register block as well. With
+
 the bus, the error inputs and the layer strobes free, an error raised in any
 cycle reads as set in STATUS from the next cycle on, and a set flag stays set
 until a write to CTRL. It holds for ACT_FRAMING, WGT_FORMAT and WGT_LENGTH on
@@ -654,16 +824,39 @@ the B1 copy of commit 0d6b668 (``make b1-bench``, 12 of 12 runs).
 
 ``+test=wrap`` runs 65,537 one-vector layers back to back. LAYERS_DONE read
 FFFF after 65,535 of them, 0000 after 65,536 and 0001 after 65,537, on
-release 1.0 and B1. The run takes 4.59 million core cycles and 27 s in the
-four-state simulator, which the sign-off bench cannot hold (twelve runs at
-most, 40 s together), so ``make bench-wrap`` runs it alone and ``make
-bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. In
-Verilator it passed in 98 s. It has not run on a netlist.
+release 1.0 and B1. ``make bench-wrap`` runs it alone, and ``make
+bench-wrap-bad-input`` shows it failing on a counter that stops at FFFF. It
+has not run on a netlist.
 
-Not run: CLEAR against WGT_LENGTH in the bench (only the proof above covers
-it), staging writes of SHAPE and TILES against a launch (the same always block
-as REQUANT), and a START refused while another is pending in the cycle of a
-layer's end.
+The wrap does not fit into a run of the sign-off bench. A layer of one
+position, one set and one output tile is the shortest legal layer, and it
+takes 70 cycles from launch to launch: four set slots, the drain of 32 words
+and the pipeline latency (the specification's layer-level cost gives
+4 + 32 + 35 = 71 at most). The wrap needs 65,536 such layers, so no run can
+hold it in fewer than about 4.59 million cycles. Measured on release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - Verilator, sign-off's build
+     - four-state simulator
+   * - ``+test=wrap +seed=14``
+     - 4,590,227
+     - 104.2 s (one thread)
+     - 34.6 s with compilation, four threads (``make bench-wrap``)
+   * - the twelve sign-off runs together
+     - 662,322
+     - 26.5 s
+     - 22 s with compilation, two threads a run
+
+The sign-off bench wants all twelve runs under 40 s together, and the wrap
+alone takes 2.6 times that in Verilator. Added to the shortest run, it would
+have the 13.5 s that the twelve runs leave, and Verilator would have to run
+7.7 times faster a cycle than here (22.7 us a cycle for the wrap, 38 to 55 us
+for the other runs). In the four-state simulator the wrap alone takes nearly
+the whole 40 s. So it stays outside sign-off.
 
 Known weaknesses
 ----------------
@@ -683,7 +876,8 @@ Known weaknesses
   holds the reset pins low from time 0, which it now does.
 * Not checked by the bench: the exact cycle in which ``act_tready`` rises
   between output tiles (only a lower bound); scan. The wrap of LAYERS_DONE is
-  checked only by ``make bench-wrap``, outside sign-off.
+  checked only by ``make bench-wrap``, outside sign-off, because its 4.59
+  million cycles fit in no sign-off run (see Same-cycle collisions).
 * On release 1.0 a CLEAR clears a parity error raised in its own core cycle
   or in the two cycles after it, against the interface (Requests that meet).
   B1 fixes it. The sweep that shows it fails on release 1.0, passes on B1 and
@@ -720,18 +914,24 @@ Known weaknesses
   show it live only in B1's testbench patch. The main packet run keeps cuts
   of 1 to 3 beats, which release 1.0 passes only while fewer than 24 of them
   come between resets.
-* Not run: a cut streamed layer with more than one output tile, which the
-  bench cannot describe because it sends every output tile's copy of a set
-  alike, a ``wgt_tlast`` on a header with DICT set, a cut dictionary before a
-  streamed layer, and an extra cut set that begins only after the fence has
-  opened and so is dropped.
+* The streamed cuts with two output tiles cut stream set 513 alone, the
+  last. A cut in an earlier output tile's copy cannot happen, because
+  ``wgt_tlast`` ends the packet. The cut dictionary before a streamed layer
+  has a resident cut layer, whose packet is cut, and a streamed following
+  layer. A streamed layer whose own packet is cut in its dictionary part,
+  and so reads all 256 slots as they stand, was not run, because the bench
+  does not know slots 16 to 255 there.
 * The late extra case relies on the bench's pause of 200 cycles to put the
   fence inside the 13th set, which the pins do not show. A probe copy of the
   bench that reads the router and the sequencer saw it there
   (``+test=cut +seed=14 +cut=3 +late=1``: the set's first beat taken at cycle
   2868, the fence open at 2892 with the packet open, WGT_LENGTH raised at 2893
   and the third beat written at 3070). The bench does not read slot 12 after
-  the late set, because the following layer overwrites it.
+  the late set, because the following layer overwrites it. The dropped case
+  relies on the same pause to put the fence ahead of the 13th set's first
+  beat. There the pins do show it, because the following layer reads slot 12
+  and finds the leading layer's words, where a set begun before the fence
+  would have been written (``make dropped-cut-bad-input``).
 * Coverage misses these, which no legal stimulus reaches as far as we can
   tell: ``mxu_apb_slave.sv:127`` (the response state without
   ``apb_penable``), ``mxu_column_decoder.sv:61`` (the dictionary gate open
