@@ -118,6 +118,25 @@ def clock_nets(path):
     return {text.split()[1]: wiring_of(text) for text in section_statements(path, "NETS") if "USE CLOCK" in text}
 
 
+def signal_nets(path):
+    """Wiring of every other net, with the instances it connects."""
+    nets = {}
+    for text in section_statements(path, "NETS"):
+        if "USE CLOCK" in text:
+            continue
+        head = re.split(r"\s\+\s", text, maxsplit=1)[0]
+        instances = {instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance != "PIN"}
+        nets[text.split()[1]] = (wiring_of(text), instances)
+    return nets
+
+
+def fill_cells(design):
+    """Fill and decap cells by name, with master and place."""
+    return {component["name"]: (component["master"], component["x"], component["y"])
+            for component in design["components"]
+            if component["master"].startswith(("FILLER", "DECAP"))}
+
+
 def supply_members(path):
     """Instances on each supply net of the DEF's SPECIALNETS, with '*' for a connection of all."""
     members = {}
@@ -171,7 +190,9 @@ def main():
                         f"{percent:.2f}% ({touched} of {len(cells_a0)} logic cells before the ECO: {kinds}"
                         f"{'; first ' + firsts if firsts else ''}), limit {TOUCHED_LIMIT_PCT}%"))
 
-    # Placement of the start's cells, for an ECO that only adds
+    # Placement and wiring of the start, for an ECO that only adds
+    # A net of the start may change only where it reaches an added cell. Fill and decap may give way,
+    # and their changes are counted but bound by nothing.
     if arguments.frozen_placement:
         changed = {kind: count for kind, count in counts.items() if kind != "added" and count}
         detail = f"{len(cells_a0)} logic cells of the start"
@@ -181,6 +202,23 @@ def main():
         else:
             detail += " in their places with their masters"
         results.append(("frozen_placement", not changed, detail))
+        try:
+            nets_a0 = signal_nets(arguments.a0)
+            nets_b0 = signal_nets(arguments.b0)
+            fill_a0 = fill_cells(check_floorplan.read_def(arguments.a0))
+            fill_b0 = fill_cells(check_floorplan.read_def(arguments.b0))
+        except (OSError, ValueError) as error:
+            return check_floorplan.report("b0 eco", results + [("input", False, str(error))])
+        added = set(cells_b0) - set(cells_a0)
+        rewired = sorted(name for name, (wiring, instances) in nets_a0.items()
+                         if nets_b0.get(name, (None, set()))[0] != wiring and not (nets_b0.get(name, (None, set()))[1] & added))
+        results.append(("signal_wiring", not rewired,
+                        f"{len(nets_a0)} other nets of the start, {len(rewired)} rewired"
+                        + (f", first {', '.join(rewired[:5])}" if rewired else ", all as they were")))
+        gone = sum(1 for name, entry in fill_a0.items() if fill_b0.get(name) != entry)
+        came = sum(1 for name, entry in fill_b0.items() if fill_a0.get(name) != entry)
+        results.append(("fill", True, f"{len(fill_a0)} fill and decap cells in the start, {gone} removed or "
+                        f"changed and {came} laid anew where the new cells stand (reported, not bound)"))
 
     # Macros and tiles
     changed = sorted(name for name in set(blocks_a0) | set(blocks_b0) if blocks_a0.get(name) != blocks_b0.get(name))

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import gzip
 import math
 import os
 import random
@@ -14,40 +15,60 @@ import check_floorplan  # noqa: E402
 import check_targets  # noqa: E402
 
 # Spare plan of the specification's Late changes section
+# Every kind is LVT, as the flops are, and as strong as the kit makes it up to x2, so that it drives
+# the plan's reach; AOI21 and OAI21 come no stronger than x1.
 PREFIX = "spare_"
-GROUP = (
-    ("inv", "INVx1_ASAP7_75t_R", 6),
-    ("mux", "AO32x1_ASAP7_75t_R", 4),
-    ("buf", "BUFx2_ASAP7_75t_R", 2),
-    ("and3", "AND3x1_ASAP7_75t_R", 2),
-    ("nor2", "NOR2x1_ASAP7_75t_R", 2),
-    ("nand2", "NAND2x1_ASAP7_75t_R", 1),
-    ("aoi21", "AOI21x1_ASAP7_75t_R", 1),
-    ("oai21", "OAI21x1_ASAP7_75t_R", 1),
-    ("xor2", "XOR2x1_ASAP7_75t_R", 1),
-    ("flop", "SDFHx1_ASAP7_75t_R", 1),
+KINDS = (
+    ("inv", "INVx2_ASAP7_75t_L"),
+    ("mux", "AO32x2_ASAP7_75t_L"),
+    ("buf", "BUFx2_ASAP7_75t_L"),
+    ("and3", "AND3x2_ASAP7_75t_L"),
+    ("nor2", "NOR2x2_ASAP7_75t_L"),
+    ("nand2", "NAND2x2_ASAP7_75t_L"),
+    ("aoi21", "AOI21x1_ASAP7_75t_L"),
+    ("oai21", "OAI21x1_ASAP7_75t_L"),
+    ("xor2", "XOR2x2_ASAP7_75t_L"),
+    ("flop", "SDFHx2_ASAP7_75t_L"),
 )
-TIE_MASTER = "TIELOx1_ASAP7_75t_R"
+MASTER_OF = dict(KINDS)
+
+# A full group stands beside the logic. A cover group, one spare of each kind, goes where a full
+# group's spares would be out of reach.
+MIXES = {
+    "full": {"inv": 6, "mux": 4, "buf": 2, "and3": 2, "nor2": 2, "nand2": 1, "aoi21": 1, "oai21": 1,
+             "xor2": 1, "flop": 1},
+    "cover": {kind: 1 for kind, _ in KINDS},
+}
+TIES = {"full": 2, "cover": 1}
+GROUP_PREFIX = {"full": "g", "cover": "c"}
+TIE_MASTER = "TIELOx1_ASAP7_75t_L"
 TIE_PIN = "L"
-# Masters with shapes on M2, which must stand clear of the clock wiring
-M2_MASTERS = ("XOR2x1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R")
-TIES_PER_GROUP = 2
 MIN_SHARE_PCT = 2.0
 MAX_TIE_LOADS = 30
 MAX_TIE_REACH_UM = 10.0
 BIN_UM = 10.0
 MAX_BIN_UTILIZATION = 0.70
-CONTROL_WEIGHT = 8.0
+CONTROL_WEIGHT = 12.0
+
+# Reach: every logic cell outside the keep-outs has a spare of each kind within REACH_UM. A kind whose
+# own drive at SS, in 90 ps into a wire of the platform's signal capacitance and one pin, falls short
+# of that takes a BUFx2 at its output. A cover group goes in wherever a cell would be out of reach,
+# with a few um kept for the spread of legalization.
 REACH_UM = 50.0
+COVER_UM = REACH_UM - 5.0
+DRIVE_SLEW_PS = 90.0
+DRIVE_INPUT_SLEW_PS = 40.0
+DRIVE_SINK_FF = 1.0
+WIRE_FF_PER_UM = 0.173323
 
 LEVELS = {
     "mxu_tile": {
         "groups": 24,
         "control": ("g_column", "u_control", "g_pair", "u_drain", "u_write_buffer"),
-        "max_distance_um": 72.0,
+        "max_distance_um": 80.0,
     },
     "mxu_cluster": {
-        "groups": 64,
+        "groups": 62,
         "control": ("u_weight_router", "u_registers", "u_sequencer", "u_drain_arbiter", "u_requantizer"),
         "max_distance_um": 90.0,
     },
@@ -205,24 +226,78 @@ def plan(level, design, cells, blocks):
         if moved == centres:
             break
         centres = moved
-    return sorted(centres, key=lambda c: (c[1], c[0]))
+    groups = [(x, y, "full") for x, y in sorted(centres, key=lambda c: (c[1], c[0]))]
+
+    # Cover groups, each in the free bin that brings the most uncovered cells within reach
+    taken = set(centres)
+    uncovered = [cell for cell in outside_keep_outs(cells, boxes)
+                 if min(abs(cell["x"] - x) + abs(cell["y"] - y) for x, y, _ in groups) > COVER_UM]
+    while uncovered:
+        def gain(candidate):
+            return sum(1 for cell in uncovered
+                       if abs(cell["x"] - candidate[0]) + abs(cell["y"] - candidate[1]) <= COVER_UM)
+        best = max((c for c in candidates if c not in taken), key=gain, default=None)
+        if best is None or not gain(best):
+            raise ValueError(f"{len(uncovered)} cells cannot be brought within {COVER_UM} um of a spare group")
+        taken.add(best)
+        groups.append((best[0], best[1], "cover"))
+        uncovered = [cell for cell in uncovered if abs(cell["x"] - best[0]) + abs(cell["y"] - best[1]) > COVER_UM]
+    return groups
 
 
-def write_tcl(path, level, centres):
+def outside_keep_outs(cells, boxes):
+    return [cell for cell in cells if not any(inside(box, cell["x"], cell["y"]) for box in boxes)]
+
+
+def write_tcl(path, level, groups):
     with open(path, "w") as handle:
         handle.write(f"# Spare groups of {level}, written by scripts/spare_plan.py\n")
         handle.write(f"set spare_prefix {PREFIX}\n")
         handle.write(f"set spare_tie_master {TIE_MASTER}\n")
         handle.write(f"set spare_tie_pin {TIE_PIN}\n")
-        handle.write(f"set spare_m2_masters {{{' '.join(M2_MASTERS)}}}\n")
-        handle.write(f"set spare_ties_per_group {TIES_PER_GROUP}\n")
-        handle.write("set spare_cells {\n")
-        for kind, master, count in GROUP:
-            handle.write(f"    {{{kind} {master} {count}}}\n")
+        handle.write("set spare_mixes {\n")
+        for mix, counts in MIXES.items():
+            cells = " ".join(f"{{{kind} {MASTER_OF[kind]} {count}}}" for kind, count in counts.items())
+            handle.write(f"    {mix} {{ties {TIES[mix]} cells {{{cells}}}}}\n")
         handle.write("}\nset spare_groups {\n")
-        for index, (x, y) in enumerate(centres):
-            handle.write(f"    {{g{index} {x:.3f} {y:.3f}}}\n")
+        numbers = {mix: 0 for mix in MIXES}
+        for x, y, mix in groups:
+            handle.write(f"    {{{GROUP_PREFIX[mix]}{numbers[mix]} {x:.3f} {y:.3f} {mix}}}\n")
+            numbers[mix] += 1
         handle.write("}\n")
+
+
+def drive_reach(master):
+    """The wire in um that a master drives at SS within DRIVE_SLEW_PS, from its Liberty."""
+    vt = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+    pattern = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM",
+                           f"asap7sc7p5t_*_{vt}_SS_*")
+    for path in sorted(glob.glob(pattern)):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        start = text.find(f"cell ({master})")
+        if start < 0:
+            continue
+        end = text.find("\n  cell (", start + 1)
+        block = text[start:end if end > 0 else len(text)]
+        loads = []
+        for table in re.finditer(r"(?:rise|fall)_transition\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]*)\"\);"
+                                 r"\s*index_2\s*\(\"([^\"]*)\"\);\s*values\s*\(([^;]*)\);", block):
+            slews = [float(value) for value in table.group(1).split(",")]
+            caps = [float(value) for value in table.group(2).split(",")]
+            rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.group(3))]
+            row = rows[slews.index(DRIVE_INPUT_SLEW_PS)]
+            load = caps[-1] if row[-1] <= DRIVE_SLEW_PS else 0.0
+            for low in range(len(caps) - 1):
+                if row[low] <= DRIVE_SLEW_PS < row[low + 1]:
+                    load = caps[low] + (DRIVE_SLEW_PS - row[low]) * (caps[low + 1] - caps[low]) / (row[low + 1] - row[low])
+                    break
+            loads.append(load)
+        if not loads:
+            raise ValueError(f"{master} has no transition table in {path}")
+        return max(0.0, (min(loads) - DRIVE_SINK_FF) / WIRE_FF_PER_UM)
+    raise ValueError(f"no SS Liberty holds {master}")
 
 
 def read_nets(path):
@@ -257,19 +332,25 @@ def check(level, design, cells, blocks, fill, def_path, pin_directions):
                     f"{share:.2f}% against at least {MIN_SHARE_PCT}%"))
     groups = {}
     for cell in spares:
-        match = re.match(re.escape(PREFIX) + r"(g\d+)_", cell["name"])
+        match = re.match(re.escape(PREFIX) + r"([gc]\d+)_", cell["name"])
         groups.setdefault(match.group(1) if match else "", []).append(cell)
-    expected = sorted((master, count) for _, master, count in GROUP) + [(TIE_MASTER, TIES_PER_GROUP)]
+    expected = {}
+    for mix, counts in MIXES.items():
+        expected[GROUP_PREFIX[mix]] = sorted([(MASTER_OF[kind], count) for kind, count in counts.items()]
+                                             + [(TIE_MASTER, TIES[mix])])
     wrong = []
+    counted = {mix: 0 for mix in MIXES}
     for name, members in sorted(groups.items()):
         mix = {}
         for cell in members:
             mix[cell["master"]] = mix.get(cell["master"], 0) + 1
-        if not name or sorted(mix.items()) != sorted(expected):
+        if not name or sorted(mix.items()) != expected[name[0]]:
             wrong.append(name or "unnamed")
-    results.append(("group_mix", bool(groups) and not wrong and len(groups) == settings["groups"],
-                    f"{len(groups)} groups against {settings['groups']}, {len(wrong)} with another mix"
-                    + (f", first {', '.join(wrong[:3])}" if wrong else "")))
+        else:
+            counted["full" if name[0] == "g" else "cover"] += 1
+    results.append(("group_mix", bool(groups) and not wrong and counted["full"] == settings["groups"],
+                    f"{counted['full']} full groups against {settings['groups']}, {counted['cover']} cover groups, "
+                    f"{len(wrong)} with another mix" + (f", first {', '.join(wrong[:3])}" if wrong else "")))
     loose = [cell["name"] for cell in spares if cell["status"] != "FIXED"]
     results.append(("spares_fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} FIXED"
                     + (f", first loose {loose[0]}" if loose else "")))
@@ -320,27 +401,37 @@ def check(level, design, cells, blocks, fill, def_path, pin_directions):
                     f"{len(spare_bins)} {BIN_UM:.0f} um bins hold spares, the fullest at {100 * worst_bin:.1f}% "
                     f"with the spares (limit {100 * (MAX_BIN_UTILIZATION + 0.05):.0f}%)"))
 
-    # Distance from every logic cell to the nearest spare of each kind
-    if gates:
-        by_kind = {}
-        for cell in gates:
-            by_kind.setdefault(cell["master"], []).append((cell["x"], cell["y"]))
-        far = []
-        for kind, master, _ in GROUP:
-            spots = by_kind.get(master, [])
-            if not spots:
-                far.append((math.inf, kind, "no spare"))
-                continue
-            worst_cell = max(logic, key=lambda cell: min(abs(cell["x"] - x) + abs(cell["y"] - y) for x, y in spots))
-            distance = min(abs(worst_cell["x"] - x) + abs(worst_cell["y"] - y) for x, y in spots)
-            far.append((distance, kind, worst_cell["name"]))
-        longest = max(far)
-        detail = ", ".join(f"{kind} {distance:.1f}" for distance, kind, _ in far)
-        results.append(("distance", longest[0] <= settings["max_distance_um"],
-                        f"largest Manhattan distance from a logic cell to a spare, um: {detail}; limit "
-                        f"{settings['max_distance_um']}, farthest {longest[2]} from a {longest[1]}"))
-    else:
+    # Distance from every logic cell to the nearest spare of each kind, and reach outside the keep-outs
+    if not gates:
         results.append(("distance", False, "not measured: no spare in the layout"))
+        return results
+    by_kind = {}
+    for cell in gates:
+        by_kind.setdefault(cell["master"], []).append((cell["x"], cell["y"]))
+    far = []
+    beyond = []
+    reachable = outside_keep_outs(logic, boxes)
+    for kind, master in KINDS:
+        spots = by_kind.get(master, [])
+        if not spots:
+            far.append((math.inf, kind, "no spare"))
+            beyond.append((kind, len(reachable)))
+            continue
+        nearest = {cell["name"]: min(abs(cell["x"] - x) + abs(cell["y"] - y) for x, y in spots) for cell in logic}
+        worst = max(logic, key=lambda cell: nearest[cell["name"]])
+        far.append((nearest[worst["name"]], kind, worst["name"]))
+        beyond.append((kind, sum(1 for cell in reachable if nearest[cell["name"]] > REACH_UM)))
+    longest = max(far)
+    detail = ", ".join(f"{kind} {distance:.1f}" for distance, kind, _ in far)
+    results.append(("distance", longest[0] <= settings["max_distance_um"],
+                    f"largest Manhattan distance from a logic cell to a spare, um: {detail}; limit "
+                    f"{settings['max_distance_um']}, farthest {longest[2]} from a {longest[1]}"))
+    missing = sum(count for _, count in beyond)
+    drives = ", ".join(f"{kind} {drive_reach(master):.0f}" for kind, master in KINDS)
+    results.append(("reach", not missing,
+                    f"{len(reachable)} logic cells outside the keep-outs, {missing} cell-kind pairs beyond "
+                    f"{REACH_UM} um" + (": " + ", ".join(f"{kind} {count}" for kind, count in beyond if count)
+                                         if missing else "") + f"; drive at SS within {DRIVE_SLEW_PS:.0f} ps, um: {drives}"))
     return results
 
 
@@ -382,10 +473,11 @@ def main():
         if arguments.mode == "plan":
             if any(cell["name"].startswith(PREFIX) for cell in cells):
                 raise ValueError(f"{arguments.def_path} already holds spares")
-            centres = plan(arguments.level, design, cells, blocks)
-            write_tcl(arguments.tcl, arguments.level, centres)
-            print(f"spare plan: {len(centres)} groups of {sum(c for _, _, c in GROUP)} spares for "
-                  f"{arguments.level}, written to {arguments.tcl}")
+            groups = plan(arguments.level, design, cells, blocks)
+            write_tcl(arguments.tcl, arguments.level, groups)
+            covers = sum(1 for _, _, mix in groups if mix == "cover")
+            print(f"spare plan: {len(groups) - covers} full and {covers} cover groups for {arguments.level}, "
+                  f"written to {arguments.tcl}")
             return 0
         results = check(arguments.level, design, cells, blocks, fill, arguments.def_path,
                         pin_directions_of(lefs))

@@ -13,13 +13,14 @@ def = "$b2/cluster/mxu_cluster_b2.def"
 gds = "$b2/cluster/mxu_cluster_b2.gds"
 
 # Spares go into free sites, where the fill gives way to them, and no other cell moves.
-# make cluster-b2-eco-check holds every logic cell of B1 in place with its master, holds the tiles
-# and compares every clock net's wiring with B1.
+# make cluster-b2-eco-check holds every logic cell of the revision before in place with its master and
+# compares every clock net's wiring with it. The spare flops are new registers and count as clock
+# tree sinks, although their clock pins are tied low and join no clock net.
 [frozen]
 start = "$b1/cluster/mxu_cluster_b1.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "B2 adds spare cells and their tie cells to the routed B1 top, with B2's tile; fill and decap cells are taken out and laid again only in the gaps that the spares take"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_g*_flop_*"]
+reason = "B2 adds spare cells and their tie cells to the routed B1 top; each spare flop has its clock, data, scan input and scan enable tied low, so it holds no state, and a fix that uses one lists it again under its own revision's exceptions"
 
 # The B2 tile, with views written from its own routed database
 [[macro]]

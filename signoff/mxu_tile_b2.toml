@@ -13,13 +13,14 @@ def = "$b2/tile/mxu_tile_b2.def"
 gds = "$b2/tile/mxu_tile_b2.gds"
 
 # Spares go into free sites, where the fill gives way to them, and no other cell moves.
-# make tile-b2-eco-check holds every logic cell of B0 in place with its master and compares every clock
-# net's wiring with B0.
+# make tile-b2-eco-check holds every logic cell of the revision before in place with its master and
+# compares every clock net's wiring with it. The spare flops are new registers and count as clock
+# tree sinks, although their clock pins are tied low and join no clock net.
 [frozen]
 start = "$b0/tile/mxu_tile_b0.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "B2 adds spare cells and their tie cells to the routed B0 tile; fill and decap cells are taken out and laid again only in the gaps that the spares take"
+except = ["spare_g*_flop_*"]
+reason = "B2 adds spare cells and their tie cells to the routed B0 tile; each spare flop has its clock, data, scan input and scan enable tied low, so it holds no state, and a fix that uses one lists it again under its own revision's exceptions"
 
 [[macro]]
 name = "fakeram7_256x32"

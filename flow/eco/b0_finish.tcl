@@ -213,7 +213,7 @@ puts $summary ""
 puts $summary "Routing"
 puts $summary [format "  Nets routed again %d, routing violations %d, second route after a stop: %s" \
     $reroute_count $drc_count [expr {$route_retried ? "yes" : "no"}]]
-puts $summary [format "  Clock nets held as special wiring during the route %d" $held_count]
+puts $summary [format "  Nets held as special wiring during the route %d" $held_count]
 puts $summary [format "  Clock nets whose wiring was compared shape by shape with $eco_base %d, changed %d: %s" \
     $clock_wires [llength $clock_wires_changed] [verdict [expr {![llength $clock_wires_changed]}]]]
 foreach name $clock_wires_changed { puts $summary "    changed: $name" }

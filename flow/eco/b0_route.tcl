@@ -17,10 +17,13 @@ set block [ord::get_db_block]
 # The router moves clock trunks beside the nets that it routes, whatever their dont_touch or FIXED
 # marks. A special net's wiring is only an obstruction to it, so each clock net becomes special here,
 # with every shape of its wire as a special wire of the same size. The routed DEF of this session
-# gives only the other nets' wiring, and the clock nets keep theirs from the patched DEF.
+# gives only the other nets' wiring, and the clock nets keep theirs from the patched DEF. With
+# ECO_HOLD=all every net that kept its wiring through the repair session is held so, as a revision
+# that may not change an existing net needs.
+set hold_all [expr {[env_or ECO_HOLD clock] eq "all"}]
 set held {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] in {POWER GROUND} || (!$hold_all && [$net getSigType] ne "CLOCK")} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
@@ -43,7 +46,7 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held [$net getName]
 }
-puts "Clock nets held as special wiring: [llength $held]"
+puts "Nets held as special wiring: [llength $held]"
 
 # Detailed route
 set_thread_count [env_or ECO_ROUTE_THREADS 4]
@@ -103,8 +106,10 @@ set channel [open [file join $out_dir ${design}_spliced.def] w]
 puts -nonewline $channel $head
 puts $channel "NETS [dict size $patched] ;"
 set kept 0
+set held_names [dict create]
+foreach name $held { dict set held_names $name 1 }
 dict for {name entry} $patched {
-    if {[string match {*+ USE CLOCK*} $entry]} {
+    if {[dict exists $held_names $name]} {
         puts -nonewline $channel $entry
         incr kept
     } elseif {[dict exists $routed $name]} {
@@ -115,7 +120,7 @@ dict for {name entry} $patched {
 }
 puts -nonewline $channel $tail
 close $channel
-if {$kept != [llength $held]} { error "$kept clock nets kept from the patched DEF, but [llength $held] were held" }
+if {$kept != [llength $held]} { error "$kept nets kept from the patched DEF, but [llength $held] were held" }
 if {[dict size $routed] != [dict size $patched]} {
     error "the routed DEF has [dict size $routed] nets, the patched one [dict size $patched]"
 }

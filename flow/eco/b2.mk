@@ -42,7 +42,9 @@ $(B2_BUILD)/base/mxu_cluster_b1.spef: $(B1_CLUSTER_GDS)
 
 # B2 changes no existing net, so the repair only mends a limit that the spares would break. With B0's
 # margins it resized and buffered 12 nets that B0's sign-off passes between 90 and 100 ps (b2-eco-1).
-B2_MARGINS = ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=0
+# The route holds every routed net, since with the clock nets alone held it moved 17 signal nets of
+# the tile beside the spares (b2-eco-2).
+B2_MARGINS = ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD=all
 
 # The tile's ECO on the B0 tile, then its views at SS, TT and FF
 B2_TILE_ENV = $(call ECO_TILE_ENV,$(B2_TILE_OUT),$(B2_BUILD)/base/mxu_tile_b0.odb) ECO_REVISION=B2 ECO_BASE=B0 \
