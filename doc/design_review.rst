@@ -8,6 +8,11 @@ They worked concrete cases through it, step by step, and reported only the
 faults that they could show with a failing case. Each fault was fixed in the
 plan, stated there as a bound, or left with the reason given below. Rows R1
 to R12 come from that review, and S1 to S4 from a second review of the plan.
+Rows P1 to P11 come from a review of the spare-cell plan (specification, Late
+changes and spare cells) before B2 was built into a release, by a reviewer
+who was given only the specification and B1's RTL patch. The first B2 layouts
+(b2-eco-1 and b2-eco-2) were built to that plan, and b2-eco-4 after it was
+fixed.
 Later findings add rows here. Rows A1 to A4 were not found in a review. A1 came from reading the
 router's RTL against the specification while closing A0, A2 and A3 from reading it again for
 release 1.0, after which B1's tests ran them, and A4 from those tests. The design now has eight
@@ -342,6 +347,118 @@ design reaches it.
        against a launch, CLEAR against WGT_FORMAT and ACT_FRAMING) pass on
        both and run in the main sequence run.
 
+   * - P1
+     - An x1 RVT spare at SS drives 36 um of wire within 100 ps and
+       135 to 145 ps at the plan's 50 um reach (lumped, without the wire's
+       resistance), and 185 to 240 ps at its distance limits. A metal-only
+       fix cannot resize it.
+     - serious
+     - Every spare is LVT and as strong as the kit makes it up to x2, which
+       drives 67 to 80 um within 90 ps by the Liberty at SS. AOI21 and OAI21
+       exist only up to x1 (34 and 35 um) and take a BUFx2 beyond that, which
+       the carry map counts.
+     - ``make tile-b2-spares`` and ``cluster-b2-spares`` print each kind's
+       drive; ``make b2-spare-carry`` adds a buffer for a spare beyond its
+       drive.
+   * - P2
+     - The distance limits (72 um in the tile, 90 um at the top) and the
+       measured distances exceed the 50 um reach of the carry map, so cells
+       near the farthest ones have no spare of some kind in reach: 81.2 um
+       from a flop at the top, outside the keep-outs.
+     - serious
+     - Reach is a rule of its own: every logic cell outside the keep-outs
+       has each kind within 50 um. Cover groups (one spare of each kind) go
+       where full groups leave cells out of reach. Cells in the keep-outs
+       are stated, with the looser limits.
+     - The spare check's ``reach`` item, 0 cell-kind pairs beyond 50 um at
+       both levels on b2-eco-4 (43.8 um and 45.7 um the farthest).
+   * - P3
+     - B1's cones synthesized onto the spare kinds alone (a reconstruction)
+       need 76 AOI21, 102 NOR2 and 30 NAND2, against one AOI21 and one NAND2
+       a group; with SDFHx1 the only flop, synthesis stops; an asynchronous
+       clear cannot be built. The carry map took B1's full-library cells
+       one by one.
+     - moderate
+     - Partly fixed. The rule is now to map a fix onto placed spares, using
+       the stand-ins (inputs joined or tied) that the specification lists,
+       rather than to synthesize onto the spare kinds. Asynchronous clear is
+       stated as out of reach. A synthesis of B1's cones onto the spare kinds
+       with per-kind budgets was not run.
+     - Not run: ``b2-spare-carry`` fed a spare-kind synthesis of the B1
+       cones.
+   * - P4
+     - The carry run reused 91 cells that B1 had removed, though B2 is built
+       on B1, where their sites are free and may hold spares.
+     - moderate
+     - The map drops a freed cell whose site a spare now takes (six on
+       b2-eco-4) and says that the B1 cells stand where B1's ECO placed
+       them. Reusing the freed cells stays, since a metal-only B1 would have
+       left them in place.
+     - ``make b2-spare-carry``: 180 freed cells counted, 6 dropped, 90
+       reused.
+   * - P5
+     - The spares were RVT, against the specification's "signals use LVT and
+       SLVT, flops LVT"; RVT is 16 to 23 ps slower a cell at 9.25 fF.
+     - moderate
+     - Spares are LVT. The Timing budgets section now says what the flow
+       does: signals in RVT, LVT and SLVT (about 65% RVT), flops and the
+       clock tree in LVT.
+     - Sign-off's size and structure checks, and ``make *-b2-targets`` (SLVT
+       share), on b2-eco-4.
+   * - P6
+     - An SDFH or XOR2 spare under an M2 signal wire shorts, or the router
+       moves the existing net, against "B2 changes no existing net".
+     - moderate
+     - Seen on b2-eco-2: 17 signal nets of the tile were rewired. The route
+       now holds every routed net as special wiring, and a spare whose M2
+       shapes touch a wire, or whose M1 pin is shut in, is moved on before
+       the route.
+     - ``make tile-b2-eco-check`` and ``cluster-b2-eco-check``:
+       ``signal_wiring`` (0 of 25,549 and 0 of 32,675 nets rewired on
+       b2-eco-4).
+   * - P7
+     - Each group displaces at least seven fill or decap cells; counted as
+       touched, the top would be at 6.07%.
+     - moderate
+     - The touched share counts logic instances, as B0 and B1 did, and the
+       specification now says so. Fill changes are reported (5,361 of the
+       top's 318,607 fill and decap cells) without a bound.
+     - The ECO check's ``fill`` item.
+   * - P8
+     - The inputs of a cell that a fix leaves unused may float once their
+       driver is cut, and the groups' ties have only four free inputs each.
+     - moderate
+     - Stated in Metal-only revisions: such a cell keeps its inputs where
+       they stay driven, and an input whose driver goes takes the nearest
+       tie net with room.
+     - Not run: a floating-input check of a metal-only netlist (no
+       metal-only revision was needed).
+   * - P9
+     - The spare flop has no reset pin and stands off the scan chains; a
+       register that gates ``sp_valid`` would be unknown in test capture.
+     - moderate
+     - Stated: a fix may stitch the flop into the nearest chain of its clock
+       with metal alone, a synchronous reset takes a gate on D, and an
+       asynchronous clear cannot be built from spares.
+     - Not run: a test-coverage run with a used spare flop.
+   * - P10
+     - A metal-only repair has only the spare buffers (two a full group): 48
+       in the tile against B0's 138 buffers, and B1's own buffers would take
+       45 of the top's.
+     - moderate
+     - Stated as a limit of metal-only revisions: a repair that needs more
+       is made in the base layers. Cover groups add one buffer each at the
+       top.
+     - The spare check's counts.
+   * - P11
+     - The metal-only rules name no equivalence reference, say nothing of
+       metal fill, and leave the tile's views out.
+     - minor
+     - Stated in Metal-only revisions: the patched RTL's synthesis with
+       ``scan_en`` low and unused spares left out, no metal fill in this
+       flow, the tile's views written again and the top timed against them.
+     - Not run: no metal-only revision was needed.
+
 Checked and found sound
 =======================
 
@@ -364,6 +481,14 @@ count, and found no fault:
 * the scan chain lengths, about 440 flops in a tile chain and 7,500 in a
   cluster chain
 * the parity code, which catches a word of all zeros and one of all ones
+
+The review of the spare-cell plan found these sound: the group's 21 spares
+and two tie cells with 52 inputs, 26 a tie; the counts and shares of the
+first layouts; B1's 367 added cells; the stand-ins (AO32 as AO22 or a 2:1
+mux, AND3 as AND2, OA211 and AO21 from the listed kinds); that the kit has no
+multiplexer and its flops only an inverted output; the room left in a bin; an
+unused group's ties, open outputs and equivalence; and that the tied-off
+spare flop leaves the clock tree as it was.
 
 At eight columns the following figures changed. They come from the
 specification and the placement runs, and were not worked through again in

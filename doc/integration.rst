@@ -677,24 +677,26 @@ B1 in one run (run record "Release 1.1"), with the same figures.
 Revision B2 and the ECO plan
 ============================
 
-B2 is the ECO plan of the block. Each level holds spare cells in groups of 21
-with two tie cells, spread over its standard-cell area and denser beside the
-control logic (Snowfall-MXU specification, Late changes and spare cells):
+B2 is the ECO plan of the block. Each level holds spare cells in full groups
+of 21 with two tie cells, and at the top also in cover groups of ten with one,
+spread over its standard-cell area and denser beside the control logic
+(Snowfall-MXU specification, Late changes and spare cells). Every logic cell
+outside the keep-outs has a spare of each kind within 50 um:
 
-=========  ======  ======  =========  =============================
-Level      Groups  Spares  Tie cells  Largest distance to a spare
-=========  ======  ======  =========  =============================
-tile       24      504     48         68.7 um (flop)
-top        64      1,344   128        83.4 um (AOI21)
-=========  ======  ======  =========  =============================
+=====  ==================  ======  =========  ============================
+Level  Groups              Spares  Tie cells  Largest distance to a spare
+=====  ==================  ======  =========  ============================
+tile   24 full             504     48         72.1 um (flop)
+top    62 full, 10 cover   1,402   134        75.2 um (XOR2)
+=====  ==================  ======  =========  ============================
 
-Every spare and tie cell is named ``spare_g<group>_<kind>_<n>`` or
-``spare_g<group>_tie_<n>``, stands FIXED, has every input tied low through
+Every spare and tie cell is named ``spare_<group>_<kind>_<n>`` or
+``spare_<group>_tie_<n>``, stands FIXED, has every input tied low through
 its group's ``TIELOx1`` cells and every output open. A DEF does not keep
 ``dont_touch``, so a tool that reads B2's views must set it on ``spare_*``
 and their tie nets (``spare_*_low_*``) before any repair, or the repair may
-size, buffer or remove them. The spare flops (``SDFHx1``) have their clock
-tied low and are on no scan chain, so B2's scan chains are B1's.
+size, buffer or remove them. The spare flops (``SDFHx2``) have their clock
+tied low and are on no scan chain, so B2's scan chains are B0's and B1's.
 
 A fix after the base layers are ordered changes metal and via layers only:
 it is synthesized onto the spare types, mapped onto placed spares and onto
@@ -702,6 +704,7 @@ cells that the fix leaves unused, and routed with the clock wiring held as
 B2 has it. A fix that uses a spare flop connects it to a leaf net of its
 clock, which changes that net's load, and the NPU's timing of the cluster
 must then be repeated with the new views. B1's own patch (367 cells) would
-have fitted the top's spares within 50 um of each cell it needed. The
+have fitted the top's spares, and cells that it freed, within 50 um of each
+cell it needed. The
 release record gives B2's figures and verdicts.
 

@@ -670,8 +670,8 @@ Hold uncertainty is 5 ps in A0 and 10 ps in B0. The systolic and spine shifts
 carry no logic and need hold buffers first. The SRAMs' inputs have 50 ps of
 hold.
 
-Signals use LVT and SLVT cells, with SLVT at most 32% of the cells at each
-level, and flops and the clock tree in LVT. Transitions are at most 150 ps
+Signals use RVT, LVT and SLVT cells (about 65% RVT at both levels), with SLVT
+at most 32% of the cells at each level, and flops and the clock tree in LVT. Transitions are at most 150 ps
 (100 ps in B0) and 100 ps on clock nets in both. Each spine stage spans at most
 about 200 um.
 
@@ -763,77 +763,106 @@ Late changes and spare cells
 
 Once a revision's base layers are ordered, a fix may change only the metal and
 via layers. It can then only rewire cells that are already placed, so each
-level carries spare cells from revision B2 on. A later fix is synthesized onto
-the spare types alone and mapped onto placed spares near the logic that it
-changes, and onto cells that the fix leaves unused.
+level carries spare cells from revision B2 on. A later fix is mapped onto
+placed spares near the logic that it changes, and onto cells that the fix
+leaves unused.
 
 Spare groups
 ------------
 
-Spares stand in groups of 21 cells with two tie cells each. The mix comes from
-the functions that our own ECOs used. B0's repair of the tile added 69 buffers
-and 69 hold buffers and resized 47 cells, 42 of them inverters. B1 added 367
-cells to the top: 119 inverters, 66 AO32, 45 buffers, 45 AND2 and AND3, 21
-NAND2, 14 full adders, 13 OR2, 11 NOR2, 15 AOI211 and OA211, and 18 others.
-ASAP7 has no multiplexer, so the group's mux is an AO32, which is a 2:1 mux
-when one input of its three-input product is joined to another, and also
-serves B1's AO32 cells as they are. An AND3 serves as an AND2 in the same way.
+Spares stand in groups. The mix comes from the functions that our own ECOs
+used. B0's repair of the tile added 69 buffers and 69 hold buffers and resized
+47 cells, 42 of them inverters. B1 added 367 cells to the top: 119 inverters,
+66 AO32, 45 buffers, 45 AND2 and AND3, 21 NAND2, 14 full adders, 13 OR2, 11
+NOR2, 15 AOI211 and OA211, and 18 others. ASAP7 has no multiplexer, so the
+group's mux is an AO32, which is a 2:1 mux when one input of its three-input
+product is joined to another, and also serves B1's AO32 cells as they are.
 
-===============  ======  ==================================================
-Cell             Count   Serves
-===============  ======  ==================================================
-``INVx1``        6       inverters, and the second stage of OR, AO21, OA21
-``AO32x1``       4       2:1 mux, AO22, AO32
-``BUFx2``        2       buffers and hold buffers
-``AND3x1``       2       AND2, AND3, and with a second one AND4 and AND5
-``NOR2x1``       2       NOR2, OR2 with an inverter
-``NAND2x1``      1       NAND2
-``AOI21x1``      1       AOI21, AO21 with an inverter
-``OAI21x1``      1       OAI21, OA211 with an inverter and a NOR2
-``XOR2x1``       1       XOR2, XNOR2 with an inverter, sums
-``SDFHx1``       1       a register, with scan
-``TIELOx1``      2       ties every input of the group low
-===============  ======  ==================================================
+A gate with inputs joined, or left on its group's tie net, serves as a
+smaller one, and a fix may use that:
 
-Every spare is RVT, the threshold of about 65% of the cells at both levels, and
-every name starts with ``spare_``: ``spare_g<group>_<kind>_<n>`` for the
-spares and ``spare_g<group>_tie_<n>`` for the tie cells. Each tie cell drives
-at most 30 inputs, none more than 10 um away, and the group's 52 inputs are
-split over its two tie cells. Outputs are left open. Every spare is placed
-FIXED, and the ECO session sets ``dont_touch`` on the spares and their tie
-nets, which a later ECO session must set again, since a DEF does not keep it.
+- an AND3 as an AND2 or a buffer, and an AO32 with its B inputs low as an AND3
+- an AOI21 or OAI21 with A1 and A2 joined as a NOR2 or NAND2
+- a NAND2 or NOR2 with both inputs joined as an inverter
+- an AND3 with inverted inputs as a NOR2, and a NAND2 with inverted inputs as
+  an OR2
+
+===========  =========  ======  ===================================  =======
+Kind         Cell       Full    Serves                               Drive
+===========  =========  ======  ===================================  =======
+inv          INVx2      6       inverters, second stage of OR, AO21  79 um
+mux          AO32x2     4       2:1 mux, AO22, AO32, AND3            76 um
+buf          BUFx2      2       buffers, hold buffers, repeaters     80 um
+and3         AND3x2     2       AND2, AND3, buffers; two for AND4    76 um
+nor2         NOR2x2     2       NOR2, OR2 with an inverter           77 um
+nand2        NAND2x2    1       NAND2, inverters                     72 um
+aoi21        AOI21x1    1       AOI21, NOR2                          35 um
+oai21        OAI21x1    1       OAI21, NAND2                         34 um
+xor2         XOR2x2     1       XOR2, XNOR2 with an inverter         78 um
+flop         SDFHx2     1       a register                           67 um
+tie          TIELOx1    2       ties every input of the group low
+===========  =========  ======  ===================================  =======
+
+A full group holds the counts above, 21 spares and two tie cells. A cover
+group holds one spare of each kind and one tie cell. Every spare is LVT, as
+the flops are, and each kind is the strongest that the kit has up to x2, so
+that it drives the reach below. Drive is the wire that a spare drives at SS
+within 90 ps of transition, into the platform's signal capacitance
+(0.173 fF/um) and one 1 fF pin, read from its Liberty (``make tile-b2-spares``
+prints it). It leaves out the wire's resistance. AOI21 and OAI21 come no
+stronger than x1, so on a wire longer than their drive they take a BUFx2.
+
+Every name starts with ``spare_``: ``spare_<group>_<kind>_<n>`` for the
+spares and ``spare_<group>_tie_<n>`` for the tie cells, with full groups named
+``g<n>`` and cover groups ``c<n>``. Each tie cell drives at most 30 inputs,
+none more than 10 um away. A full group's 52 inputs are split over its two
+tie cells, and a cover group's 26 go to its one. Outputs are left open. Every
+spare is placed FIXED, and the ECO session sets ``dont_touch`` on the spares
+and their tie nets, which a later ECO session must set again, since a DEF
+does not keep it.
 
 The spare flop has its clock, data, scan input and scan enable tied low, and
 it is on no scan chain. The clock tree is frozen in every revision after B0,
 and a spare flop put on a clock net now would change that tree in B2 itself.
 A fix that uses a spare flop connects its clock pin to the nearest leaf net of
 its clock, lists the flop under the frozen clock tree's exceptions and checks
-the skew at sign-off. The flop then stays off the scan chains, so a fix that
-adds state must say what scan loses.
+the skew at sign-off. It may stitch the flop into the nearest chain of the
+same clock with metal alone, by cutting the chain net between two neighbours,
+joining SI to one and QN to the other and SE to ``scan_en``. SDFHx2 has no
+reset pin and only an inverted output, so a register with a synchronous reset
+takes a gate on D, and one with an asynchronous clear (a reset synchronizer's)
+cannot be built from the spares.
 
 Counts and placement
 --------------------
 
-=========  ======  ======  ===========  ==================  =============
-Level      Groups  Spares  Tie cells    Share of the level  Touched in B2
-=========  ======  ======  ===========  ==================  =============
-tile       24      504     48           2.13% of 23,639     2.34%
-top        64      1,344   128          4.25% of 31,656     4.65%
-=========  ======  ======  ===========  ==================  =============
+=====  ==========  ======  =========  ==================  =============
+Level  Groups      Spares  Tie cells  Share of the level  Touched in B2
+=====  ==========  ======  =========  ==================  =============
+tile   24 full     504     48         2.13% of 23,639     2.34%
+top    62 full,    1,402   134        4.43% of 31,656     4.85%
+       10 cover
+=====  ==========  ======  =========  ==================  =============
 
 Each level holds at least 2% of its logic cells as spares. The tile takes
-that share. The top takes the share that carries B1's patch, which the table
-in the next section shows, and still stays under the 5% of instances that an
-ECO may touch.
+that share. The top takes the share that carries B1's patch (next section)
+and still stays under the 5% of instances that an ECO may touch. Touched
+counts logic instances added, removed, resized, swapped or moved, as for B0
+and B1. Fill and decap cells are not logic. They give way where the spares
+stand and are laid again around them, and the ECO check reports how many
+changed (5,361 of the top's 318,607 on b2-eco-4) without a bound.
 
-The groups are spread by a weighted k-means over the level's logic cells,
-with each cell of the control logic counted eight times: the column
+The full groups are spread by a weighted k-means over the level's logic
+cells, with each cell of the control logic counted twelve times: the column
 decoders, tile control, accumulator pairs, drain and write buffer in the tile,
 and the weight router, registers, sequencer, drain arbiter and requantizer at
 the top. A cell that synthesis renamed takes the module of most named cells in
 its 10 um bin. Each group takes a 10 um bin of its own, which must lie wholly
-outside the keep-outs and be at most 70% full before the spares go in. The
-keep-outs leave the room that the specification's known risks need:
+outside the keep-outs and be at most 70% full before the spares go in. Cover
+groups then go, one at a time, into the free bin that brings the most cells
+within 45 um of a group, until every logic cell outside the keep-outs is.
+
+The keep-outs leave the room that the specification's known risks need:
 
 - In the tile, the macro channels and a 3 um band under each macro, where the
   SRAM paths' hold buffers stand.
@@ -843,51 +872,63 @@ keep-outs leave the room that the specification's known risks need:
 
 The systolic shifts' hold buffers need room next to their flops in the PE
 array, so a bin with spares must keep at least a quarter of its sites free
-after them (at most 75% full). The ECO legalizes the spares with every other
-cell locked. A spare flop or XOR2 has M2 shapes, and one that lands under a
-clock wire, which the route holds as it is, is moved on until it is clear.
+after them (at most 75% full).
 
-The largest Manhattan distance from any logic cell to the nearest spare of
-each type is held to a limit at each level:
+The ECO legalizes the spares with every other cell locked, and its route
+holds every routed net as it is. A spare whose M2 shapes touch a wire or a via
+to M2, or whose signal pin on M1 has less than one M2 pitch left free of the
+wires over it, is moved on by up to 8 um and legalized again until it is clear
+(113 spares in the tile and 237 at the top on b2-eco-4).
 
-=====  =======  ===================================================  ===========
-Level  Limit    Measured, by type (b2-eco-2)                          Farthest
-=====  =======  ===================================================  ===========
-tile   72 um    66.7 (mux) to 68.7 um (flop)                          north-west corner, beside weight bank 0
-top    90 um    81.9 (XOR2) to 83.4 um (AOI21)                        east end of the strip, by tile 3's pin edge
-=====  =======  ===================================================  ===========
+Every logic cell outside the keep-outs has a spare of each kind within
+50 um, the reach, on which the carry map below rests. The largest distance
+from any logic cell, keep-outs included, is held to a looser limit:
 
-Both farthest cells stand in keep-outs. Of the tile's 23,639 logic cells 3,846
-are in the macro channels and bands, and of the top's 31,656 cells 9,762 are in
-the channels and pin-edge bands. Outside the keep-outs the farthest cell is
-37.8 um from a spare flop in the tile and 81.2 um at the top, and half of the
-cells are within 9.0 um of one in the tile and 7.9 um at the top.
+=====  ========================  =============================  =======
+Level  Outside the keep-outs     Any logic cell (b2-eco-4)      Limit
+=====  ========================  =============================  =======
+tile   43.8 um, half within      66.5 (mux) to 72.1 um (flop),  80 um
+       7.5 to 8.9 um by kind     beside the last weight bank
+top    45.7 um, half within      71.8 (inv) to 75.2 um (XOR2),  90 um
+       6.5 to 7.9 um by kind     in the stream channel
+=====  ========================  =============================  =======
+
+Of the tile's 23,639 logic cells 3,846 are in the macro channels and bands,
+and of the top's 31,656 cells 9,762 are in the channels and pin-edge bands. A
+fix there reaches a spare beyond 50 um and takes a BUFx2 on the way, or is
+made in the base layers.
 
 Carrying B1's patch
 -------------------
 
 ``make b2-spare-carry`` maps every cell that B1 added onto B2's spares, as a
 metal-only B1 would have needed it. A cell first takes a cell of its own
-function that B1 freed (B1 removed 186 cells of old cones), and otherwise its
-function's spare kinds, each the nearest unused spare of that kind within
-50 um, with a second choice of kinds where the first runs out (an AND2 as a
-NAND2 and an inverter). Each cell counts in the region of the nearest named
-cell. On b2-eco-2 every cell is carried:
+function that B1 freed (B1 removed 186 cells of old cones, whose sites are
+free in B1 and six of which spares now take, so those six are not counted).
+The rest become spare kinds, each function by its first choice, and each kind
+is matched as a whole to the spares within 50 um (a largest matching, in which
+the stand-ins above may take a kind's place). A cell left short tries its
+other choices on what is still free, and a spare beyond its own drive takes a
+BUFx2. Each cell counts in the region of the nearest named cell, and stands
+where B1's ECO placed it. On b2-eco-4 every cell is carried:
 
-==================  =====  ============  ===========  ======
-Region              Cells  Freed reused  Spares used  Unmet
-==================  =====  ============  ===========  ======
-``u_registers``     183    7             185          0
-``u_weight_router`` 150    78            105          0
-``u_apb_crossing``  22     5             18           0
-``u_apb_slave``     8      0             9            0
-``u_requantizer``   3      1             2            0
-``u_spine``         1      0             1            0
-==================  =====  ============  ===========  ======
+====================  =====  ============  ===========  ======
+Region                Cells  Freed reused  Spares used  Unmet
+====================  =====  ============  ===========  ======
+``u_registers``       183    7             183          0
+``u_weight_router``   150    77            109          0
+``u_apb_crossing``    22     5             18           0
+``u_apb_slave``       8      0             8            0
+``u_requantizer``     3      1             2            0
+``u_spine``           1      0             1            0
+====================  =====  ============  ===========  ======
 
-The farthest spare used is 48.9 um from the cell it stands for. The map counts
-cells, not wires or timing. It does not check that the longer wires of a
-rewired fix meet timing, which a metal-only revision's own sign-off must show.
+The farthest spare used is 49.9 um from the cell it stands for. The map takes
+B1's cells as synthesis made them from the full library, one by one, not a
+synthesis onto the spare kinds, which picks other functions (design review,
+P3). It counts freed cells at the drive of their spare kind, and it counts
+cells, not timing. A metal-only revision's own sign-off must show that its
+rewired paths meet timing.
 
 Revision B2
 ===========
@@ -896,9 +937,9 @@ B2 adds the spare groups as an ECO on the routed databases, the B0 tile and
 the B1 top, and changes no function. The tile becomes ``mxu_tile_b2`` and the
 top ``mxu_cluster_b2`` with B2's tile views. Spares go into free sites, the
 fill and decap cells give way only in the gaps that the spares take, and no
-other cell moves. The clock tree, macros, pins, pin order, outline and the
-placement of every existing cell are frozen against the revision before (B0 for
-the tile, B1 for the top), and every clock net keeps its wiring shape by shape.
+other cell moves. The clock tree, macros, pins, pin order, outline, the
+placement of every existing cell and the wiring of every existing net are
+frozen against the revision before (B0 for the tile, B1 for the top).
 Sign-off's equivalence proves B2's tile equal to B0's netlist and B2's top
 equal to the synthesis of B1's patched RTL.
 
@@ -914,11 +955,23 @@ Metal-only revisions
 
 A revision after B2 that fixes a fault once the base layers are ordered
 changes metal and via layers only. Its RTL and testbench changes are patches
-applied after B1's, the fix is synthesized onto the spare types alone, and its
-cells are mapped onto placed spares and onto cells that the fix leaves unused.
-No cell is added, removed, resized, swapped or moved, fillers and decap cells
-included, and its sign-off configuration freezes the base layers, ports, pins,
-pin order, outline and clock tree against B2. A spare flop that joins a clock
-net is listed under the clock tree's exceptions, with its reason. B2's targets
-hold, and the revision's record gives the spares used against the plan's
-count.
+applied after B1's, and its cells are mapped onto placed spares and onto cells
+that the fix leaves unused. No cell is added, removed, resized, swapped or
+moved, fillers and decap cells included, and its sign-off configuration
+freezes the base layers, ports, pins, pin order, outline and clock tree
+against B2. A spare flop that joins a clock net is listed under the clock
+tree's exceptions, with its reason. B2's targets hold, and the revision's
+record gives the spares used against the plan's count.
+
+- A cell that the fix leaves unused keeps its input nets where they stay
+  driven. An input whose driver the fix takes away goes to the nearest spare
+  tie net that has room.
+- Equivalence is proved against the synthesis of the patched RTL, with
+  ``scan_en`` held low and unused spares left out of the comparison.
+- The flow lays no metal fill, so a metal-only change leaves none to redo.
+- A fix in the tile writes the tile's views again, one corner a session, and
+  the top is timed against them, since its clock tree was balanced against
+  the latencies of the views before.
+- A late hold or transition repair has only the spare buffers: two in each
+  full group and one in each cover group. A repair that needs more is made in
+  the base layers.
