@@ -153,7 +153,7 @@ include formal/formal.mk
 # Each level is built to GDS, then the sign-off command and the own checks run on it. Every step
 # runs even when one before it failed, and the target fails at the end if any did.
 # B0 follows A0 at each level, and the top's B0 reads the B0 tile's views and sign-off report. B1
-# changes the top alone and starts from the routed B0 top.
+# changes the top alone and starts from the routed B0 top. B2 starts from the B0 tile and the B1 top.
 SIGNOFF_TILE_STEPS       = tile-gds signoff-tile tile-targets tile-clock-slew tile-scan-flush tile-reset-x \
                            tile-route-timing
 SIGNOFF_CLUSTER_STEPS    = cluster-gds signoff-cluster cluster-targets cluster-clock-slew cluster-scan-flush \
@@ -183,15 +183,14 @@ signoff-tile-b0:
 signoff-cluster-b0:
 	$(call signoff_run,mxu_cluster_b0)
 
+# The steps run in two lanes, tiles and tops (scripts/signoff_lanes.sh), each step's output in
+# build/signoff_steps/<step>.log.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_TILE_STEPS) $(SIGNOFF_CLUSTER_STEPS) $(SIGNOFF_B0_TILE_STEPS) $(SIGNOFF_B0_CLUSTER_STEPS) \
-	            $(SIGNOFF_B1_CLUSTER_STEPS) $(SIGNOFF_B2_TILE_STEPS) $(SIGNOFF_B2_CLUSTER_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every revision of every level and every own check passed"
+	SIGNOFF_MARKS=$(CURDIR)/build/signoff_steps MAKE="$(MAKE)" \
+	  TILE_A0="$(SIGNOFF_TILE_STEPS)" CLUSTER_A0="$(SIGNOFF_CLUSTER_STEPS)" \
+	  TILE_B0="$(SIGNOFF_B0_TILE_STEPS)" CLUSTER_B0="$(SIGNOFF_B0_CLUSTER_STEPS)" \
+	  CLUSTER_B1="$(SIGNOFF_B1_CLUSTER_STEPS)" TILE_B2="$(SIGNOFF_B2_TILE_STEPS)" \
+	  CLUSTER_B2="$(SIGNOFF_B2_CLUSTER_STEPS)" scripts/signoff_lanes.sh
 
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.
