@@ -19,7 +19,7 @@ gds = "$b2/tile/mxu_tile_b2.gds"
 [frozen]
 start = "$b0/tile/mxu_tile_b0.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_g*_flop_*"]
+except = ["spare_*_flop_*"]
 reason = "B2 adds spare cells and their tie cells to the routed B0 tile; each spare flop has its clock, data, scan input and scan enable tied low, so it holds no state, and a fix that uses one lists it again under its own revision's exceptions"
 
 [[macro]]
