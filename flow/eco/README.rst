@@ -165,3 +165,34 @@ have no extraction until the route.
 The B0 checks of the top run on B1's files as ``cluster-b1-*`` and ``b1-flat-timing``, with B0's
 DEF in the place of A0's. The ECO check also asks that every logic cell be on each supply net.
 
+
+B2 spare cells
+==============
+
+Revision B2 adds spare cells to the routed B0 tile and the routed B1 top and changes no function.
+``scripts/spare_plan.py plan`` writes each level's groups (kinds, counts, places) as a Tcl data file
+from the DEF that the ECO starts from, and ``b2_spares.tcl``, sourced by ``b0_eco.tcl`` through
+``ECO_PATCH``, builds them. It creates every group's spares and tie cells on the group's place,
+ties every input low and leaves every output open, legalizes the spares with every other cell
+locked, and moves on any spare whose M2 shapes touch a routed wire or whose M1 signal pin has less
+than one M2 pitch free of the wires over it. It then sets the spares FIXED and ``dont_touch`` on
+them and their tie nets.
+
+::
+
+    make tile-b2       # the tile's ECO on a copy of the B0 tile, its GDS and views
+    make cluster-b2    # the top's ECO on a copy of the B1 top, with B2's tile views and GDS
+    make b2            # both
+    make b2-handoff    # B2's views, DEFs and the scripts that made them
+
+B2 runs B0's sessions with three settings of its own. ``ECO_SLEW_MARGIN=0`` and
+``ECO_HOLD_MARGIN=0`` keep the repair to what the spares would break, since B0's margins find nets
+that B0's sign-off passes. ``ECO_HOLD=all`` makes ``b0_route.tcl`` hold every net that kept its
+wiring through the repair session, not the clock nets alone, so the router routes the tie nets and
+nothing else. The default of each setting keeps B0's and B1's behaviour.
+
+The checks of B2 are the spare check (``make tile-b2-spares``, ``cluster-b2-spares``), B0's checks
+on B2's files with ``--frozen-placement`` (no cell of the start moved or resized, no net of the
+start rewired, fill changes reported) and the map of B1's added cells onto the top's spares
+(``make b2-spare-carry``). ``make b2-spares-bad-input`` shows the spare check and the chain trace
+failing on a broken tile.

@@ -151,7 +151,9 @@ b2-handoff:
 	cp $(B2_CLUSTER_OUT)/mxu_cluster_b2.spef $(HANDOFF_B2)/mxu_cluster/mxu_cluster.spef
 	cp $(B2_CLUSTER_DEF) $(HANDOFF_B2)/mxu_cluster/mxu_cluster.def
 	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_B2)/mxu_cluster/
-	cp flow/eco/*.tcl flow/eco/b0.sdc flow/eco/README.rst scripts/spare_plan.py $(B2_TILE_PLAN) $(B2_CLUSTER_PLAN) $(HANDOFF_B2)/eco/
+	cp flow/eco/*.tcl flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B2)/eco/
+	cp scripts/spare_plan.py scripts/check_floorplan.py scripts/check_targets.py $(B2_TILE_PLAN) $(B2_CLUSTER_PLAN) \
+	  $(HANDOFF_B2)/eco/
 
 # Pictures of each level's spare groups over its macros and logic
 PYTHON_EXE ?= python3
