@@ -420,3 +420,89 @@ PASS, 30 checks). Setup and hold are the ECO session's at SS and FF with B0's
      - 1.09%
      - SIGNOFF OPEN: 29 pass, ir open; with ``--release``: SIGNOFF FAIL: 30 pass, ir fails
 
+
+B2
+--
+
+B2's ECO runs on copies of the routed B0 tile and B1 top of the release-1.1
+build, and its sign-off runs judge the result (record "B2 spare cells at both
+levels"). Setup and hold are the ECO session's at SS and FF with B0's 10 ps of
+hold uncertainty. Touched cells are counted against the logic cells of the
+revision before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - touched
+     - hold buffers
+     - verdict
+   * - b2-eco-1
+     - before 9255d50
+     - tile: first groups, B0's repair margins, clock nets held
+     - +28.7
+     - +5.6
+     - 564 (2.39%)
+     - 1.04%
+     - fail: 12 nets repaired, one short under a clock wire
+   * - b2-eco-2
+     - 9255d50
+     - both levels: no repair margin, x1 RVT spares, 24 and 64 groups
+     - tile +28.7, top +9.6
+     - +5.6, +4.7
+     - 552 (2.34%), 1,472 (4.65%)
+     - 1.04%, 1.06%
+     - pass; 17 signal nets of the tile moved, found after the review
+   * - b2-signoff-2
+     - 9255d50 with cfeddb8's ``frozen.except``
+     - ``make signoff-tile-b2`` on b2-eco-2 with the spare flops under
+       ``frozen.except``
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PASS, 29 checks
+   * - b2-eco-3
+     - cfeddb8 without the pin rule, 60 full groups
+     - after the review: LVT x2 spares, cover groups, every net held
+     - tile +28.7
+     - +5.7
+     - 552, 1,490 (4.71%)
+     - 
+     - tile pass; top route stopped on five pins with no access point
+   * - b2-eco-4
+     - cfeddb8
+     - spares cleared of shut-in pins; 62 full and 10 cover groups at the top
+     - tile +28.7, top +9.7
+     - +5.7, +4.7
+     - 552 (2.34%), 1,536 (4.85%)
+     - 1.04%, 1.05%
+     - pass; own checks and carry pass
+   * - b2-signoff-3
+     - cfeddb8
+     - ``make signoff-tile-b2`` on b2-eco-4, sign-off's figures
+     - +33.8
+     - +5.7
+     -
+     -
+     - SIGNOFF PASS, 29 checks
+   * - b2-signoff-5
+     - 054d231
+     - ``make signoff-cluster-b2`` on b2-eco-4, with ``--record``
+     - +19.4
+     - +3.2
+     -
+     -
+     - SIGNOFF FAIL on ir alone, 29 checks passed (its pending row was added during the run)
+   * - b2-signoff-6
+     - 054d231
+     - the tile again, with ``--record``, into a folder of its own
+     - +33.8
+     - +5.7
+     -
+     -
+     - SIGNOFF PASS, 29 checks

@@ -1,8 +1,8 @@
 Sign-off excerpts
 =================
 
-The verdict lines of earlier whole ``signoff run`` of each level and of B1's
-top, as the command printed them (notes and most item lines left out). Those of the
+The verdict lines of earlier whole ``signoff run`` of each level, of B1's
+top and of B2 at both levels, as the command printed them (notes and most item lines left out). Those of the
 release runs are in the records "Release 1.0" (A0 and B0) and "Release 1.1"
 (A0, B0 and B1).
 
@@ -130,3 +130,87 @@ B1 top, b1-signoff-2 (``signoff run signoff/mxu_cluster_b1.toml --record``)
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN mxu_cluster_b1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+B2 tile, b2-signoff-6 (``signoff run signoff/mxu_tile_b2.toml --record`` on b2-eco-4)
+-------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  frozen       8 of 8 items passed, 124 s
+   PASS  placement    4 of 4 items passed, 130 s
+   PASS  crossings    2 of 2 items passed, 163 s
+   PASS  lvs          7 of 7 items passed, 181 s
+   PASS  parasitics   3 of 3 items passed, 251 s
+   PASS  electrical   13 of 13 items passed, 252 s
+   PASS  corners      11 of 11 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  routing      6 of 6 items passed, 353 s
+   PASS  rtl          7 of 7 items passed, 873 s
+   PASS  macros       11 of 11 items passed, 1008 s
+   PASS  exceptions   3 of 3 items passed, 1129 s
+   PASS  constrained  19 of 19 items passed, 1130 s
+   PASS  clocks       10 of 10 items passed, 1130 s
+   PASS  sdc          22 of 22 items passed, 1130 s
+   PASS  power        3 of 3 items passed, 1910 s
+   PASS  coverage     3 of 3 items passed, 1943 s
+   PASS  bench        14 of 14 items passed, 1944 s
+   PASS  ir           2 of 2 items passed, 2133 s
+   PASS  drc          3 of 3 items passed, 2213 s
+   PASS  gatesim      22 of 22 items passed, 2613 s
+   PASS  mutants      2 of 2 items passed, 2675 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu_tile_b2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   note: logic: frozen.except allows 24 changes
+   note: clock_tree: frozen.except allows 24 changes
+
+B2 top, b2-signoff-5 (``signoff run signoff/mxu_cluster_b2.toml --record`` on b2-eco-4)
+---------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 142 s
+   PASS  electrical   13 of 13 items passed, 147 s
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  corners      11 of 11 items passed, 166 s
+   PASS  crossings    6 of 6 items passed, 191 s
+   PASS  placement    4 of 4 items passed, 194 s
+   PASS  design       14 of 14 items passed, 200 s
+   PASS  frozen       8 of 8 items passed, 230 s
+   PASS  constrained  19 of 19 items passed, 303 s
+   PASS  clocks       16 of 16 items passed, 303 s
+   PASS  exceptions   3 of 3 items passed, 303 s
+   PASS  sdc          23 of 23 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 385 s
+   PASS  grid         7 of 7 items passed, 744 s
+   PASS  lvs          7 of 7 items passed, 982 s
+   PASS  power        4 of 4 items passed, 1425 s
+   PASS  rtl          7 of 7 items passed, 1558 s
+   PASS  bench        16 of 16 items passed, 1987 s
+   PASS  macros       7 of 7 items passed, 1999 s
+   PASS  coverage     3 of 3 items passed, 2208 s
+   FAIL  ir           0 of 2 items passed, 2900 s
+   PASS  routing      6 of 6 items passed, 2965 s
+   PASS  gatesim      24 of 24 items passed, 3023 s
+   PASS  mutants      2 of 2 items passed, 4054 s
+   PASS  drc          3 of 3 items passed, 5335 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mxu_cluster_b2 (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, faults, record

@@ -962,3 +962,23 @@ control output (valids, readies, the APB response and the parity flags) is
 unknown afterwards; ``out_tlast`` counts as data, since ``out_tvalid``
 qualifies it. ``make netlist-sim-bad-input`` shows both failing on broken
 netlists (an open SI pin, a tied-low scan enable, a cut reset).
+
+The chain trace lets a scan flop whose name starts with ``spare_`` stand off
+the chains and counts it, since B2's spare flops are on no chain
+(specification, Spare groups). ``make b2-spares-bad-input`` renames one spare
+flop of the B2 tile's netlist, and the trace then fails on it.
+
+Spare cells and metal-only revisions
+------------------------------------
+
+Every case above was run on B1's function, and none fails there, so no
+metal-only revision (C0) was made. B2's spare cells are checked on the layout
+by ``make tile-b2-spares`` and ``cluster-b2-spares`` (count, mix, ties, open
+outputs, FIXED status, keep-outs, room left in their bins, distance and the
+50 um reach), by the ECO check against the revision before (no cell of the
+start moved or resized, no net of the start rewired, every clock net's
+wiring) and by ``make b2-spare-carry``, which maps B1's added cells onto the
+top's spares. ``make b2-spares-bad-input`` shows the spare check failing on a
+tile with one group's flop taken out and another group's inverter moved into
+a macro channel (group mix, ties and keep-outs fail). No fix has been mapped
+onto the spares and timed, since none was needed (design review, P3).

@@ -28,6 +28,14 @@ tile. B1 is a functional ECO of the routed B0 top, whose RTL and testbench
 changes are patches in `eco/b1/` that the build applies to a copy (record
 "B1 ECO of the routed B0 top").
 
+Revision B2 is the block's ECO plan: spare cells in the B0 tile
+(`mxu_tile_b2`) and the B1 top (`mxu_cluster_b2`), added as an ECO of each
+routed database with no change of function, placement, wiring or clock tree
+(specification, Late changes and spare cells; record "B2 spare cells at both
+levels"). It is not yet part of a release: release 1.2, one `make signoff`
+of A0, B0, B1 and B2, has not been run. No case of the verification record
+fails on B1's function, so there is no metal-only revision C0.
+
 | revision | level | `make signoff` (release-1.1) | `signoff run --release` (release-1.1) |
 |---|---|---|---|
 | A0 | `mxu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
@@ -37,30 +45,40 @@ changes are patches in `eco/b1/` that the build applies to a copy (record
 | B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails |
 
 B1's tile is B0's. A release run counts no pending row, so the top's release
-runs fail on the IR item alone. Commits after 08f0dd4 add the proof
-`error_flags`, two cut cases to the packet run and to B1's testbench patch,
-and documents. They change no RTL, constraint or flow file, and release
-1.1's sign-off runs did not include the new cases.
+runs fail on the IR item alone. B2's sign-off runs so far (runs
+b2-signoff-3 to b2-signoff-6, on commits cfeddb8 and 054d231) are outside any release:
+
+| revision | level | spares and tie cells | touched | `signoff run` |
+|---|---|---|---|---|
+| B2 | `mxu_tile_b2` | 504 and 48 in 24 groups | 2.34% against B0 | SIGNOFF PASS, 29 checks (b2-signoff-3, b2-signoff-6) |
+| B2 | `mxu_cluster_b2` | 1,402 and 134 in 72 groups | 4.85% against B1 | SIGNOFF FAIL on ir alone, 29 checks passed (its pending row was added during the run) |
+
+Commits after 08f0dd4 add B2 and its flow, the proof `error_flags`, the cut
+cases and collision sweeps that ran after release 1.1, and documents. They
+change no RTL, no constraint and no flow step of A0, B0 or B1: the ECO
+sessions that B0 and B1 share with B2 take new settings whose defaults keep
+B0's and B1's behaviour.
 
 ## Targets and results
 
-Every layout, timing and sign-off figure is from run release-1.1. Release
-1.0 gave the same figures for A0 and B0, and b1-eco-6 and b1-signoff-2 the
-same for B1.
+Every layout, timing and sign-off figure of A0, B0 and B1 is from run
+release-1.1. Release 1.0 gave the same figures for A0 and B0, and b1-eco-6
+and b1-signoff-2 the same for B1. B2's figures are from b2-eco-4 and its
+sign-off runs (b2-signoff-3 to b2-signoff-6), which are outside any release.
 
-| target | specification | A0 | B0 | B1 | run |
-|---|---|---|---|---|---|
-| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C; hold uncertainty 5 ps (A0), 10 ps (B0, B1) | tile: setup +33.5 ps, hold +10.6 ps; top: setup +21.6 ps, hold +7.8 ps | tile: setup +33.8, hold +5.6; top: setup +21.6, hold +2.8 | top: setup +19.4 ps, hold +3.2 ps | sign-off, worst corner |
-| flat timing across both levels | no negative slack | setup +11.6 ps at SS, hold +6.5 ps at FF | setup +11.6, hold +4.7 | setup +9.7, hold +4.7 | `make flat-timing`, `b0-flat-timing`, `b1-flat-timing` |
-| MACs a cycle | 32 x columns (256) | 256.00 in every compute window; 169.4 over the layer against the formula's 168.7 | the same netlist function | the same rates in the four-state simulator | bench |
-| cells | tile about 26,000, top about 15,000; locked bounds 52,000 and 30,000 synthesized | tile 19,978 synthesized, 23,501 routed; top 19,166 synthesized, 31,473 routed | tile 23,639, top 31,475 routed | top 19,303 synthesized, 31,656 routed | |
-| SLVT share | at most 32% of cells | tile 5.6%, top 10.1% | tile 5.7%, top 10.1% | top 10.1% | `make *-targets` |
-| max transition | data 150 ps (A0), 100 ps (B0, B1); clocks 100 ps | clock pins at most 51.3 ps (tile), 69.6 ps (top) | at most 51.6 and 69.6 ps | top at most 70.2 ps | sign-off, `make *-clock-slew` |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | the same | top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | sign-off, `make cluster-ir` |
-| hold buffers | at most 8% of cell area after an ECO | tile 1.06%, top 1.10% | tile 1.06%, top 1.10% | top 1.09% | `make *-targets` |
-| ECO instances touched | at most 5% a level against the revision before | | tile 0.79% (185), top 0.01% (3) | top 1.79% (564), tile none | ECO summary, `*-eco-check` |
-| coverage | 90% of lines and branches | top 99.78% and 98.95%, tile 100% and 96.9% | the same | top 99.78% and 98.96% | sign-off coverage |
-| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100% with its own testbench, 93.3% and 100% without it (as a release counts) | tile 93.3% and 100%, top as A0 | top 93.3% and 80.0%, the same survivors as A0 | sign-off mutants |
+| target | specification | A0 | B0 | B1 | B2 | run |
+|---|---|---|---|---|---|---|
+| clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C; hold uncertainty 5 ps (A0), 10 ps (B0, B1, B2) | tile: setup +33.5 ps, hold +10.6 ps; top: setup +21.6 ps, hold +7.8 ps | tile: setup +33.8, hold +5.6; top: setup +21.6, hold +2.8 | top: setup +19.4 ps, hold +3.2 ps | tile: setup +33.8 ps, hold +5.7 ps; top: setup +19.4 ps, hold +3.2 ps | sign-off, worst corner |
+| flat timing across both levels | no negative slack | setup +11.6 ps at SS, hold +6.5 ps at FF | setup +11.6, hold +4.7 | setup +9.7, hold +4.7 | setup +9.7, hold +4.7 | `make flat-timing`, `b0-flat-timing`, `b1-flat-timing` |
+| MACs a cycle | 32 x columns (256) | 256.00 in every compute window; 169.4 over the layer against the formula's 168.7 | the same netlist function | the same rates in the four-state simulator | B1's function, the same bench | bench |
+| cells | tile about 26,000, top about 15,000; locked bounds 52,000 and 30,000 synthesized | tile 19,978 synthesized, 23,501 routed; top 19,166 synthesized, 31,473 routed | tile 23,639, top 31,475 routed | top 19,303 synthesized, 31,656 routed | tile 24,191, top 33,192 routed (spares and ties included) | |
+| SLVT share | at most 32% of cells | tile 5.6%, top 10.1% | tile 5.7%, top 10.1% | top 10.1% | tile 5.5%, top 9.7% | `make *-targets` |
+| max transition | data 150 ps (A0), 100 ps (B0, B1, B2); clocks 100 ps | clock pins at most 51.3 ps (tile), 69.6 ps (top) | at most 51.6 and 69.6 ps | top at most 70.2 ps | clock pins at most 51.6 ps (tile), 70.2 ps (top) | sign-off, `make *-clock-slew` |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | the same | top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | sign-off, `make cluster-ir` |
+| hold buffers | at most 8% of cell area after an ECO | tile 1.06%, top 1.10% | tile 1.06%, top 1.10% | top 1.09% | tile 1.04%, top 1.05% | `make *-targets` |
+| ECO instances touched | at most 5% a level against the revision before | | tile 0.79% (185), top 0.01% (3) | top 1.79% (564), tile none | tile 2.34% (552), top 4.85% (1,536), all added | ECO summary, `*-eco-check` |
+| coverage | 90% of lines and branches | top 99.78% and 98.95%, tile 100% and 96.9% | the same | top 99.78% and 98.96% | top 99.78% and 98.96% | sign-off coverage |
+| mutants | sign-off's bars | top 93.3% of all and 80.0% of control mutants caught; tile 100% and 100% with its own testbench, 93.3% and 100% without it (as a release counts) | tile 93.3% and 100%, top as A0 | top 93.3% and 80.0%, the same survivors as A0 | tile 93.3% and 100% without its own testbench; top 93.3% and 80.0% | sign-off mutants |
 
 The outlines are frozen since A0: tile die 158.22 x 93.96 um, top die 669.06 x
 334.53 um, channels between tiles 7.96 to 11.99 um (at most 12). Tile and
@@ -81,10 +99,19 @@ Closed:
   test's result on the release RTL is in the record "Verification status".
 - B1 at the top: its ECO, B0's own checks on its files, and its sign-off and
   release runs.
-- After release 1.1, and outside its sign-off runs: a `wgt_tlast` in the
-  dictionary part and an extra cut set still arriving at its fence, both in
-  the packet run, and CLEAR against WGT_LENGTH, proved in the register
-  block (`make formal-error-flags`).
+- After release 1.1, and outside its sign-off runs: the cases that release
+  1.1 listed as not run, in the packet and sequence runs (a `wgt_tlast` on a
+  header with DICT, a cut dictionary before a streamed layer, an extra cut
+  set that begins after the fence and is dropped, a cut streamed layer with
+  two output tiles, a START refused while another is pending at a layer's
+  end, SHAPE and TILES writes against a launch, CLEAR against WGT_LENGTH).
+  Each passes on B1's function, and each but the two-tile cut after 30 beats
+  passes on release 1.0 too, which fails it as it fails the other long cuts.
+  The packet run's watchdog is 400,000 cycles, about twice what B1's packet
+  run takes (192,634).
+- The spare-cell plan, reviewed before B2 went into a release (design
+  review, P1 to P11), and B2 at both levels: its ECO, its own checks and B1's
+  patch carried on its spares (run b2-eco-4).
 
 Open, with the best figure and the cause:
 
@@ -101,10 +128,19 @@ Open, with the best figure and the cause:
   run only in B1's bench (`make cut-bad-input` and the parity sweep).
 - Cluster mutant 90 survives sign-off's mutants check. Proofs show that no
   input at the ports reaches the cycle where it differs.
-- Not run: a `wgt_tlast` on a header with DICT, a cut dictionary before a
-  streamed layer, the LAYERS_DONE wrap in sign-off's bench (it runs alone,
-  `make bench-wrap`), scan capture and ATPG. CLEAR against WGT_LENGTH is
-  proved but not run in the bench.
+- The LAYERS_DONE wrap runs alone (`make bench-wrap`), not in sign-off's
+  bench: its 4.59 million cycles take 104 s in Verilator, and sign-off's
+  twelve runs must stay under 40 s together (they take 26.5 s).
+- Release 1.2: one `make signoff` of A0, B0, B1 and B2 on a clean clone, and
+  the release runs of every configuration, have not been run. The top's B2
+  sign-off run (b2-signoff-5) ended SIGNOFF FAIL on the IR item alone, with
+  29 checks passed, because B2's 'tool:' row of `signoff/pending` was added
+  while it ran. With the row in place a run should end OPEN, as B1's did,
+  but no run has shown that yet.
+- From the review of the spare plan: B1's cones were not synthesized onto
+  the spare kinds (P3); no metal-only fix has been mapped onto the spares and
+  timed; scan capture with a used spare flop was not run (P9).
+- Not run: scan capture and ATPG.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
   drop, rest on typical-only SRAM models and are estimates.
 
@@ -130,14 +166,18 @@ top's synthesis with its early sign-off.
 
 `make signoff` rebuilds and judges every revision from RTL: A0 at both levels
 to GDS, the B0 ECO of each (`make b0`), the B1 ECO of the top (`make b1`),
-sign-off on all five configurations in `signoff/`, and the own checks of each.
-Every step runs even when one before it failed, and the target fails at the
-end if any did. On eight threads the whole run took 4 h 25 min (release-1.1), and each
-release run of a top about an hour more. A top's sign-off run holds
-up to 14 GB of memory in its main process alone, and two at once beside the
-build ran the 47 GB machine out of memory (release-1.1). The whole run writes
-about 20 GB, so it wants an idle machine with room on its disk. `make handoff` writes the hand-off views
-of every revision into `build/handoff/`.
+the B2 spare ECO of both levels (`make b2`), sign-off on all seven
+configurations in `signoff/`, and the own checks of each. Every step runs even
+when one before it failed, and the target fails at the end if any did. The
+steps run in two lanes, tiles and tops, so that each tile revision is built
+and judged beside the top of the revision before; each step's output is in
+`build/signoff_steps/`. Release 1.1's one lane took 4 h 25 min for A0, B0 and
+B1 on eight threads; the two lanes with B2 have not been timed yet. A top's
+sign-off run holds up to 14 GB of memory in its main process alone, and two
+at once beside the build ran the 47 GB machine out of memory (release-1.1),
+so the lanes never run two tops at once. The whole run writes about 25 GB, so
+it wants an idle machine with room on its disk. `make handoff` writes the
+hand-off views of every revision into `build/handoff/`.
 
 Own checks, each with a target that shows it failing on a broken input:
 
@@ -148,14 +188,17 @@ Own checks, each with a target that shows it failing on a broken input:
 | `*-scan-flush`, `*-reset-x` | every scan chain flushed in simulation; no control output unknown after reset |
 | `cluster-ir`, `cluster-ir-vias` | the top's static drop with each tile's current spread over its vias |
 | `cluster-reset-reach`, `tile-route-timing` | reset paths through the synchronizers; SRAM clocks early against the registers |
-| `*-b0-*`, `*-b1-*` | the same checks on each ECO's files, and the ECO against the revision before: touched share, macros in place, every clock net's wiring |
+| `*-b0-*`, `*-b1-*`, `*-b2-*` | the same checks on each ECO's files, and the ECO against the revision before: touched share, macros in place, every clock net's wiring; for B2 also no cell moved and no net rewired |
+| `tile-b2-spares`, `cluster-b2-spares`, `b2-spare-carry` | the spare groups on the layout (mix, ties, keep-outs, room, distance, 50 um reach), and B1's added cells mapped onto the top's spares |
 | `formal-mutants`, `formal-start-rule`, `formal-error-flags` | proofs of the mutants that no port shows, of the start rule under them, and of the error flags against CLEAR (not in CI) |
 
 The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
 `timing-checks-bad-input`, `netlist-sim-bad-input`, `cluster-ir-bad-input`,
 `cluster-ir-vias-bad-input`, `reset-reach-bad-input`, `b0-checks-bad-input`,
 `tile-b0-bad`, `tile-b0-bad-wire`, `packet-bad-input`, `cut-bad-input`,
-`dict-cut-bad-input`, `late-cut-bad-input`, `collide-bad-input`,
+`dict-cut-bad-input`, `late-cut-bad-input`, `header-cut-bad-input`,
+`dropped-cut-bad-input`, `streamed-cut-bad-input`, `dict-stream-bad-input`,
+`collide-bad-input`, `b2-spares-bad-input`,
 `interlock-bad-input`, `bench-wrap-bad-input`, `tile-bench-bad-input`,
 `formal-mutants-bad-input`,
 `formal-start-rule-bad-input` and `formal-error-flags-bad-input`.
@@ -164,7 +207,7 @@ The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/`, `macros/` | SystemVerilog of A0 and B0; simulation models of the SRAMs and the ICG cell |
-| `eco/b1/` | B1's RTL and testbench patches and its list of changed registers |
+| `eco/b1/` | B1's RTL and testbench patches and its list of changed registers (B2 has no patch) |
 | `tb/`, `model/`, `formal/` | testbenches, the Python reference model, proofs |
 | `constraints/`, `flow/`, `scripts/` | SDC by level and mode, layout and ECO scripts, own checks |
 | `signoff/`, `designs/` | sign-off configurations, design descriptions and the pending list |
