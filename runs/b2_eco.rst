@@ -183,10 +183,15 @@ tile's rows of ``runs/signoff.csv``.
        ``spare_*_flop_*`` at both levels
    * - b2-signoff-5
      - ``mxu_cluster_b2``, b2-eco-4
-     - SIGNOFF FAIL on ir alone, 29 checks passed (its pending row was added during the run)
+     - SIGNOFF FAIL on ir alone, 29 checks passed: B2's 'tool:' row was
+       added to ``signoff/pending`` while it ran (89 min, beside b2-signoff-6)
    * - b2-signoff-6
      - ``mxu_tile_b2``, b2-eco-4, ``--record``
      - SIGNOFF PASS, 29 checks (44.7 min, beside b2-signoff-5)
+   * - b2-signoff-7
+     - ``mxu_cluster_b2``, b2-eco-4, ``--record``, alone on the machine
+     - SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (63 min);
+       every figure as b2-signoff-5
 
 The top's IR item reads what it read for A0, B0 and B1, and its 'tool:' row
 stands for B2 as well, with our own check at 0.875% on VDD and 1.473% on VSS

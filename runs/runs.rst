@@ -497,7 +497,7 @@ revision before.
      - +3.2
      -
      -
-     - SIGNOFF FAIL on ir alone, 29 checks passed (its pending row was added during the run)
+     - SIGNOFF FAIL: 29 pass, ir (its pending row came during the run)
    * - b2-signoff-6
      - 054d231
      - the tile again, with ``--record``, into a folder of its own
@@ -506,3 +506,11 @@ revision before.
      -
      -
      - SIGNOFF PASS, 29 checks
+   * - b2-signoff-7
+     - 26dbe0a
+     - the top again, with its pending row in place
+     - +19.4
+     - +3.2
+     -
+     -
+     - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row

@@ -214,3 +214,11 @@ B2 top, b2-signoff-5 (``signoff run signoff/mxu_cluster_b2.toml --record`` on b2
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL mxu_cluster_b2 (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, faults, record
+
+The same configuration on the same layout, run again once the row stood in
+``signoff/pending`` (b2-signoff-7), ended:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2701 s
+   SIGNOFF OPEN mxu_cluster_b2 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record

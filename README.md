@@ -46,12 +46,12 @@ fails on B1's function, so there is no metal-only revision C0.
 
 B1's tile is B0's. A release run counts no pending row, so the top's release
 runs fail on the IR item alone. B2's sign-off runs so far (runs
-b2-signoff-3 to b2-signoff-6, on commits cfeddb8 and 054d231) are outside any release:
+b2-signoff-3 to b2-signoff-7, on commits cfeddb8, 054d231 and 26dbe0a) are outside any release:
 
 | revision | level | spares and tie cells | touched | `signoff run` |
 |---|---|---|---|---|
 | B2 | `mxu_tile_b2` | 504 and 48 in 24 groups | 2.34% against B0 | SIGNOFF PASS, 29 checks (b2-signoff-3, b2-signoff-6) |
-| B2 | `mxu_cluster_b2` | 1,402 and 134 in 72 groups | 4.85% against B1 | SIGNOFF FAIL on ir alone, 29 checks passed (its pending row was added during the run) |
+| B2 | `mxu_cluster_b2` | 1,402 and 134 in 72 groups | 4.85% against B1 | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) |
 
 Commits after 08f0dd4 add B2 and its flow, the proof `error_flags`, the cut
 cases and collision sweeps that ran after release 1.1, and documents. They
@@ -64,7 +64,7 @@ B0's and B1's behaviour.
 Every layout, timing and sign-off figure of A0, B0 and B1 is from run
 release-1.1. Release 1.0 gave the same figures for A0 and B0, and b1-eco-6
 and b1-signoff-2 the same for B1. B2's figures are from b2-eco-4 and its
-sign-off runs (b2-signoff-3 to b2-signoff-6), which are outside any release.
+sign-off runs (b2-signoff-3 to b2-signoff-7), which are outside any release.
 
 | target | specification | A0 | B0 | B1 | B2 | run |
 |---|---|---|---|---|---|---|
@@ -132,11 +132,8 @@ Open, with the best figure and the cause:
   bench: its 4.59 million cycles take 104 s in Verilator, and sign-off's
   twelve runs must stay under 40 s together (they take 26.5 s).
 - Release 1.2: one `make signoff` of A0, B0, B1 and B2 on a clean clone, and
-  the release runs of every configuration, have not been run. The top's B2
-  sign-off run (b2-signoff-5) ended SIGNOFF FAIL on the IR item alone, with
-  29 checks passed, because B2's 'tool:' row of `signoff/pending` was added
-  while it ran. With the row in place a run should end OPEN, as B1's did,
-  but no run has shown that yet.
+  the release runs of every configuration, have not been run, so B2 has no
+  release verdict. Its top is open on the IR item alone, as every top is.
 - From the review of the spare plan: B1's cones were not synthesized onto
   the spare kinds (P3); no metal-only fix has been mapped onto the spares and
   timed; scan capture with a used spare flop was not run (P9).
