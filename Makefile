@@ -183,8 +183,8 @@ signoff-tile-b0:
 signoff-cluster-b0:
 	$(call signoff_run,mxu_cluster_b0)
 
-# The steps run in two lanes, tiles and tops (scripts/signoff_lanes.sh), each step's output in
-# build/signoff_steps/<step>.log.
+# The steps run in three lanes, tiles, the tops of A0 to B1, and B2's top (scripts/signoff_lanes.sh),
+# each step's output in build/signoff_steps/<step>.log.
 signoff:
 	SIGNOFF_MARKS=$(CURDIR)/build/signoff_steps MAKE="$(MAKE)" \
 	  TILE_A0="$(SIGNOFF_TILE_STEPS)" CLUSTER_A0="$(SIGNOFF_CLUSTER_STEPS)" \

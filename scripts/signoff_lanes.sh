@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Runs make signoff's steps in two lanes, tiles and tops, so that a tile's revision is built and judged
-# beside the top of the revision before. Each step runs even when one before it failed, and the lanes
-# meet where a top needs a tile's views and sign-off report. Memory allows one top sign-off beside one
-# tile sign-off, and never two tops.
+# Runs make signoff's steps in three lanes: tiles; the tops of A0, B0 and B1; and B2's top. A top's
+# build starts once its tile's build has ended, and its sign-off run once the tile's sign-off run and
+# checks have ended, since the top's levels check reads the tile's report. B2's top is built on B1's
+# routed top, so it is built and judged beside B1's sign-off run. Each step runs even when one before
+# it failed. Memory allows two top sign-off runs and one tile sign-off run side by side.
 #
 # The step lists come from make: TILE_A0 CLUSTER_A0 TILE_B0 CLUSTER_B0 CLUSTER_B1 TILE_B2 CLUSTER_B2.
+# The first step of each list is the build of that revision.
 set -u
 
 marks="${SIGNOFF_MARKS:?}"
@@ -22,12 +24,16 @@ run_steps() {
             echo "== $lane: $step failed"
         fi
         tail -5 "$marks/$step.log"
+        touch "$marks/$step.done"
     done
 }
 
 wait_for() {
     until [ -e "$marks/$1.done" ]; do sleep 30; done
 }
+
+first() { echo "$1"; }
+rest() { shift; echo "$@"; }
 
 tiles() {
     run_steps tiles $TILE_A0
@@ -39,17 +45,28 @@ tiles() {
 }
 
 tops() {
+    wait_for "$(first $TILE_A0)"
+    run_steps tops "$(first $CLUSTER_A0)"
     wait_for tile_a0
-    run_steps tops $CLUSTER_A0
+    run_steps tops $(rest $CLUSTER_A0)
+    wait_for "$(first $TILE_B0)"
+    run_steps tops "$(first $CLUSTER_B0)"
     wait_for tile_b0
-    run_steps tops $CLUSTER_B0 $CLUSTER_B1
+    run_steps tops $(rest $CLUSTER_B0) $CLUSTER_B1
+}
+
+top_b2() {
+    wait_for "$(first $CLUSTER_B1)"
+    wait_for "$(first $TILE_B2)"
+    run_steps top-b2 "$(first $CLUSTER_B2)"
     wait_for tile_b2
-    run_steps tops $CLUSTER_B2
+    run_steps top-b2 $(rest $CLUSTER_B2)
 }
 
 started=$(date +%s)
 tiles &
 tops &
+top_b2 &
 wait
 echo "signoff: $(( ($(date +%s) - started) / 60 )) minutes"
 if [ -s "$marks/failed" ]; then

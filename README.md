@@ -166,13 +166,15 @@ to GDS, the B0 ECO of each (`make b0`), the B1 ECO of the top (`make b1`),
 the B2 spare ECO of both levels (`make b2`), sign-off on all seven
 configurations in `signoff/`, and the own checks of each. Every step runs even
 when one before it failed, and the target fails at the end if any did. The
-steps run in two lanes, tiles and tops, so that each tile revision is built
-and judged beside the top of the revision before; each step's output is in
-`build/signoff_steps/`. Release 1.1's one lane took 4 h 25 min for A0, B0 and
-B1 on eight threads; the two lanes with B2 have not been timed yet. A top's
-sign-off run holds up to 14 GB of memory in its main process alone, and two
-at once beside the build ran the 47 GB machine out of memory (release-1.1),
-so the lanes never run two tops at once. The whole run writes about 25 GB, so
+steps run in three lanes: the tiles; the tops of A0, B0 and B1; and B2's top,
+which is built on B1's routed top and so is judged beside B1's sign-off run.
+A top is built once its tile is built, and judged once its tile has been
+judged, since the top's `levels` check reads the tile's report. Each step's
+output is in `build/signoff_steps/`. Release 1.1's one lane took 4 h 25 min
+for A0, B0 and B1 on eight threads. A top's sign-off run holds up to 14 GB of
+memory in its main process alone, and two at once beside the build ran the 47
+GB machine out of memory (release-1.1), so the three lanes want the machine
+to themselves. The whole run writes about 25 GB, so
 it wants an idle machine with room on its disk. `make handoff` writes the
 hand-off views of every revision into `build/handoff/`.
 
