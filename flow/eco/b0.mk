@@ -64,7 +64,8 @@ cp $(1)/gds/6_1_merged.gds $(1)/$(2)_$(or $(4),b0).gds
 endef
 
 # The A0 databases are followed by their content, so that make never rebuilds A0 from here. Each run
-# writes its own temporary file, since both lanes of make signoff may ask at once.
+# writes its own temporary file, since two lanes of make signoff may ask at once, and the whole recipe
+# is one shell line, so that the file it writes is the one it compares.
 ECO_TILE_STAMP    = $(ECO_BUILD)/tile.a0.sha256
 ECO_CLUSTER_STAMP = $(ECO_BUILD)/cluster.a0.sha256
 ECO_A0_tile       = $(TILE_RESULTS)
@@ -73,9 +74,10 @@ ECO_A0_cluster    = $(CLUSTER_RESULTS)
 .PHONY: eco-a0-stamp
 $(ECO_BUILD)/%.a0.sha256: eco-a0-stamp
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_A0_$*)/6_final.odb $(ECO_A0_$*)/6_final.spef > $@.$$$$ \
-	  || { echo "the routed A0 $* is missing"; rm -f $@.$$$$; exit 1; }
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "A0 $* changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && \
+	  { sha256sum $(ECO_A0_$*)/6_final.odb $(ECO_A0_$*)/6_final.spef > $$new \
+	    || { echo "the routed A0 $* is missing"; rm -f $$new; exit 1; }; } && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "A0 $* changed"; fi
 
 .PHONY: tile-b0 cluster-b0 b0 tile-b0-dry cluster-b0-dry tile-b0-bad tile-b0-bad-wire
 
