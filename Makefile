@@ -168,8 +168,9 @@ SIGNOFF_B2_CLUSTER_STEPS = cluster-b2 signoff-cluster-b2 $(B2_CLUSTER_CHECKS)
 
 # --record renews runs/signoff.csv from a release run, which is then committed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(NUM_CORES)
 
-signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/$(1)
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(1)
 
 signoff-tile:
 	$(call signoff_run,mxu_tile)
@@ -184,7 +185,8 @@ signoff-cluster-b0:
 	$(call signoff_run,mxu_cluster_b0)
 
 # The steps run in three lanes, tiles, the tops of A0 to B1, and B2's top (scripts/signoff_lanes.sh),
-# each step's output in build/signoff_steps/<step>.log.
+# each step's output in build/signoff_steps/<step>.log. SIGNOFF_JOBS sets the sign-off runs' threads
+# apart from the layout's NUM_CORES, which the layouts' figures depend on.
 signoff:
 	SIGNOFF_MARKS=$(CURDIR)/build/signoff_steps MAKE="$(MAKE)" \
 	  TILE_A0="$(SIGNOFF_TILE_STEPS)" CLUSTER_A0="$(SIGNOFF_CLUSTER_STEPS)" \

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Runs make signoff's steps in three lanes: tiles; the tops of A0, B0 and B1; and B2's top. A top's
 # build starts once its tile's build has ended, and its sign-off run once the tile's sign-off run and
-# checks have ended, since the top's levels check reads the tile's report. B2's top is built on B1's
-# routed top, so it is built and judged beside B1's sign-off run. Each step runs even when one before
-# it failed. Memory allows two top sign-off runs and one tile sign-off run side by side.
+# checks have ended, since the top's levels check reads the tile's report. B2's top is built beside
+# B1's sign-off run, and judged once that run has ended, because two top sign-off runs beside a tile's
+# ran the machine out of memory. Each step runs even when one before it failed.
 #
 # The step lists come from make: TILE_A0 CLUSTER_A0 TILE_B0 CLUSTER_B0 CLUSTER_B1 TILE_B2 CLUSTER_B2.
 # The first step of each list is the build of that revision.
@@ -60,6 +60,7 @@ top_b2() {
     wait_for "$(first $TILE_B2)"
     run_steps top-b2 "$(first $CLUSTER_B2)"
     wait_for tile_b2
+    wait_for "$(echo $CLUSTER_B1 | tr ' ' '\n' | grep '^signoff-')"
     run_steps top-b2 $(rest $CLUSTER_B2)
 }
 

@@ -167,15 +167,16 @@ the B2 spare ECO of both levels (`make b2`), sign-off on all seven
 configurations in `signoff/`, and the own checks of each. Every step runs even
 when one before it failed, and the target fails at the end if any did. The
 steps run in three lanes: the tiles; the tops of A0, B0 and B1; and B2's top,
-which is built on B1's routed top and so is judged beside B1's sign-off run.
-A top is built once its tile is built, and judged once its tile has been
-judged, since the top's `levels` check reads the tile's report. Each step's
-output is in `build/signoff_steps/`. Release 1.1's one lane took 4 h 25 min
-for A0, B0 and B1 on eight threads. A top's sign-off run holds up to 14 GB of
-memory in its main process alone, and two at once beside the build ran the 47
-GB machine out of memory (release-1.1), so the three lanes want the machine
-to themselves. The whole run writes about 25 GB, so
-it wants an idle machine with room on its disk. `make handoff` writes the
+which is built beside B1's sign-off run and judged after it. A top is built
+once its tile is built, and judged once its tile has been judged, since the
+top's `levels` check reads the tile's report. Each step's output is in
+`build/signoff_steps/`. `SIGNOFF_JOBS` sets the sign-off runs' threads (eight
+by default, as `NUM_CORES`). A top's sign-off run holds 12 to 15 GB in its
+main process and up to about 20 GB with its tools, so two of them beside a
+tile's run filled the 47 GB machine (release 1.2's first attempt), and the
+lanes never judge two tops at once. The tile lane took 2 h 21 min there, and
+a top's sign-off run took 96 min beside it. The whole run writes about 30 GB,
+so it wants an idle machine with room on its disk. `make handoff` writes the
 hand-off views of every revision into `build/handoff/`.
 
 Own checks, each with a target that shows it failing on a broken input:
