@@ -150,6 +150,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="Tcl data file to write")
     parser.add_argument("--base", required=True, help="netlist of the database that the ECO changes")
     parser.add_argument("--prefix", default="eco_b1_", help="prefix of new instance and net names")
+    parser.add_argument("--members", help="file of each cone cell's master and the registers whose cones hold it")
     args = parser.parse_args()
 
     # Nets that synthesis named after the RTL and that the changed database still holds end a cone, so
@@ -205,7 +206,7 @@ def main():
     if unmatched:
         sys.exit(f"no register matches {', '.join(unmatched)}")
 
-    def trace_net(net, register, queue, cells, leaves, readers):
+    def trace_net(net, register, queue, cells, leaves, readers, members):
         """One step back from a net: a leaf ends the walk, a cell adds its inputs."""
         if net in ("1'b0", "1'b1") or re.match(r"^\d+'[bh]", net):
             sys.exit(f"constant {net} in a cone; the netlist should tie through cells")
@@ -221,6 +222,7 @@ def main():
         else:
             master, pins = by_name[name]
             cells[name] = master
+            members.setdefault(name, set()).add(register)
             for input_pin, nets in pins.items():
                 for bit, input_net in bit_pins(input_pin, nets):
                     if directions[master].get(bit) == "INPUT":
@@ -233,6 +235,7 @@ def main():
     cells = {}
     leaves = {}
     readers = {}
+    members = {}
     for register, d_net in targets:
         queue = deque([d_net])
         seen = set()
@@ -241,7 +244,7 @@ def main():
             if net in seen:
                 continue
             seen.add(net)
-            trace_net(net, register, queue, cells, leaves, readers)
+            trace_net(net, register, queue, cells, leaves, readers, members)
 
 
     # Data file
@@ -265,6 +268,11 @@ def main():
         for name, net in sorted(targets):
             out.write(f"  {{{tcl_word(name)} {tcl_word(net)}}}\n")
         out.write("}\n")
+
+    if args.members:
+        with open(args.members, "w") as out:
+            for name in sorted(cells):
+                out.write(f"{name} {cells[name]} {' '.join(sorted(members[name]))}\n")
 
     print(f"{len(targets)} registers, {len(cells)} cells, {len(leaves)} leaf nets")
 
