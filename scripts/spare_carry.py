@@ -74,6 +74,102 @@ def match(units, pool, reach):
     return {number: (name, distance_of(places[name], cells[number])) for name, number in owner.items()}
 
 
+def placed_cells(path, def_path, after, added, lefs):
+    """Cells of a fix, from a file of lines of name, master and the registers whose input cones hold the
+    cell. Each stands at the mean place of the functional ECO's added cells in those cones, traced back
+    from each register's D pin in the DEF after it, or on the register where its cone added none."""
+    directions = spare_plan.pin_directions_of(lefs)
+    masters = {cell["name"]: cell["master"] for cell in after}
+    places = {cell["name"]: cell for cell in after}
+    pins_of = {}
+    driver = {}
+    for net, pins in spare_plan.read_nets(def_path).items():
+        for inst, pin in pins:
+            pins_of.setdefault(inst, []).append((pin, net))
+            if directions.get(masters.get(inst), {}).get(pin) == "OUTPUT":
+                driver[net] = inst
+    new = {cell["name"] for cell in added}
+    register_of = {name.split("$")[0]: name for name in masters if "$" in name}
+    cones = {}
+
+    def cone(register):
+        base = register.split("$")[0]
+        if base not in cones:
+            if base not in register_of:
+                raise ValueError(f"no register {base} in {def_path}")
+            queue = [net for pin, net in pins_of.get(register_of[base], []) if pin == "D"]
+            if not queue:
+                raise ValueError(f"register {register_of[base]} has no D net in {def_path}")
+            found = set()
+            while queue:
+                name = driver.get(queue.pop())
+                if name in new and name not in found:
+                    found.add(name)
+                    queue += [net for pin, net in pins_of[name] if directions[masters[name]].get(pin) == "INPUT"]
+            cones[base] = found or {register_of[base]}
+        return cones[base]
+
+    cells = []
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) < 3:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+            near = set().union(*(cone(register) for register in words[2:]))
+            cells.append({"name": words[0], "master": words[1],
+                          "x": sum(places[name]["x"] for name in near) / len(near),
+                          "y": sum(places[name]["y"] for name in near) / len(near)})
+    if not cells:
+        raise ValueError(f"{path} lists no cell")
+    return cells
+
+
+def print_kinds(regions, units, matched, kind_of, spares, reach):
+    """By region and spare kind: the cells, those that took a freed cell of their function, the spare
+    cells needed, the spares within reach of any of the region's cells, and those carried, with the
+    stand-ins among them and the farthest distance."""
+    counts = {}
+    farthest = {}
+
+    def add(region, kind, field, distance=None):
+        for key in ((region, kind), (region, "all"), ("all", kind), ("all", "all")):
+            counts[key + (field,)] = counts.get(key + (field,), 0) + 1
+            if distance is not None:
+                farthest[key] = max(farthest.get(key, 0.0), distance)
+
+    name_of = {id(region): name for name, region in regions.items()}
+    for name, region in regions.items():
+        for cell in region["members"]:
+            add(name, KIND_OF_FUNCTION.get(function_of(cell["master"]), "other"), "cells")
+        for kind, distance in region.get("reuses", []):
+            add(name, kind or "other", "reused", distance)
+    for number, _, region, kind in units:
+        add(name_of[id(region)], kind, "needed")
+        if number in matched:
+            spare, distance = matched[number]
+            add(name_of[id(region)], kind, "carried", distance)
+            if kind_of[spare] != kind:
+                add(name_of[id(region)], kind, "stand-in")
+
+    members = {name: region["members"] for name, region in regions.items()}
+    members["all"] = [cell for cells in members.values() for cell in cells]
+    fields = ("cells", "reused", "needed", "reach", "carried", "stand-in", "unmet")
+    print(f"{'region':<18} {'kind':<6}" + "".join(f" {field:>8}" for field in fields) + f" {'farthest':>8}")
+    for name in sorted(regions) + ["all"]:
+        for kind in [kind for kind, _ in spare_plan.KINDS] + ["other", "all"]:
+            if not (counts.get((name, kind, "cells")) or counts.get((name, kind, "needed"))):
+                continue
+            row = {field: counts.get((name, kind, field), 0) for field in fields}
+            row["unmet"] = row["needed"] - row["carried"]
+            row["reach"] = "-" if kind in ("other", "all") else sum(
+                1 for spare in spares if spare["kind"] == kind
+                and any(distance_of(spare, cell) <= reach for cell in members[name]))
+            print(f"{name:<18} {kind:<6}" + "".join(f" {row[field]:>8}" for field in fields)
+                  + f" {farthest.get((name, kind), 0.0):>8.1f}")
+
+
 def nearest_module(cell, named):
     best = min(named, key=lambda other: abs(other["x"] - cell["x"]) + abs(other["y"] - cell["y"]))
     return spare_plan.module_of(best["name"])
@@ -86,6 +182,9 @@ def main():
     parser.add_argument("--spares", required=True, help="DEF that holds the spares")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--reach", type=float, default=spare_plan.REACH_UM, help="largest distance to a spare, um")
+    parser.add_argument("--cells", help="a fix's cells in place of the DEFs' added cells: name, master and the "
+                                        "registers whose input cones hold each, a line each")
+    parser.add_argument("--kinds", action="store_true", help="each region's cells, spares and carry by kind too")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "*.lef")
@@ -94,13 +193,15 @@ def main():
         _, before, _, _ = spare_plan.read_level(arguments.before, lefs)
         _, after, _, _ = spare_plan.read_level(arguments.after, lefs)
         _, spared, _, _ = spare_plan.read_level(arguments.spares, lefs)
+        before_names = {cell["name"] for cell in before}
+        after_names = {cell["name"] for cell in after}
+        added = [cell for cell in after if cell["name"] not in before_names]
+        if arguments.cells:
+            added = placed_cells(arguments.cells, arguments.after, after, added, lefs)
     except (OSError, ValueError) as error:
         print(f"FAIL input: {error}")
         return 1
 
-    before_names = {cell["name"] for cell in before}
-    after_names = {cell["name"] for cell in after}
-    added = [cell for cell in after if cell["name"] not in before_names]
     freed = [dict(cell, function=function_of(cell["master"]))
              for cell in before if cell["name"] not in after_names]
     kinds = {master: kind for kind, master in spare_plan.KINDS}
@@ -136,6 +237,7 @@ def main():
         region = regions.setdefault(nearest_module(cell, named),
                                     {"cells": 0, "reused": 0, "spares": 0, "unmet": 0, "kinds": {}})
         region["cells"] += 1
+        region.setdefault("members", []).append(cell)
         function = function_of(cell["master"])
         choices = [item for item in freed if item["function"] == function and item["name"] not in used
                    and distance_of(item, cell) <= arguments.reach]
@@ -143,6 +245,7 @@ def main():
             best = min(choices, key=lambda item: distance_of(item, cell))
             used.add(best["name"])
             region["reused"] += 1
+            region.setdefault("reuses", []).append((KIND_OF_FUNCTION.get(function), distance_of(best, cell)))
             longest = max(longest, distance_of(best, cell))
             continue
         units += [(len(units) + index, cell, region, kind)
@@ -212,6 +315,8 @@ def main():
     for name, region in sorted(regions.items()):
         missing = ", ".join(f"{kind} {count}" for kind, count in sorted(region["kinds"].items()))
         print(f"{name:<18} {region['cells']:>6} {region['reused']:>7} {region['spares']:>7} {region['unmet']:>6}  {missing}")
+    if arguments.kinds:
+        print_kinds(regions, units + weak, matched, kind_of, spares, arguments.reach)
     unmet = sum(region["unmet"] for region in regions.values())
     print(f"farthest cell used {longest:.1f} um; {unmet} spare cells missing")
     print(f"{'PASS' if not unmet else 'FAIL'} carry: the spares within {arguments.reach} um "
