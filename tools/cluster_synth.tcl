@@ -27,9 +27,15 @@ read_lef $tile_lef
 flow_source $platform/setRC.tcl
 
 # Cells
-# Scan flops, clock gates and latches come only from the RTL's wrappers or the scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
-              DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+# Scan flops, clock gates and latches come only from the RTL's wrappers or the scan swap. SYNTH_CELLS,
+# where set, names the only cells that may be chosen, as for the synthesis onto the spare kinds.
+if {[info exists env(SYNTH_CELLS)] && $env(SYNTH_CELLS) ne ""} {
+    set_dont_use *
+    unset_dont_use $env(SYNTH_CELLS)
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+                  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_layout_estimate -port_buffer BUFx2_ASAP7_75t_L
 

@@ -4,10 +4,10 @@ CLUSTER_SHELL = $(LAYPNR) -exit -no_init -threads $(CLUSTER_CORES)
 # Hold repair after the top's global routing, with the router's own option (flow/mxu_cluster/grt_post.tcl)
 export HOLD_REPAIR_HOOK := $(CURDIR)/tools/cluster_hold_repair.tcl
 
-# Synthesis of the top into a folder: tile Liberty, tile LEF, RTL files
+# Synthesis of the top into a folder: tile Liberty, tile LEF, RTL files and further settings
 define cluster_synthesis
 mkdir -p $(dir $@)
-PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CLUSTER_CORES) \
+$(4) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CLUSTER_CORES) \
   $(GATESYN) tools/cluster_synth.tcl $(dir $@) $(CLUSTER_SDC) $(1) $(2) $(3) > $(dir $@)synth.log 2>&1 \
   || { tail -20 $(dir $@)synth.log; exit 1; }
 grep -E 'FLOW-04[0-2]|PROOF-001' $(dir $@)synth.log
