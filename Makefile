@@ -145,6 +145,7 @@ include tools/b1_tools.mk
 
 # B2 spare cells at both levels
 include flow/eco/b2.mk
+include tools/b2_tools.mk
 
 # Mutant proofs, outside CI
 include formal/formal.mk

@@ -111,6 +111,44 @@ b2-spare-carry:
 $(filter-out %-spares b2-spare-carry,$(B2_TILE_CHECKS) $(B2_CLUSTER_CHECKS)):
 	$(B2_CHECKS_RUN) $(subst b2,b0,$@)
 
+# B1's cones synthesized onto the spare kinds alone, then carried onto B2's spares as b2-spare-carry
+# carries B1's own cells. Each cone cell stands at the mean place of B1's added cells in the cones of
+# its registers. The layouts and tile views are read below B2_INPUTS, the project's build unless a
+# make call names another.
+B2_INPUTS           ?= $(CURDIR)/build
+b2_input             = $(patsubst $(CURDIR)/build/%,$(B2_INPUTS)/%,$(1))
+SPARE_SYNTH          = $(B2_BUILD)/spare_synth
+SPARE_SYNTH_NETLIST  = $(SPARE_SYNTH)/mxu_cluster.v
+SPARE_SYNTH_TILE_LIB = $(call b2_input,$(ECO_TILE_VIEWS))/mxu_tile_ss.lib
+SPARE_SYNTH_TILE_LEF = $(call b2_input,$(ECO_TILE_LEF))
+SPARE_SYNTH_CELLS    = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import spare_plan; \
+                         print(*dict(spare_plan.KINDS).values(), spare_plan.TIE_MASTER)')
+SPARE_SYNTH_CARRY    = python3 scripts/spare_carry.py --before $(call b2_input,$(ECO_CLUSTER_OUT))/mxu_cluster_b0.def \
+                         --after $(call b2_input,$(B1_CLUSTER_DEF)) --lef $(SPARE_SYNTH_TILE_LEF) \
+                         --cells $(SPARE_SYNTH)/cells.txt --kinds
+
+$(SPARE_SYNTH)/cones.tcl $(SPARE_SYNTH)/cells.txt &: $(SPARE_SYNTH_NETLIST) eco/b1/registers.txt flow/eco/b1_cones.py
+	python3 flow/eco/b1_cones.py --netlist $(SPARE_SYNTH_NETLIST) \
+	  --base $(call b2_input,$(ECO_CLUSTER_OUT))/mxu_cluster_b0.v --registers eco/b1/registers.txt \
+	  --lef $(call eco_flow_var,$(CLUSTER_FLOW),TECH_LEF) $(call eco_flow_var,$(CLUSTER_FLOW),SC_LEF) \
+	  $(SPARE_SYNTH_TILE_LEF) --tcl $(SPARE_SYNTH)/cones.tcl --members $(SPARE_SYNTH)/cells.txt
+
+.PHONY: b2-spare-synth b2-spare-synth-bad-input
+
+b2-spare-synth: $(SPARE_SYNTH)/cells.txt
+	for master in $$(awk '{ print $$2 }' $< | sort -u); do \
+	  case " $(SPARE_SYNTH_CELLS) " in *" $$master "*) ;; *) echo "FAIL cones: $$master is no spare kind"; exit 1;; esac; \
+	done
+	$(SPARE_SYNTH_CARRY) --spares $(call b2_input,$(B2_CLUSTER_DEF)) > $(SPARE_SYNTH)/carry.txt \
+	  || { cat $(SPARE_SYNTH)/carry.txt; exit 1; }
+	cat $(SPARE_SYNTH)/carry.txt
+
+# The carry must fail where the cells have no spare within reach, here 5 um
+b2-spare-synth-bad-input: $(SPARE_SYNTH)/cells.txt
+	! $(SPARE_SYNTH_CARRY) --spares $(call b2_input,$(B2_CLUSTER_DEF)) --reach 5 > $(SPARE_SYNTH)/carry_bad.txt
+	grep "^FAIL carry" $(SPARE_SYNTH)/carry_bad.txt
+	@echo "b2-spare-synth-bad-input: the spare-kind cones are not carried with a reach of 5 um, as they must not be"
+
 # The spare check must fail on a tile whose first group lost its flop and whose second group's
 # inverter was moved into the channel between the first two weight banks, and the chain trace, which
 # lets spare flops stand off the chains, must fail on a spare flop that lost its prefix.
