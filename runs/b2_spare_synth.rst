@@ -86,7 +86,7 @@ the 322 cells of B1's own synthesis:
      - 0
 
 The landed-word counts' cones hold 196 of them (137 in B1's synthesis), the
-parity flags' 200 (183), and 15 cells, mostly of the reset, feed both (2).
+parity flags' 200 (183), and 15 cells feed both (2).
 
 Carry
 -----
@@ -161,5 +161,5 @@ Not done
 - An equivalence check of the spare-kind netlist against the RTL. Only the
   synthesis's own self-check ran.
 - A placement of the cones' cells. Each stands at the mean place of B1's
-  cells for its registers, so a cell shared by many registers (the reset
-  cells of all 105) stands between the router and the register block.
+  cells for its registers, so a cell shared by many registers (seven lie in
+  all 105 cones) stands between the router and the register block.
