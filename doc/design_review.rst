@@ -379,13 +379,18 @@ design reaches it.
        clear cannot be built. The carry map took B1's full-library cells
        one by one.
      - moderate
-     - Partly fixed. The rule is now to map a fix onto placed spares, using
-       the stand-ins (inputs joined or tied) that the specification lists,
-       rather than to synthesize onto the spare kinds. Asynchronous clear is
-       stated as out of reach. A synthesis of B1's cones onto the spare kinds
-       with per-kind budgets was not run.
-     - Not run: ``b2-spare-carry`` fed a spare-kind synthesis of the B1
-       cones.
+     - Open. The rule is to map a fix onto placed spares, using the
+       stand-ins (inputs joined or tied) that the specification lists, and
+       asynchronous clear is stated as out of reach. A synthesis of B1's
+       cones onto the spare kinds gives 411 cells (165 INV, 76 mux, 54 AND3,
+       33 OAI21, 31 AOI21, 25 NOR2, 22 XOR2, 5 NAND2), and they are not
+       carried: 39 spares short, 14 muxes at the register block and 8 AOI21,
+       9 OAI21 and 8 XOR2 at the requantizer. B1's own cells are carried.
+       The mix is unchanged, since more cells a group would take the top past
+       its 5% of touched instances.
+     - ``make b2-spare-synth`` fails (run b2-spare-synth-1, record "B1's
+       cones on the spare kinds"); ``b2-spare-synth-bad-input`` and
+       ``b2-spare-synth-refusals``.
    * - P4
      - The carry run reused 91 cells that B1 had removed, though B2 is built
        on B1, where their sites are free and may hold spares.

@@ -13,8 +13,10 @@ B2's placed spares with the carry map's own matching. Each cone cell stands
 at the mean place of the cells that B1's ECO added in the cones of its
 registers, traced back from each register's D pin in B1's DEF.
 
-The run read the layouts and the B0 tile's views of the release 1.2 build
-(``B2_INPUTS``) and synthesized in its own build folder, on one thread.
+The run read the layouts and the B0 tile's views of the build of release
+1.2's first attempt, run release-1.2-try1 on d0bc60e (``B2_INPUTS``), where
+B2's top was built after the attempt had stopped. It synthesized in its own
+build folder, on one thread.
 
 Synthesis
 ---------
@@ -91,7 +93,7 @@ parity flags' 200 (183), and 15 cells feed both (2).
 Carry
 -----
 
-On the release 1.2 layouts (B0 top, B1 top, B2 top) the map fails with 39
+On those layouts (B0 top, B1 top, B2 top) the map fails with 39
 spare cells unmet, and the farthest spare it used is 50.0 um away. B1's own 367 cells, mapped by ``make b2-spare-carry`` on the same
 layouts, are all carried (90 by freed cells, farthest 49.9 um).
 
