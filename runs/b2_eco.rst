@@ -211,5 +211,7 @@ Not done
 - A metal-only revision. Every case of the verification record passes on B1's
   function, so there is no C0.
 - Timing of B1's patch as rewired onto the spares.
-- Release runs (``--release``) of B2's configurations, and B2 inside one
-  ``make signoff``: both belong to release 1.2, which has not been run.
+- B2's top inside one ``make signoff``, and its release run. Release 1.2's
+  first attempt (record "Release 1.2") judged B2's tile inside ``make
+  signoff`` and with ``--release`` (SIGNOFF PASS both times) and stopped
+  before B2's top.

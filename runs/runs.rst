@@ -233,7 +233,8 @@ synthesis of the tile and the column count", "Tile through placement",
 whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
 and its first whole sign-off", "B0 dry run on the A0 databases", "Hold
 buffers at the top by path class", "IR drop of the top's grid", "B0 ECO", "Release 1.0", "B1 ECO of
-the routed B0 top" and "Release 1.1"; "Sign-off
+the routed B0 top", "Release 1.1", "B2 spare cells at both levels",
+"B1's cones on the spare kinds" and "Release 1.2"; "Sign-off
 excerpts" holds the verdict lines of the last whole run of each level. For the
 top, setup and hold are those of sign-off where its run passed slack, and
 otherwise of flat timing on the flow's parasitics; figures of the top rest on
@@ -341,6 +342,33 @@ layout.
      - every figure as release-1.0; A0 and B0: tile SIGNOFF PASS, top
        SIGNOFF OPEN (ir); with ``--release``: tile SIGNOFF PASS, top
        SIGNOFF FAIL (ir)
+   * - release-1.2-try1
+     - d0bc60e
+     - clean clone, one ``make signoff`` of A0 to B2 in three lanes (record
+       "Release 1.2"), stopped at 08:33
+     - +21.6 (A0 and B0)
+     - +7.8 (A0), +2.8 (B0)
+     - 31,473
+     - 561 (1.10%)
+     - 3 (0.01%)
+     - every figure as release-1.1; A0 tile SIGNOFF PASS, A0 top SIGNOFF
+       OPEN (ir), B0 tile SIGNOFF PASS; B0 top SIGNOFF FAIL on ``levels``,
+       since the A0 stamp was never written and ``cluster-b0`` rebuilt the
+       B0 tile after its sign-off run; tiles' ``--release``: SIGNOFF PASS
+   * - b0-stamp-check
+     - ce2d7c8
+     - the same build with the stamp fixed: B0 rebuilt once, then B1 and B2
+       built, then B0 judged again on twelve threads
+     -
+     -
+     -
+     -
+     -
+     - B0's GDS files unchanged by the later builds; B0 tile SIGNOFF PASS,
+       30 checks with ``record`` compared; ``levels`` passes for B0's and
+       B1's tops (``--only levels``); B0 top SIGNOFF FAIL on ``record`` alone
+       (against the 11.6 mW that the attempt had recorded in the clone), ir
+       open at 2.598%, setup +21.6 ps, hold +2.8 ps
 
 Cluster-route-11 (the 40 ps crossing uncertainty on the old grid) was built
 and then left unmeasured, because the new grid came in before its checks ran.
@@ -514,3 +542,13 @@ revision before.
      -
      -
      - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row
+   * - release-1.2-try1
+     - d0bc60e
+     - B2's tile in release 1.2's first attempt, built from the B0 tile of
+       that build; the attempt stopped before B2's top
+     - +33.8
+     - +5.7
+     - 552 (2.34%)
+     - 1.04%
+     - SIGNOFF PASS, 29 checks; own checks pass with b2-eco-4's figures;
+       with ``--release``: SIGNOFF PASS, 30 checks

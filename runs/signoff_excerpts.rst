@@ -4,7 +4,8 @@ Sign-off excerpts
 The verdict lines of earlier whole ``signoff run`` of each level, of B1's
 top and of B2 at both levels, as the command printed them (notes and most item lines left out). Those of the
 release runs are in the records "Release 1.0" (A0 and B0) and "Release 1.1"
-(A0, B0 and B1).
+(A0, B0 and B1), and the B0 top's failing lines of release 1.2's first
+attempt in "Release 1.2".
 
 Tile, tile-route-4 (``signoff run signoff/mxu_tile.toml --record``)
 --------------------------------------------------------------------

@@ -32,9 +32,15 @@ Revision B2 is the block's ECO plan: spare cells in the B0 tile
 (`mxu_tile_b2`) and the B1 top (`mxu_cluster_b2`), added as an ECO of each
 routed database with no change of function, placement, wiring or clock tree
 (specification, Late changes and spare cells; record "B2 spare cells at both
-levels"). It is not yet part of a release: release 1.2, one `make signoff`
-of A0, B0, B1 and B2, has not been run. No case of the verification record
-fails on B1's function, so there is no metal-only revision C0.
+levels"). It is not yet part of a release. Release 1.2's first attempt
+(run release-1.2-try1 on d0bc60e, record "Release 1.2") judged the tiles of
+A0, B0 and B2 and the A0 top with release 1.1's and b2-eco-4's figures, and
+then failed B0's top on the `levels` item: a make rule rebuilt the B0 tile
+after its sign-off run. Commit 8d41f1b fixes the rule, and on the same build
+B0 was then built once and its tile's report bound by both tops' `levels`
+items (run b0-stamp-check). The release is still to be made: one `make
+signoff` and seven release runs take longer than a session here. No case of the verification record fails on B1's
+function, so there is no metal-only revision C0.
 
 | revision | level | `make signoff` (release-1.1) | `signoff run --release` (release-1.1) |
 |---|---|---|---|
@@ -46,16 +52,18 @@ fails on B1's function, so there is no metal-only revision C0.
 
 B1's tile is B0's. A release run counts no pending row, so the top's release
 runs fail on the IR item alone. B2's sign-off runs so far (runs
-b2-signoff-3 to b2-signoff-7, on commits cfeddb8, 054d231 and 26dbe0a) are outside any release:
+b2-signoff-3 to b2-signoff-7, on commits cfeddb8, 054d231 and 26dbe0a, and
+the tile's runs in release-1.2-try1 on d0bc60e) are outside any release:
 
 | revision | level | spares and tie cells | touched | `signoff run` |
 |---|---|---|---|---|
-| B2 | `mxu_tile_b2` | 504 and 48 in 24 groups | 2.34% against B0 | SIGNOFF PASS, 29 checks (b2-signoff-3, b2-signoff-6) |
+| B2 | `mxu_tile_b2` | 504 and 48 in 24 groups | 2.34% against B0 | SIGNOFF PASS, 29 checks (b2-signoff-3, b2-signoff-6, release-1.2-try1); with `--release`, SIGNOFF PASS, 30 checks (release-1.2-try1) |
 | B2 | `mxu_cluster_b2` | 1,402 and 134 in 72 groups | 4.85% against B1 | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) |
 
 Commits after 08f0dd4 add B2 and its flow, the proof `error_flags`, the cut
 cases and collision sweeps that ran after release 1.1, and documents. They
-change no RTL, no constraint and no flow step of A0, B0 or B1: the ECO
+change no RTL, no constraint and no flow step of A0, B0 or B1 (8d41f1b mends
+a make rule that decides when B0 is rebuilt, not how): the ECO
 sessions that B0 and B1 share with B2 take new settings whose defaults keep
 B0's and B1's behaviour.
 
@@ -131,12 +139,19 @@ Open, with the best figure and the cause:
 - The LAYERS_DONE wrap runs alone (`make bench-wrap`), not in sign-off's
   bench: its 4.59 million cycles take 104 s in Verilator, and sign-off's
   twelve runs must stay under 40 s together (they take 26.5 s).
-- Release 1.2: one `make signoff` of A0, B0, B1 and B2 on a clean clone, and
-  the release runs of every configuration, have not been run, so B2 has no
-  release verdict. Its top is open on the IR item alone, as every top is.
-- From the review of the spare plan: B1's cones were not synthesized onto
-  the spare kinds (P3); no metal-only fix has been mapped onto the spares and
-  timed; scan capture with a used spare flop was not run (P9).
+- Release 1.2. Its first attempt (release-1.2-try1) failed B0's top on the
+  `levels` item, because the A0 stamp of the B0 ECO was never written and a
+  later step rebuilt the B0 tile after its sign-off run; it was stopped
+  during B1's ECO. The tops' release runs did not fit beside it: A0's was
+  killed twice for memory. B2 has no release verdict, and its top is open on
+  the IR item alone, as every top is.
+- B1's cones synthesized onto the spare kinds are not carried by B2's
+  spares: `make b2-spare-synth` fails with 39 spares short (14 muxes at the
+  register block, 8 AOI21, 9 OAI21 and 8 XOR2 at the requantizer), where
+  B1's own cells are all carried (design review, P3; run b2-spare-synth-1).
+  The mix is unchanged. From the same review, no metal-only fix has been
+  mapped onto the spares and timed, and scan capture with a used spare flop
+  was not run (P9).
 - Not run: scan capture and ATPG.
 - SS and FF figures on SRAM paths, and the SRAMs' share of power and IR
   drop, rest on typical-only SRAM models and are estimates.
@@ -190,6 +205,7 @@ Own checks, each with a target that shows it failing on a broken input:
 | `cluster-reset-reach`, `tile-route-timing` | reset paths through the synchronizers; SRAM clocks early against the registers |
 | `*-b0-*`, `*-b1-*`, `*-b2-*` | the same checks on each ECO's files, and the ECO against the revision before: touched share, macros in place, every clock net's wiring; for B2 also no cell moved and no net rewired |
 | `tile-b2-spares`, `cluster-b2-spares`, `b2-spare-carry` | the spare groups on the layout (mix, ties, keep-outs, room, distance, 50 um reach), and B1's added cells mapped onto the top's spares |
+| `b2-spare-synth`, `b2-spare-synth-refusals` | B1's cones synthesized onto the spare kinds and mapped onto the top's spares (fails, see Open); why the synthesis needs a plain and a clear flop beside them (not in `make signoff`) |
 | `formal-mutants`, `formal-start-rule`, `formal-error-flags` | proofs of the mutants that no port shows, of the start rule under them, and of the error flags against CLEAR (not in CI) |
 
 The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
@@ -198,7 +214,7 @@ The bad inputs are `targets-bad-input`, `cluster-targets-bad-input`,
 `tile-b0-bad`, `tile-b0-bad-wire`, `packet-bad-input`, `cut-bad-input`,
 `dict-cut-bad-input`, `late-cut-bad-input`, `header-cut-bad-input`,
 `dropped-cut-bad-input`, `streamed-cut-bad-input`, `dict-stream-bad-input`,
-`collide-bad-input`, `b2-spares-bad-input`,
+`collide-bad-input`, `b2-spares-bad-input`, `b2-spare-synth-bad-input`,
 `interlock-bad-input`, `bench-wrap-bad-input`, `tile-bench-bad-input`,
 `formal-mutants-bad-input`,
 `formal-start-rule-bad-input` and `formal-error-flags-bad-input`.
