@@ -56,13 +56,14 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=streamed +seed=4",
-      "+test=sequence +seed=5",
+      "+test=sequence +seed=5 +collide",
       "+test=parity +seed=6",
       "+test=stall +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_apb +seed=9",
       "+test=reset_both +seed=10",
-      "+test=random_start +seed=11"
+      "+test=random_start +seed=11",
+      "+test=packet +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

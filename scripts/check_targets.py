@@ -14,11 +14,11 @@ import check_floorplan  # noqa: E402
 SLVT_LIMIT_PCT = 32.0
 HOLD_LIMIT_PCT = 8.0
 
-# The tile may stray 2 points either side of the specification's 52%. The top has no target, so its
-# figure is only reported.
+# The tile's band is the outline's in the locked limits, 51% to 53% about the specification's 52%.
+# The top has no target, so its figure is only reported.
 LEVELS = {
     "mxu_tile": {
-        "utilization_pct": (50.0, 54.0),
+        "utilization_pct": (51.0, 53.0),
         "floorplan_items": ("pins_placed", "macro_channels", "wide_pins_edge", "side_pins_edge",
                             "side_pins_south_third", "wide_pin_groups", "spine_bit_order"),
     },
