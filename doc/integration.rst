@@ -71,7 +71,8 @@ and summarized here.
      - ``act_tready``, ``wgt_tready`` and ``out_tvalid`` are low. The running
        layer, the registers, the dictionaries, the parity flags and the
        router's place in the weight stream are cleared. Every APB access
-       completes with ``apb_pslverr`` high, read data 0 and no effect.
+       that the APB side takes while it is low completes with
+       ``apb_pslverr`` high, read data 0 and no effect.
      - An APB access that starts within 3 ``apb_clk`` cycles of the release
        still gets an error and can be repeated. ``wgt_tready`` rises a few
        cycles after the pin, and ``act_tready`` once a layer runs.

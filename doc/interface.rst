@@ -189,7 +189,8 @@ Registers
 The registers are 32 bits wide, in the core domain, reached through the APB
 crossing. Reads have no side effects. An address not in the table, or a write
 to a read-only register, completes with ``apb_pslverr`` high and changes
-nothing; so does any access while the core is in reset.
+nothing; so does any access that the APB side takes while the core is in
+reset.
 
 .. list-table::
    :header-rows: 1

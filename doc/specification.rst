@@ -569,17 +569,22 @@ While ``core_clk``'s logic is in reset, ``act_tready``, ``wgt_tready`` and
 ``out_tvalid`` are low. All core state is cleared: the layer in progress, the
 registers (to their reset values), the dictionaries (to 0), the parity flags
 and the router's stream position. The weight banks keep their contents, which
-the next layer's stream overwrites before any reload reads them. A layer must be started again, and both streams must restart at a
-packet boundary. An APB access during core reset, or one under way when it
-is asserted, completes with ``apb_pslverr`` high, read data 0 and no effect,
+the next layer's stream overwrites before any reload reads them. A layer must
+be started again, and both streams must restart at a packet boundary.
+``wgt_tready`` rises at most 8 ``core_clk`` cycles after the pin rises, once
+the tiles have left reset. ``act_tready`` stays low until a layer runs.
+
+After ``apb_rst_n`` rises, the APB side takes no access for 4 ``apb_clk``
+cycles, and an access counts from the cycle in which it is taken. An access
+that the APB side takes during core reset, or one under way when the reset is
+asserted, completes with ``apb_pslverr`` high, read data 0 and no effect,
 unless the core had already acknowledged it. An access whose acknowledge
 reached the APB side before the reset did (a window of about one
 ``core_clk`` cycle and two ``apb_clk`` cycles after the pin falls) completes
-normally, with the value from before the reset.
-The APB side counts the core as in reset from the pin's fall until it has
-seen the synchronized release, up to 3 ``apb_clk`` cycles after the pin
-rises, and an access that starts in that time also gets an error. ``wgt_tready`` rises at most 8 ``core_clk`` cycles after the pin rises, once
-the tiles have left reset. ``act_tready`` stays low until a layer runs.
+normally, with the value from before the reset. The APB side counts the core
+as in reset from the pin's fall until it has seen the synchronized release,
+up to 3 ``apb_clk`` cycles after the pin rises, and an access that it takes
+in that time also gets an error.
 
 APB reset alone
 ---------------
@@ -587,10 +592,13 @@ APB reset alone
 While ``apb_clk``'s logic is in reset, ``apb_pready`` is low and the core side
 sees no request. The registers are in the core domain and keep their values.
 An access cut short by the reset may or may not have taken effect in the core,
-and the host must take it as lost. Reads have no side effects. After the
-reset, the APB side waits until the core has dropped its acknowledge of any
-cut access before it passes a new one, so an access in the first cycle after
-the reset completes normally, within 8 ``apb_clk`` cycles.
+and the host must take it as lost. Reads have no side effects.
+
+After ``apb_rst_n`` rises, the APB side takes no access for 4 ``apb_clk``
+cycles, and an access counts from the cycle in which it is taken. It also
+waits until the core has dropped its acknowledge of any cut access before it
+passes a new one, so an access in the first cycle after the reset completes
+normally, within 8 ``apb_clk`` cycles.
 
 Modes and test
 ==============
