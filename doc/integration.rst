@@ -73,9 +73,10 @@ and summarized here.
        router's place in the weight stream are cleared. Every APB access
        that the APB side takes while it is low completes with
        ``apb_pslverr`` high, read data 0 and no effect.
-     - An APB access that starts within 3 ``apb_clk`` cycles of the release
-       still gets an error and can be repeated. ``wgt_tready`` rises a few
-       cycles after the pin, and ``act_tready`` once a layer runs.
+     - An APB access up to 3 ``core_clk`` cycles plus 2 ``apb_clk`` cycles
+       after the pin rises may still get an error and can be repeated.
+       ``wgt_tready`` rises a few cycles after the pin, and ``act_tready``
+       once a layer runs.
    * - ``apb_rst_n``
      - ``apb_pready`` is low and the core sees no request. The core, its
        registers and its streams carry on.

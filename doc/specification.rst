@@ -583,8 +583,8 @@ reached the APB side before the reset did (a window of about one
 ``core_clk`` cycle and two ``apb_clk`` cycles after the pin falls) completes
 normally, with the value from before the reset. The APB side counts the core
 as in reset from the pin's fall until it has seen the synchronized release,
-up to 3 ``apb_clk`` cycles after the pin rises, and an access that it takes
-in that time also gets an error.
+up to 3 ``core_clk`` cycles plus 2 ``apb_clk`` cycles after the pin rises,
+and an access that it takes in that time also gets an error.
 
 APB reset alone
 ---------------
