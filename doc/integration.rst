@@ -16,8 +16,9 @@ Clocks
 
 The cluster needs two clocks. In functional mode they are asynchronous to
 each other, and the only crossing between them is inside the APB slave, so
-the NPU needs no phase or frequency relation between them. In scan shift the
-tester drives both at 100 MHz, in phase.
+the NPU needs no phase relation between them. ``core_clk`` must run at no
+less than a third of ``apb_clk``'s frequency. In scan shift the tester drives
+both at 100 MHz, in phase.
 
 .. list-table::
    :header-rows: 1

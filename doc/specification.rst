@@ -540,7 +540,8 @@ Clocks
 
 The APB slave passes each access to ``core_clk`` by a four-phase request and
 acknowledge through two-stage synchronizers, with holding registers that have
-no reset and read data captured on the APB side.
+no reset and read data captured on the APB side. ``core_clk`` must run at no
+less than a third of ``apb_clk``'s frequency.
 
 Resets
 ======
