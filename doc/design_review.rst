@@ -173,9 +173,10 @@ design reaches it.
        at 100 ps, and mending them needs far more than the 750 instances
        (5%) that B0 may touch.
      - serious
-     - A0's flow carries a hold margin and a transition target below
-       150 ps, chosen so that the B0 ECO fits its budgets. A0 still signs
-       off at its own limits.
+     - A0's flow carries a 12 ps hold margin, so that the B0 ECO fits its
+       budgets. Both levels' constraints set 150 ps with no tighter repair
+       target, since the dry run of the B0 script found none needed. A0
+       still signs off at its own limits.
      - Dry run of the B0 script on the A0 routed databases
        (``make tile-b0-dry``, ``cluster-b0-dry``). Tile-route-4: 204
        instances touched (0.87%), hold buffers 1.09%. Cluster-route-8: 311

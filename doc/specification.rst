@@ -721,9 +721,10 @@ TNS at SS, and B0 is proved equivalent to A0's netlist.
 
 The top's zero-logic boundary paths (spine, weight writes, drain) and long
 strip nets need the most B0 changes, more than 5% of the top's instances if A0
-is closed right at its limits. So A0's flow carries a hold margin and a
-transition target below 150 ps, chosen so that a dry run of the B0 script on
-the A0 databases stays inside both budgets. A0 still signs off at its own
+is closed right at its limits. So A0's flow carries a 12 ps hold margin,
+chosen so that a dry run of the B0 script on the A0 databases stays inside
+both budgets. Both levels' constraints set 150 ps with no tighter repair
+target, since that dry run found none needed. A0 still signs off at its own
 limits.
 
 Revision B1
