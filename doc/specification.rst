@@ -263,10 +263,11 @@ Set slots
 Each set occupies ``max(P, 4)`` issue slots, and position p goes in slot p.
 A slot with a position waits for its activation vector, and the slot counter
 stays where it is while no vector is waiting at the sequencer (the stream's
-input register sits between the pins and the sequencer). Slots beyond P (when P is below
-4) advance one a cycle with no vector. So the same position is issued at least
-4 cycles apart, which keeps the accumulator's read-add-write loop (2 cycles,
-3 allowed) safe, whatever gaps the activation stream has. The swap to the set's weights
+input register and its skid entry, up to two vectors, sit between the pins
+and the sequencer). Slots beyond P (when P is below 4) advance one a cycle
+with no vector. So the same position is issued at least 4 cycles apart, which
+keeps the accumulator's read-add-write loop (2 cycles, 3 allowed) safe,
+whatever gaps the activation stream has. The swap to the set's weights
 travels with the vector in slot 0.
 
 Reloads, read-ahead and the preload wave
