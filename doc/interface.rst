@@ -250,13 +250,16 @@ reset.
 Unused bits read 0 and ignore writes.
 
 BUSY is high from a layer's launch until its last result has left the output
-stream. PENDING is high from START until the layer is launched. A START while
-PENDING is high completes with an error, and the whole write is dropped,
-CLEAR included. START and CLEAR act
-only with ``apb_pstrb[0]`` set. LAYERS_DONE counts finished layers modulo
-2^16, so the 65,536th layer after a core reset brings it back to 0.
-PARITY is the OR of the 64 flags. CLEAR clears PARITY, ACT_FRAMING,
-WGT_FORMAT, WGT_LENGTH and every tile's flags.
+stream. PENDING is high from START until the layer is launched.
+
+A START while PENDING is high completes with an error, and the whole write is
+dropped, CLEAR included. START and CLEAR act only with ``apb_pstrb[0]`` set.
+A write of CTRL without ``apb_pstrb[0]`` does nothing and completes without
+an error.
+
+LAYERS_DONE counts finished layers modulo 2^16, so the 65,536th layer after a
+core reset brings it back to 0. PARITY is the OR of the 64 flags. CLEAR
+clears PARITY, ACT_FRAMING, WGT_FORMAT, WGT_LENGTH and every tile's flags.
 
 SHAPE, TILES, REQUANT and SCALE are staging registers: a layer uses the values
 they held when it was launched, so writing them while a layer runs affects only
