@@ -275,6 +275,10 @@ so two accesses with the same timing against ``apb_clk`` reach the same core
 cycle. Which cycle that is depends on the phase of ``core_clk`` against
 ``apb_clk``, because the request passes two synchronizer stages.
 
+An access takes at most 8 ``apb_clk`` cycles from its setup phase to
+``apb_pready`` at the nominal clocks, and at most 8 ``apb_clk`` cycles plus
+6 ``core_clk`` cycles at other ratios.
+
 The events that an access can meet are timed by what a STATUS read would show:
 
 .. list-table::
