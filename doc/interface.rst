@@ -250,7 +250,11 @@ reset.
 Unused bits read 0 and ignore writes.
 
 BUSY is high from a layer's launch until its last result has left the output
-stream. PENDING is high from START until the layer is launched.
+stream. PENDING is high from START until the layer is launched. A layer is
+launched 2 cycles after the later of its START's cycle and the previous
+layer's end, and BUSY reads high in the launch cycle. BUSY's last cycle is the
+second after the transfer of the layer's last result. These are core cycles,
+timed as under Access timing.
 
 A START while PENDING is high completes with an error, and the whole write is
 dropped, CLEAR included. START and CLEAR act only with ``apb_pstrb[0]`` set.
