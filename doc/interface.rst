@@ -264,6 +264,10 @@ an error.
 LAYERS_DONE counts finished layers modulo 2^16, so the 65,536th layer after a
 core reset brings it back to 0. PARITY is the OR of the 64 flags. CLEAR
 clears PARITY, ACT_FRAMING, WGT_FORMAT, WGT_LENGTH and every tile's flags.
+Every flag that a layer raises reads set by the last cycle in which that
+layer's BUSY reads high, except WGT_FORMAT of a beat that comes in the
+layer's last 64 cycles or later, which reads set within 64 cycles of that
+beat.
 
 SHAPE, TILES, REQUANT and SCALE are staging registers: a layer uses the values
 they held when it was launched, so writing them while a layer runs affects only
