@@ -461,11 +461,11 @@ weights have landed, which is 256 MACs a cycle:
 
 So P of 1, 2 and 3 give 64, 128 and 192. An output tile costs the compute
 window, the drain of 32 P words through the two requantizer lanes at one word
-a cycle, and the pipeline latency L. L runs from a vector's handshake at the pins to
-the first output beat of a one-set output tile, and is at most 35 cycles at
-eight columns: 4 in the spine, 16 in the tile, and 15 to start the drain and
-pass the first words through the drain slice, the requantizer's five stages
-and the output packer:
+a cycle, and the pipeline latency L. L runs from the handshake of the output
+tile's last vector at the pins to its first output beat, for an output tile
+of one set. It is at most 35 cycles at eight columns: 4 in the spine, 16 in
+the tile, and 15 to start the drain and pass the first words through the
+drain slice, the requantizer's five stages and the output packer:
 
 .. code-block:: text
 
