@@ -17,8 +17,9 @@ Clocks
 The cluster needs two clocks. In functional mode they are asynchronous to
 each other, and the only crossing between them is inside the APB slave, so
 the NPU needs no phase relation between them. ``core_clk`` must run at no
-less than a third of ``apb_clk``'s frequency. In scan shift the tester drives
-both at 100 MHz, in phase.
+less than a third of ``apb_clk``'s frequency. ``apb_clk`` may stop outside
+reset while no access is under way, since the core and its streams do not
+need it. In scan shift the tester drives both at 100 MHz, in phase.
 
 .. list-table::
    :header-rows: 1
