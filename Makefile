@@ -147,6 +147,10 @@ include tools/b1_tools.mk
 include flow/eco/b2.mk
 include tools/b2_tools.mk
 
+# C0 metal-only ECO of the top
+include flow/eco/c0.mk
+include tools/c0_synth.mk
+
 # Mutant proofs, outside CI
 include formal/formal.mk
 
@@ -164,6 +168,7 @@ SIGNOFF_B0_CLUSTER_STEPS = cluster-b0 signoff-cluster-b0 $(B0_CLUSTER_CHECKS)
 SIGNOFF_B1_CLUSTER_STEPS = cluster-b1 b1-bench signoff-cluster-b1 $(B1_CLUSTER_CHECKS)
 SIGNOFF_B2_TILE_STEPS    = tile-b2 signoff-tile-b2 $(B2_TILE_CHECKS)
 SIGNOFF_B2_CLUSTER_STEPS = cluster-b2 signoff-cluster-b2 $(B2_CLUSTER_CHECKS)
+SIGNOFF_C0_CLUSTER_STEPS = cluster-c0 c0-bench signoff-cluster-c0 $(C0_CLUSTER_CHECKS)
 
 .PHONY: signoff signoff-tile signoff-cluster signoff-tile-b0 signoff-cluster-b0
 
@@ -185,15 +190,15 @@ signoff-tile-b0:
 signoff-cluster-b0:
 	$(call signoff_run,mxu_cluster_b0)
 
-# The steps run in three lanes, tiles, the tops of A0 to B1, and B2's top (scripts/signoff_lanes.sh),
-# each step's output in build/signoff_steps/<step>.log. SIGNOFF_JOBS sets the sign-off runs' threads
-# apart from the layout's NUM_CORES, which the layouts' figures depend on.
+# The steps run in three lanes, tiles, the tops of A0 to B1, and the tops of B2 and C0
+# (scripts/signoff_lanes.sh), each step's output in build/signoff_steps/<step>.log. SIGNOFF_JOBS sets
+# the sign-off runs' threads apart from the layout's NUM_CORES, which the layouts' figures depend on.
 signoff:
 	SIGNOFF_MARKS=$(CURDIR)/build/signoff_steps MAKE="$(MAKE)" \
 	  TILE_A0="$(SIGNOFF_TILE_STEPS)" CLUSTER_A0="$(SIGNOFF_CLUSTER_STEPS)" \
 	  TILE_B0="$(SIGNOFF_B0_TILE_STEPS)" CLUSTER_B0="$(SIGNOFF_B0_CLUSTER_STEPS)" \
 	  CLUSTER_B1="$(SIGNOFF_B1_CLUSTER_STEPS)" TILE_B2="$(SIGNOFF_B2_TILE_STEPS)" \
-	  CLUSTER_B2="$(SIGNOFF_B2_CLUSTER_STEPS)" scripts/signoff_lanes.sh
+	  CLUSTER_B2="$(SIGNOFF_B2_CLUSTER_STEPS)" CLUSTER_C0="$(SIGNOFF_C0_CLUSTER_STEPS)" scripts/signoff_lanes.sh
 
 # Continuous integration
 # The README's test command. Every step fails the target on its own failure.

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Runs make signoff's steps in three lanes: tiles; the tops of A0, B0 and B1; and B2's top. A top's
-# build starts once its tile's build has ended, and its sign-off run once the tile's sign-off run and
-# checks have ended, since the top's levels check reads the tile's report. B2's top is built beside
-# B1's sign-off run, and judged once that run has ended, because two top sign-off runs beside a tile's
-# ran the machine out of memory. Each step runs even when one before it failed.
+# Runs make signoff's steps in three lanes: tiles; the tops of A0, B0 and B1; and the tops of B2 and
+# C0. A top's build starts once its tile's build has ended, and its sign-off run once the tile's sign-off
+# run and checks have ended, since the top's levels check reads the tile's report. B2's top is built
+# beside B1's sign-off run, and judged once that run has ended, because two top sign-off runs beside a
+# tile's ran the machine out of memory. C0's steps follow B2's in the same lane. Each step runs even
+# when one before it failed.
 #
-# The step lists come from make: TILE_A0 CLUSTER_A0 TILE_B0 CLUSTER_B0 CLUSTER_B1 TILE_B2 CLUSTER_B2.
+# The step lists come from make: TILE_A0 CLUSTER_A0 TILE_B0 CLUSTER_B0 CLUSTER_B1 TILE_B2 CLUSTER_B2
+# CLUSTER_C0.
 # The first step of each list is the build of that revision.
 set -u
 
@@ -61,7 +63,7 @@ top_b2() {
     run_steps top-b2 "$(first $CLUSTER_B2)"
     wait_for tile_b2
     wait_for "$(echo $CLUSTER_B1 | tr ' ' '\n' | grep '^signoff-')"
-    run_steps top-b2 $(rest $CLUSTER_B2)
+    run_steps top-b2 $(rest $CLUSTER_B2) $CLUSTER_C0
 }
 
 started=$(date +%s)

@@ -317,7 +317,7 @@ def read_nets(path):
     return nets
 
 
-def check(level, design, cells, blocks, fill, def_path, pin_directions):
+def check(level, design, cells, blocks, fill, def_path, pin_directions, used=()):
     settings = LEVELS[level]
     results = []
     spares = [cell for cell in cells if cell["name"].startswith(PREFIX)]
@@ -362,9 +362,32 @@ def check(level, design, cells, blocks, fill, def_path, pin_directions):
         for inst, pin in members:
             by_pin[(inst, pin)] = net
     place = {cell["name"]: cell for cell in spares}
+
+    # Spares taken by a later fix, each with its inputs off the tie nets and a load on its output
+    unknown = [name for name in used if name not in place or place[name]["master"] == TIE_MASTER]
+    taken = []
+    for name in used:
+        if name in unknown:
+            continue
+        cell = place[name]
+        pins = pin_directions[cell["master"]]
+        inputs = [by_pin.get((name, pin)) for pin, direction in pins.items() if direction != "OUTPUT"]
+        outputs = [by_pin.get((name, pin)) for pin, direction in pins.items() if direction == "OUTPUT"]
+        if all(net is not None and not net.startswith(PREFIX) for net in inputs) and \
+                all(net is not None and len(nets[net]) > 1 for net in outputs):
+            taken.append(name)
+    if used:
+        idle = sorted(set(used) - set(unknown) - set(taken))
+        results.append(("used", not unknown and not idle,
+                        f"{len(taken)} of {len(gates)} spares used by a fix ({', '.join(taken)})"
+                        + (f"; not spares: {', '.join(unknown)}" if unknown else "")
+                        + (f"; listed but not wired: {', '.join(idle)}" if idle else "")))
+
     problems = []
     tie_loads = {}
     for cell in gates:
+        if cell["name"] in taken:
+            continue
         for pin, direction in pin_directions[cell["master"]].items():
             net = by_pin.get((cell["name"], pin))
             if direction == "OUTPUT":
@@ -407,7 +430,8 @@ def check(level, design, cells, blocks, fill, def_path, pin_directions):
         return results
     by_kind = {}
     for cell in gates:
-        by_kind.setdefault(cell["master"], []).append((cell["x"], cell["y"]))
+        if cell["name"] not in taken:
+            by_kind.setdefault(cell["master"], []).append((cell["x"], cell["y"]))
     far = []
     beyond = []
     reachable = outside_keep_outs(logic, boxes)
@@ -464,6 +488,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[], help="further LEF files or globs")
     parser.add_argument("--tcl", help="plan: the spare groups for the ECO")
+    parser.add_argument("--used", help="check: a file naming the spares that a fix has wired, one a line")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "*.lef")
@@ -479,8 +504,9 @@ def main():
             print(f"spare plan: {len(groups) - covers} full and {covers} cover groups for {arguments.level}, "
                   f"written to {arguments.tcl}")
             return 0
+        used = open(arguments.used).read().split() if arguments.used else ()
         results = check(arguments.level, design, cells, blocks, fill, arguments.def_path,
-                        pin_directions_of(lefs))
+                        pin_directions_of(lefs), used)
     except (OSError, ValueError) as error:
         return check_floorplan.report("spares", [("input", False, str(error))])
     return check_floorplan.report("spares", results)

@@ -41,13 +41,17 @@ ECO_CLUSTER_ENV = $(call eco_env,$(1),$(or $(2),$(CLUSTER_RESULTS)/6_final.odb),
   $(call eco_lefs,$(ECO_CLUSTER_FLOW)))
 
 # The three sessions of one ECO: repair, route with the clock wiring held, extraction and checks.
-# Each run starts from an empty folder and ends with its summary.
+# Each run starts from an empty folder and ends with its summary. A metal-only revision names its own
+# first session in ECO_FIRST_SESSION.
+ECO_FIRST_SESSION ?= b0_eco
+
 define eco_run
 rm -rf $(1)
 mkdir -p $(1)
 test -f $(2) || { echo "$(2) is missing: route the level first"; exit 1; }
 for step in eco route finish; do \
-  $(3) $(4) $(ECO_SHELL) $(CURDIR)/flow/eco/b0_$$step.tcl > $(1)/$$step.log 2>&1 \
+  script=b0_$$step; [ $$step = eco ] && script=$(ECO_FIRST_SESSION); \
+  $(3) $(4) $(ECO_SHELL) $(CURDIR)/flow/eco/$$script.tcl > $(1)/$$step.log 2>&1 \
     || { tail -20 $(1)/$$step.log; exit 1; }; \
 done
 cat $(1)/summary.txt

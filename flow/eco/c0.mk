@@ -1,0 +1,73 @@
+# Revision C0: a metal-only ECO of the routed B2 top that fixes the fence-cycle landing
+# The RTL and testbench patches in eco/c0 apply after B1's (flow/eco/c0_bench.mk). The tile is B2's.
+C0_BUILD      ?= $(CURDIR)/build/c0
+C0_SOURCES    ?= $(C0_BUILD)/src
+C0_STAMP      ?= $(C0_SOURCES)/patched.stamp
+C0_CLUSTER_RTL = $(addprefix $(C0_SOURCES)/,$(CLUSTER_RTL))
+C0_NETLIST     = $(C0_BUILD)/synth/mxu_cluster.v
+C0_CLUSTER_OUT = $(C0_BUILD)/cluster
+C0_CLUSTER_GDS = $(C0_CLUSTER_OUT)/mxu_cluster_c0.gds
+C0_CLUSTER_DEF = $(C0_CLUSTER_OUT)/mxu_cluster_c0.def
+
+.PHONY: c0-synth cluster-c0 c0
+
+c0-synth: $(C0_NETLIST)
+
+# The routed B2 top, copied with its extraction last, since the patch session checks that the SPEF is
+# not older than the database
+$(C0_BUILD)/base/mxu_cluster_b2.spef: $(B2_CLUSTER_GDS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(B2_CLUSTER_OUT)/mxu_cluster_b2.odb $(@D)/
+	cp $(B2_CLUSTER_OUT)/mxu_cluster_b2.spef $(@D)/
+
+# The ECO rewires one spare AND3 and repairs nothing, so no cell is added, resized or moved, and the
+# route holds every net that the patch leaves alone.
+C0_CLUSTER_ENV = $(call eco_env,$(C0_CLUSTER_OUT),$(C0_BUILD)/base/mxu_cluster_b2.odb,mxu_cluster, \
+  $(call eco_flow_var,$(CLUSTER_FLOW),WC_NLDM_LIB_FILES) $(B2_TILE_VIEWS)/mxu_tile_ss.lib, \
+  $(call eco_flow_var,$(CLUSTER_FLOW),BC_NLDM_LIB_FILES) $(B2_TILE_VIEWS)/mxu_tile_ff.lib, \
+  $(call eco_lefs,$(B2_CLUSTER_FLOW))) ECO_REVISION=C0 ECO_BASE=B2 \
+  ECO_PATCH=$(CURDIR)/flow/eco/c0_rewire.tcl ECO_HOLD=all
+C0_SCRIPTS = $(addprefix $(CURDIR)/flow/eco/,b0_common.tcl c0_eco.tcl c0_rewire.tcl b0_route.tcl b0_finish.tcl b0.sdc)
+
+$(C0_CLUSTER_GDS): ECO_FIRST_SESSION = c0_eco
+$(C0_CLUSTER_GDS): $(C0_BUILD)/base/mxu_cluster_b2.spef $(C0_SCRIPTS) $(B2_TILE_GDS) $(B2_TILE_LEF) $(B2_TILE_LIBS)
+	$(call eco_run,$(C0_CLUSTER_OUT),$(C0_BUILD)/base/mxu_cluster_b2.odb,$(C0_CLUSTER_ENV))
+	cat $(C0_CLUSTER_OUT)/rewire.txt
+	$(call eco_gds,$(C0_CLUSTER_OUT),mxu_cluster,$(B2_CLUSTER_FLOW),c0)
+
+cluster-c0: $(C0_CLUSTER_GDS)
+c0: cluster-c0
+
+# Own checks of C0
+# B0's checks on C0's files against B2, with every cell in place, and the spare check with the spares
+# that the patch used.
+C0_CHECKS_RUN = $(MAKE) --no-print-directory B0_CHECKS=$(C0_BUILD)/checks \
+  B0_TILE_DEF=$(B2_TILE_DEF) B0_TILE_SPEF=$(B2_TILE_OUT)/mxu_tile_b2.spef \
+  B0_TILE_NETLIST=$(B2_TILE_OUT)/mxu_tile_b2.v B0_TILE_VIEWS=$(B2_TILE_VIEWS) \
+  B0_CLUSTER_DEF=$(C0_CLUSTER_DEF) B0_CLUSTER_SPEF=$(C0_CLUSTER_OUT)/mxu_cluster_c0.spef \
+  B0_CLUSTER_NETLIST=$(C0_CLUSTER_OUT)/mxu_cluster_c0.v B0_CLUSTER_DB=$(C0_CLUSTER_OUT)/mxu_cluster_c0.odb \
+  B0_A0_CLUSTER_DEF=$(B2_CLUSTER_DEF) B0_ECO_CHECK_FLAGS=--frozen-placement \
+  B0_IR_POWER=$(CURDIR)/build/signoff/mxu_cluster_c0/power/instances.tsv \
+  B0_IR_TILE_REPORT=$(CURDIR)/build/signoff/mxu_tile_b2/report.json
+
+C0_CLUSTER_CHECKS = cluster-c0-spares $(subst b0,c0,$(B0_CLUSTER_CHECKS))
+
+.PHONY: cluster-c0-spares cluster-c0-spares-bad-input $(filter-out %-spares,$(C0_CLUSTER_CHECKS)) signoff-cluster-c0
+
+cluster-c0-spares:
+	$(SPARE_PLAN) check --level mxu_cluster --def $(C0_CLUSTER_DEF) --lef $(B2_TILE_LEF) \
+	  --used $(C0_CLUSTER_OUT)/spares_used.txt
+
+# Without the list of used spares, the rewired AND3 must fail the tie rule.
+cluster-c0-spares-bad-input:
+	mkdir -p $(C0_BUILD)/checks
+	! $(SPARE_PLAN) check --level mxu_cluster --def $(C0_CLUSTER_DEF) --lef $(B2_TILE_LEF) \
+	  > $(C0_BUILD)/checks/spares_bad.txt
+	grep "^FAIL ties" $(C0_BUILD)/checks/spares_bad.txt
+	@echo "cluster-c0-spares-bad-input: the used spare fails the tie rule when it is not listed, as it must"
+
+$(filter-out %-spares,$(C0_CLUSTER_CHECKS)):
+	$(C0_CHECKS_RUN) $(subst c0,b0,$@)
+
+signoff-cluster-c0:
+	$(call signoff_run,mxu_cluster_c0)
