@@ -145,6 +145,7 @@ include tools/b1_tools.mk
 
 # B2 spare cells at both levels
 include flow/eco/b2.mk
+include flow/eco/c0_bench.mk
 include tools/b2_tools.mk
 
 # C0 metal-only ECO of the top
