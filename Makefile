@@ -147,6 +147,7 @@ include tools/b1_tools.mk
 include flow/eco/b2.mk
 include flow/eco/c0_bench.mk
 include tools/b2_tools.mk
+include tools/c0_tools.mk
 
 # C0 metal-only ECO of the top
 include flow/eco/c0.mk
