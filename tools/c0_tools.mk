@@ -5,7 +5,13 @@ FENCE_RUN     := +test=fence +seed=13
 FENCE_BAD     := $(CURDIR)/build/fence_bad
 FENCE_RELEASE := $(CURDIR)/build/fence_release
 
-.PHONY: fence-bad-input fence-release
+.PHONY: fence-bad-input fence-release c0-fence-sweep
+
+# Every offset of the sweep on C0's sources. Sign-off's bench runs the offsets around the fence's
+# cycle alone, inside the packet run, since its runs are limited in number and time.
+c0-fence-sweep: $(C0_STAMP)
+	$(call cut_bench_run,$(C0_SOURCES),$(FENCE_RUN),$(C0_BUILD)/fence_sweep.log)
+	@echo "c0-fence-sweep: $$(grep -c 'extra set [0-9]* at offset' $(C0_BUILD)/fence_sweep.log) cases, $$(grep '^FIGURE cycles' $(C0_BUILD)/fence_sweep.log)"
 
 $(FENCE_BAD)/patched.stamp: $(B1_PATCHES) $(C0_TB_PATCHES) $(SOURCE_FILES)
 	$(call patched_sources,$(FENCE_BAD),$(B1_PATCHES) $(C0_TB_PATCHES))
