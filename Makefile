@@ -145,12 +145,12 @@ include tools/b1_tools.mk
 
 # B2 spare cells at both levels
 include flow/eco/b2.mk
-include flow/eco/c0_bench.mk
 include tools/b2_tools.mk
-include tools/c0_tools.mk
 
 # C0 metal-only ECO of the top
+include flow/eco/c0_bench.mk
 include flow/eco/c0.mk
+include tools/c0_tools.mk
 include tools/c0_synth.mk
 
 # Mutant proofs, outside CI
@@ -170,7 +170,7 @@ SIGNOFF_B0_CLUSTER_STEPS = cluster-b0 signoff-cluster-b0 $(B0_CLUSTER_CHECKS)
 SIGNOFF_B1_CLUSTER_STEPS = cluster-b1 b1-bench signoff-cluster-b1 $(B1_CLUSTER_CHECKS)
 SIGNOFF_B2_TILE_STEPS    = tile-b2 signoff-tile-b2 $(B2_TILE_CHECKS)
 SIGNOFF_B2_CLUSTER_STEPS = cluster-b2 signoff-cluster-b2 $(B2_CLUSTER_CHECKS)
-SIGNOFF_C0_CLUSTER_STEPS = cluster-c0 c0-bench signoff-cluster-c0 $(C0_CLUSTER_CHECKS)
+SIGNOFF_C0_CLUSTER_STEPS = cluster-c0 c0-bench c0-fence-sweep signoff-cluster-c0 $(C0_CLUSTER_CHECKS)
 
 .PHONY: signoff signoff-tile signoff-cluster signoff-tile-b0 signoff-cluster-b0
 

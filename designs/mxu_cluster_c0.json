@@ -74,8 +74,7 @@
       "+test=reset_apb +seed=9",
       "+test=reset_both +seed=10",
       "+test=random_start +seed=11",
-      "+test=packet +seed=12",
-      "+test=fence +seed=13"
+      "+test=packet +seed=12 +fence +offset=-20 +span=4"
     ]
   },
   "spec": "doc/specification.rst",

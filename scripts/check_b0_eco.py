@@ -156,6 +156,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files or globs")
     parser.add_argument("--frozen-placement", action="store_true",
                         help="an ECO that may only add cells: every cell of the start stays as it was")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="an ECO that may only rewire: every cell and fill cell stays, and only nets whose "
+                             "cells changed are routed again")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -193,8 +196,9 @@ def main():
     # Placement and wiring of the start, for an ECO that only adds
     # A net of the start may change only where it reaches an added cell. Fill and decap may give way,
     # and their changes are counted but bound by nothing.
-    if arguments.frozen_placement:
-        changed = {kind: count for kind, count in counts.items() if kind != "added" and count}
+    if arguments.frozen_placement or arguments.metal_only:
+        changed = {kind: count for kind, count in counts.items()
+                   if (kind != "added" or arguments.metal_only) and count}
         detail = f"{len(cells_a0)} logic cells of the start"
         if changed:
             detail += ": " + ", ".join(f"{kind.replace('_', ' ')} {count} (first {examples[kind]})"
@@ -210,15 +214,25 @@ def main():
         except (OSError, ValueError) as error:
             return check_floorplan.report("b0 eco", results + [("input", False, str(error))])
         added = set(cells_b0) - set(cells_a0)
+        # A metal-only change may route again the nets whose cells it changed, and no other.
+        reconnected = sorted(name for name, (wiring, instances) in nets_a0.items()
+                             if arguments.metal_only and nets_b0.get(name, (None, set()))[1] != instances)
         rewired = sorted(name for name, (wiring, instances) in nets_a0.items()
-                         if nets_b0.get(name, (None, set()))[0] != wiring and not (nets_b0.get(name, (None, set()))[1] & added))
+                         if nets_b0.get(name, (None, set()))[0] != wiring and name not in reconnected
+                         and not (nets_b0.get(name, (None, set()))[1] & added))
         results.append(("signal_wiring", not rewired,
-                        f"{len(nets_a0)} other nets of the start, {len(rewired)} rewired"
-                        + (f", first {', '.join(rewired[:5])}" if rewired else ", all as they were")))
+                        f"{len(nets_a0) - len(reconnected)} other nets of the start, {len(rewired)} rewired"
+                        + (f", first {', '.join(rewired[:5])}" if rewired else ", all as they were")
+                        + (f"; {len(reconnected)} with other cells, free to change ({', '.join(reconnected[:5])})"
+                           if arguments.metal_only else "")))
         gone = sum(1 for name, entry in fill_a0.items() if fill_b0.get(name) != entry)
         came = sum(1 for name, entry in fill_b0.items() if fill_a0.get(name) != entry)
-        results.append(("fill", True, f"{len(fill_a0)} fill and decap cells in the start, {gone} removed or "
-                        f"changed and {came} laid anew where the new cells stand (reported, not bound)"))
+        if arguments.metal_only:
+            results.append(("fill", not gone and not came, f"{len(fill_a0)} fill and decap cells in the start, "
+                            f"{gone} removed or changed and {came} laid anew"))
+        else:
+            results.append(("fill", True, f"{len(fill_a0)} fill and decap cells in the start, {gone} removed or "
+                            f"changed and {came} laid anew where the new cells stand (reported, not bound)"))
 
     # Macros and tiles
     changed = sorted(name for name in set(blocks_a0) | set(blocks_b0) if blocks_a0.get(name) != blocks_b0.get(name))

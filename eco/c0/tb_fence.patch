@@ -75,7 +75,7 @@
          held_taken(HELD_WEIGHTS);
          wgt_busy = 1'b0;
          wgt_wait = 0;
-@@ -2181,6 +2198,217 @@
+@@ -2181,6 +2198,222 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -261,16 +261,21 @@
 +    check_first_vector(following);
 +  endtask
 +
-+  // Every offset from FENCE_EARLIEST to FENCE_LATEST with each following layer, or +offset alone, and
-+  // +streamed=0 or 1 for one following layer
++  // Every offset from FENCE_EARLIEST to FENCE_LATEST with each following layer, or +offset alone, or
++  // +offset with +span offsets either side, and +streamed=0 or 1 for one following layer
 +  task automatic test_fence();
 +    int low;
 +    int high;
++    int span;
 +    int streamed;
 +    ready_mode = READY_ALWAYS;
 +    initial_reset();
 +    if ($value$plusargs("offset=%d", low)) begin
 +      high = low;
++      if ($value$plusargs("span=%d", span)) begin
++        low -= span;
++        high += span;
++      end
 +    end else begin
 +      low = FENCE_EARLIEST;
 +      high = FENCE_LATEST;
@@ -293,17 +298,28 @@
    // Reset tests
  
    // A layer small enough to run after every reset
-@@ -2587,6 +2815,8 @@
+@@ -2586,7 +2819,10 @@
+       "workload": budget_cycles = 60000;
        "streamed": budget_cycles = 300000;
        // B1's packet run adds the cuts that release 1.0 fails, about 190,000 cycles, so twice that
-       "packet": budget_cycles = 400000;
+-      "packet": budget_cycles = 400000;
++      // With +fence the packet run ends with the fence cases of +offset and +span, about 5,000 cycles each
++      "packet": budget_cycles = $test$plusargs("fence") ? 600000 : 400000;
 +      // The fence sweep's 116 cases take about 600,000 cycles, most of them in the streamed layers, so twice that
 +      "fence": budget_cycles = 1200000;
        "wrap": budget_cycles = 8000000;
        default: budget_cycles = 150000;
      endcase
-@@ -2610,6 +2840,7 @@
-       "packet": test_packet();
+@@ -2607,9 +2843,14 @@
+       "sequence": test_sequence();
+       "parity": test_parity();
+       "stall": test_stall();
+-      "packet": test_packet();
++      "packet": begin
++        test_packet();
++        if ($test$plusargs("fence"))
++          test_fence();
++      end
        "cut": test_cut();
        "cut_series": test_cut_series();
 +      "fence": test_fence();

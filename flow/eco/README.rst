@@ -196,3 +196,37 @@ on B2's files with ``--frozen-placement`` (no cell of the start moved or resized
 start rewired, fill changes reported) and the map of B1's added cells onto the top's spares
 (``make b2-spare-carry``). ``make b2-spares-bad-input`` shows the spare check and the chain trace
 failing on a broken tile.
+
+
+C0 metal-only ECO
+=================
+
+Revision C0 fixes the landing of an extra set in the fence's own cycle (specification, Revision C0)
+by wiring one spare of the routed B2 top into the router's landing register. No cell is added,
+removed, resized or moved, fill and decap included. The tile is B2's.
+
+::
+
+    make c0-sources    # rtl/, tb/ and macros/ copied to build/c0/src, eco/b1 then eco/c0 applied
+    make c0-synth      # the patched top synthesized as A0's is, the B2 tile as the black box
+    make cluster-c0    # the ECO on a copy of the B2 top and its GDS in build/c0/cluster
+    make c0-picture    # the nets that the ECO routed again, with their cells
+
+``c0_eco.tcl`` takes the place of ``b0_eco.tcl`` as the first session (the fifth argument of
+``eco_run``). It records the database as ``b0_eco.tcl`` does, sources ``c0_rewire.tcl`` after the
+incremental global route has started, refuses any change of a cell, its master, place or
+orientation, or of a clock net's pins, and marks for routing only the nets whose pins changed. It
+repairs nothing and places nothing, and the route and finish sessions run as for B2, with
+``ECO_HOLD=all``.
+
+``c0_rewire.tcl`` finds the landing register and the fence register by their names without
+synthesis's type suffix, follows the fence register's QN through buffers to the copy whose driver
+stands nearest the landing register, and takes the nearest free spare AND3. Its first input gets
+the register's old next state, its other two the buffered ``!fence_open``, and its output the
+register's D pin. It writes ``rewire.txt`` and the list of used spares, ``spares_used.txt``.
+
+The checks of C0 are B0's checks on C0's files against B2 with ``--metal-only`` (every cell and
+fill cell of the start in place with its master, and only the nets whose cells changed routed
+again) and the spare check with the used spares listed (``--used``), which leaves them out of the
+reach figures. ``make c0-eco-check-bad-input`` sees B2 fail the metal-only rule against B1, and
+``make cluster-c0-spares-bad-input`` sees the used AND3 fail the tie rule when it is not listed.

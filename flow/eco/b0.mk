@@ -42,15 +42,13 @@ ECO_CLUSTER_ENV = $(call eco_env,$(1),$(or $(2),$(CLUSTER_RESULTS)/6_final.odb),
 
 # The three sessions of one ECO: repair, route with the clock wiring held, extraction and checks.
 # Each run starts from an empty folder and ends with its summary. A metal-only revision names its own
-# first session in ECO_FIRST_SESSION.
-ECO_FIRST_SESSION ?= b0_eco
-
+# first session as the fifth argument.
 define eco_run
 rm -rf $(1)
 mkdir -p $(1)
 test -f $(2) || { echo "$(2) is missing: route the level first"; exit 1; }
 for step in eco route finish; do \
-  script=b0_$$step; [ $$step = eco ] && script=$(ECO_FIRST_SESSION); \
+  script=b0_$$step; [ $$step = eco ] && script=$(or $(5),b0_eco); \
   $(3) $(4) $(ECO_SHELL) $(CURDIR)/flow/eco/$$script.tcl > $(1)/$$step.log 2>&1 \
     || { tail -20 $(1)/$$step.log; exit 1; }; \
 done

@@ -117,4 +117,4 @@ b1-picture: $(B1_CLUSTER_GDS)
 	PICTURE_DEF=$(B1_CLUSTER_DEF) PICTURE_PNG=$(B1_BUILD)/mxu_cluster_b1_cells.png \
 	  PICTURE_BEFORE=$(B1_CLUSTER_OUT)/instances_before.txt PICTURE_LEFS="$(ECO_TILE_LEF)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CURDIR)/flow/eco/b1_picture.tcl
+	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CURDIR)/flow/eco/eco_picture.tcl

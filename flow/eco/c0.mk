@@ -1,8 +1,5 @@
 # Revision C0: a metal-only ECO of the routed B2 top that fixes the fence-cycle landing
-# The RTL and testbench patches in eco/c0 apply after B1's (flow/eco/c0_bench.mk). The tile is B2's.
-C0_BUILD      ?= $(CURDIR)/build/c0
-C0_SOURCES    ?= $(C0_BUILD)/src
-C0_STAMP      ?= $(C0_SOURCES)/patched.stamp
+# Its sources come from flow/eco/c0_bench.mk. The tile is B2's.
 C0_CLUSTER_RTL = $(addprefix $(C0_SOURCES)/,$(CLUSTER_RTL))
 C0_NETLIST     = $(C0_BUILD)/synth/mxu_cluster.v
 C0_CLUSTER_OUT = $(C0_BUILD)/cluster
@@ -29,9 +26,8 @@ C0_CLUSTER_ENV = $(call eco_env,$(C0_CLUSTER_OUT),$(C0_BUILD)/base/mxu_cluster_b
   ECO_PATCH=$(CURDIR)/flow/eco/c0_rewire.tcl ECO_HOLD=all
 C0_SCRIPTS = $(addprefix $(CURDIR)/flow/eco/,b0_common.tcl c0_eco.tcl c0_rewire.tcl b0_route.tcl b0_finish.tcl b0.sdc)
 
-$(C0_CLUSTER_GDS): ECO_FIRST_SESSION = c0_eco
 $(C0_CLUSTER_GDS): $(C0_BUILD)/base/mxu_cluster_b2.spef $(C0_SCRIPTS) $(B2_TILE_GDS) $(B2_TILE_LEF) $(B2_TILE_LIBS)
-	$(call eco_run,$(C0_CLUSTER_OUT),$(C0_BUILD)/base/mxu_cluster_b2.odb,$(C0_CLUSTER_ENV))
+	$(call eco_run,$(C0_CLUSTER_OUT),$(C0_BUILD)/base/mxu_cluster_b2.odb,$(C0_CLUSTER_ENV),,c0_eco)
 	cat $(C0_CLUSTER_OUT)/rewire.txt
 	$(call eco_gds,$(C0_CLUSTER_OUT),mxu_cluster,$(B2_CLUSTER_FLOW),c0)
 
@@ -39,14 +35,14 @@ cluster-c0: $(C0_CLUSTER_GDS)
 c0: cluster-c0
 
 # Own checks of C0
-# B0's checks on C0's files against B2, with every cell in place, and the spare check with the spares
-# that the patch used.
+# B0's checks on C0's files against B2, with every cell and fill cell in place and only the nets whose
+# cells changed routed again, and the spare check with the spares that the patch used.
 C0_CHECKS_RUN = $(MAKE) --no-print-directory B0_CHECKS=$(C0_BUILD)/checks \
   B0_TILE_DEF=$(B2_TILE_DEF) B0_TILE_SPEF=$(B2_TILE_OUT)/mxu_tile_b2.spef \
   B0_TILE_NETLIST=$(B2_TILE_OUT)/mxu_tile_b2.v B0_TILE_VIEWS=$(B2_TILE_VIEWS) \
   B0_CLUSTER_DEF=$(C0_CLUSTER_DEF) B0_CLUSTER_SPEF=$(C0_CLUSTER_OUT)/mxu_cluster_c0.spef \
   B0_CLUSTER_NETLIST=$(C0_CLUSTER_OUT)/mxu_cluster_c0.v B0_CLUSTER_DB=$(C0_CLUSTER_OUT)/mxu_cluster_c0.odb \
-  B0_A0_CLUSTER_DEF=$(B2_CLUSTER_DEF) B0_ECO_CHECK_FLAGS=--frozen-placement \
+  B0_A0_CLUSTER_DEF=$(B2_CLUSTER_DEF) B0_ECO_CHECK_FLAGS=--metal-only \
   B0_IR_POWER=$(CURDIR)/build/signoff/mxu_cluster_c0/power/instances.tsv \
   B0_IR_TILE_REPORT=$(CURDIR)/build/signoff/mxu_tile_b2/report.json
 
@@ -66,8 +62,25 @@ cluster-c0-spares-bad-input:
 	grep "^FAIL ties" $(C0_BUILD)/checks/spares_bad.txt
 	@echo "cluster-c0-spares-bad-input: the used spare fails the tie rule when it is not listed, as it must"
 
+# B2 added cells and moved fill, so it must fail the metal-only rule against B1.
+.PHONY: c0-eco-check-bad-input
+c0-eco-check-bad-input:
+	mkdir -p $(C0_BUILD)/checks
+	! $(CHECK_B0_ECO) --a0 $(B1_CLUSTER_DEF) --b0 $(B2_CLUSTER_DEF) --lef $(B2_TILE_LEF) --metal-only \
+	  > $(C0_BUILD)/checks/eco_check_bad.txt
+	grep "^FAIL frozen_placement" $(C0_BUILD)/checks/eco_check_bad.txt
+	@echo "c0-eco-check-bad-input: B2 against B1 fails the metal-only rule, as it must"
+
 $(filter-out %-spares,$(C0_CLUSTER_CHECKS)):
 	$(C0_CHECKS_RUN) $(subst c0,b0,$@)
 
 signoff-cluster-c0:
 	$(call signoff_run,mxu_cluster_c0)
+
+# Picture of the nets that C0 routed again, with their cells
+.PHONY: c0-picture
+c0-picture: $(C0_CLUSTER_GDS)
+	PICTURE_DEF=$(C0_CLUSTER_DEF) PICTURE_PNG=$(C0_BUILD)/mxu_cluster_c0_nets.png PICTURE_LEFS="$(B2_TILE_LEF)" \
+	  PICTURE_NETS="$$(sed -n 's/^Nets to route again: [0-9]* (\(.*\))$$/\1/p' $(C0_CLUSTER_OUT)/eco.log | tr -d ',')" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CURDIR)/flow/eco/eco_picture.tcl
