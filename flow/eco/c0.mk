@@ -84,3 +84,20 @@ c0-picture: $(C0_CLUSTER_GDS)
 	  PICTURE_NETS="$$(sed -n 's/^Nets to route again: [0-9]* (\(.*\))$$/\1/p' $(C0_CLUSTER_OUT)/eco.log | tr -d ',')" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads $(CLUSTER_CORES) $(CURDIR)/flow/eco/eco_picture.tcl
+
+# Hand-off of C0, with B2's tile copied so that the revision's folder is whole
+HANDOFF_C0 := $(HANDOFF)/c0
+.PHONY: c0-handoff
+
+c0-handoff: b2-handoff
+	mkdir -p $(HANDOFF_C0)/mxu_tile $(HANDOFF_C0)/mxu_cluster $(HANDOFF_C0)/eco/b1 $(HANDOFF_C0)/eco/c0
+	cp -r $(HANDOFF_B2)/mxu_tile/. $(HANDOFF_C0)/mxu_tile/
+	$(call cluster_handoff_views,$(C0_CLUSTER_OUT)/mxu_cluster_c0.odb,$(C0_CLUSTER_OUT)/mxu_cluster_c0.spef,$(B2_TILE_VIEWS),$(HANDOFF_C0)/mxu_cluster)
+	cp $(C0_CLUSTER_GDS) $(HANDOFF_C0)/mxu_cluster/mxu_cluster.gds
+	cp $(C0_CLUSTER_OUT)/mxu_cluster_c0.v $(HANDOFF_C0)/mxu_cluster/mxu_cluster.v
+	cp $(C0_CLUSTER_OUT)/mxu_cluster_c0.spef $(HANDOFF_C0)/mxu_cluster/mxu_cluster.spef
+	cp $(C0_CLUSTER_DEF) $(HANDOFF_C0)/mxu_cluster/mxu_cluster.def
+	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_C0)/mxu_cluster/
+	cp flow/eco/*.tcl flow/eco/b0.sdc flow/eco/README.rst $(C0_CLUSTER_OUT)/rewire.txt $(HANDOFF_C0)/eco/
+	cp eco/b1/* $(HANDOFF_C0)/eco/b1/
+	cp eco/c0/* $(HANDOFF_C0)/eco/c0/

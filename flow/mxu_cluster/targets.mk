@@ -240,4 +240,4 @@ cluster-b0-handoff:
 	cp $(CLUSTER_HANDOFF_SDC) constraints/mxu_cluster/b0_func.sdc constraints/mxu_cluster/b0_shift.sdc $(HANDOFF_B0)/mxu_cluster/
 	cp $(wildcard flow/eco/b0_*.tcl) flow/eco/b0.sdc flow/eco/README.rst $(HANDOFF_B0)/eco/
 
-handoff: tile-handoff cluster-handoff tile-b0-handoff cluster-b0-handoff b1-handoff b2-handoff
+handoff: tile-handoff cluster-handoff tile-b0-handoff cluster-b0-handoff b1-handoff b2-handoff c0-handoff
