@@ -13,9 +13,10 @@ changes and spare cells) before B2 was built into a release, by a reviewer
 who was given only the specification and B1's RTL patch. The first B2 layouts
 (b2-eco-1 and b2-eco-2) were built to that plan, and b2-eco-4 after it was
 fixed.
-Later findings add rows here. Rows A1 to A4 were not found in a review. A1 came from reading the
+Later findings add rows here. Rows A1 to A5 were not found in a review. A1 came from reading the
 router's RTL against the specification while closing A0, A2 and A3 from reading it again for
-release 1.0, after which B1's tests ran them, and A4 from those tests. The design now has eight
+release 1.0, after which B1's tests ran them, A4 from those tests, and A5 from a sweep of the
+fence's timing after B2. The design now has eight
 columns, which scales the figures (drain 32 P words, 32 beats a set, 128
 dictionary beats) without changing any finding.
 
@@ -347,6 +348,24 @@ design reaches it.
        on B1. The other sweeps (START against a layer's end, staging writes
        against a launch, CLEAR against WGT_FORMAT and ACT_FRAMING) pass on
        both and run in the main sequence run.
+
+   * - A5
+     - A resident layer (P = 9, S = 6) gets a packet of ten sets, and the
+       first extra set's last words land in the cycle in which the fence
+       opens. The router masked the landing with ``overrun``, which rises a
+       cycle later, and the sequencer restarts its count in that cycle, so
+       the landing was counted for the next layer. Its preload read slot 0
+       before its own set 0 came, every later set started one landing
+       early, and its results were wrong with no flag of its own. Not found
+       in a review: a fence-timing sweep after B2 showed it.
+     - serious
+     - Revision C0 masks the landing with ``overrun_next`` (specification,
+       Revision C0), a metal-only ECO of B2 on one spare AND3. A0, B0, B1
+       and B2 keep the fault.
+     - The fence cases of C0's packet run (``eco/c0/tb_fence.patch``,
+       offsets -24 to -16) and the whole sweep (``make c0-fence-sweep``),
+       which fail on B1's RTL (``make fence-bad-input``) and on release 1.0
+       (``make fence-release``) and pass on C0; assertion ``a_landed_mask``.
 
    * - P1
      - An x1 RVT spare at SS drives 36 um of wire within 100 ps and

@@ -513,6 +513,16 @@ Revision B2 adds spare cells to the B0 tile and the B1 top and changes no
 function, pin, outline or clock tree, so it takes B1's place and uses B0's
 constraints too (see Revision B2 and the ECO plan below).
 
+Revision C0 rewires one of B2's spare cells in the top, in metal and vias
+alone, and keeps B2's tile, cells, pins, outline and clock tree, so it takes
+B2's place and uses B0's constraints. It fixes a fault of A0 to B2: when a
+packet with too many sets has an extra set whose last words land in the
+cycle in which its layer's fence opens, the next layer's results are wrong
+(Snowfall-MXU specification, Revision C0). On A0 to B2 that next layer also
+raises WGT_LENGTH, since its own fence finds the extra landing still counted,
+so software that drops the results of every layer that raised WGT_LENGTH
+drops it too.
+
 How B0 differs
 --------------
 
@@ -547,12 +557,13 @@ The views
 ---------
 
 ``make handoff`` writes the views of every revision into
-``build/handoff/a0``, ``build/handoff/b0``, ``build/handoff/b1`` and
-``build/handoff/b2``, with a folder for each level. It takes each revision's
-layout as the flow left it, and B0's, B1's and B2's must be built first
-(``make b0``, ``make b1``, ``make b2``). B1's tile folder is a copy of B0's,
-since B1 keeps the B0 tile. B2's folders also hold each level's DEF, which
-places the spares.
+``build/handoff/a0``, ``build/handoff/b0``, ``build/handoff/b1``,
+``build/handoff/b2`` and ``build/handoff/c0``, with a folder for each level.
+It takes each revision's layout as the flow left it, and B0's, B1's, B2's
+and C0's must be built first (``make b0``, ``make b1``, ``make b2``,
+``make c0``). B1's tile folder is a copy of B0's, since B1 keeps the B0 tile,
+and C0's is a copy of B2's. B2's and C0's folders also hold each level's
+DEF, which places the spares.
 
 .. list-table::
    :header-rows: 1
@@ -573,9 +584,10 @@ places the spares.
    * - ``*.sdc``
      - the constraints of each mode (functional and scan shift), with the
        files that they read
-   * - ``b0/eco/``, ``b1/eco/``
-     - the ECO scripts, their constraints and their README, as they made B0
-       and B1, and for B1 its RTL and testbench patches
+   * - ``b0/eco/``, ``b1/eco/``, ``b2/eco/``, ``c0/eco/``
+     - the ECO scripts, their constraints and their README, as they made
+       each revision, for B1 and C0 their RTL and testbench patches, and for
+       C0 the record of the rewired spare
 
 How the NPU uses them
 ---------------------
@@ -594,8 +606,8 @@ containing it, so the tile's netlist of the same revision must be read with
 it, and the tile's SPEF once for each tile instance
 (``read_spef -path g_tile[0].u_tile`` and so on). The tile's LEF and Liberty
 are needed only to read the cluster hierarchically. A0 must never be mixed
-with B0 or B1, since a B0 or B1 cluster holds B0 tiles, and a B2 cluster
-holds B2 tiles.
+with B0 or B1, since a B0 or B1 cluster holds B0 tiles, and a B2 or C0
+cluster holds B2 tiles.
 
 Estimates
 ---------

@@ -366,6 +366,8 @@ router takes the rest of the packet up to ``wgt_tlast`` and drops every set
 that begins after that point. A set already started is written whole. Extra
 sets that land after the fence are not reported to the sequencer, and the
 router takes the next packet only when every word of this one has landed.
+This holds from revision C0 on: A0 to B2 report an extra set whose last words
+land in the fence's own cycle (Revision C0).
 WGT_LENGTH is set when the fence opens with the packet still arriving or
 landing, or with landed sets that the layer never read.
 
@@ -620,9 +622,11 @@ ICG cells with their test enable on ``scan_en``.
 Floorplan
 =========
 
-The tile is a rectangle of about 1.7:1 at 52% utilization
-(standard cells and macros over the core, measured on the routed tile), on M1
-to M6, and the outline is set from the first synthesis. Its twelve macros
+The tile is a rectangle of about 1.7:1 on M1 to M6, and the outline is set
+from the first synthesis. Its target is 52% utilization (standard cells and
+macros over the core, measured on the routed tile), with the outline's band of
+51% to 53%. The routed tile measures 50.6% in A0 and B0, which misses the band,
+and 51.1% in B2 with its spares. The outline is frozen since A0. Its twelve macros
 stand flush with the north edge in one row in column order (weight banks 0
 and 1, accumulator bank 0, weight banks 2 and 3, accumulator bank 1, and so
 on), each with a channel on its pin side. The eight-column synthesis gives
@@ -986,3 +990,33 @@ record gives the spares used against the plan's count.
 - A late hold or transition repair has only the spare buffers: two in each
   full group and one in each cover group. A repair that needs more is made in
   the base layers.
+
+Revision C0
+===========
+
+C0 fixes a fault that A0, B0, B1 and B2 all carry, in the weight router's
+report of landed sets. When a packet with extra sets is still arriving or
+landing at its layer's fence, the router hides the landings of those sets from
+the sequencer, and the sequencer restarts its count of landed sets in the
+cycle in which the fence opens (Packets with the wrong number of sets). Up to
+B2 the router hid a landing only from the cycle after the fence opened. An
+extra set whose last words landed in the fence's own cycle was therefore
+reported after the restart and counted for the next layer. That layer's
+preload then read slot 0 before its set 0 had landed, every later set started
+one landing early, and its results were wrong.
+
+In C0 the router hides every landing from the fence's own cycle on, whenever
+the packet is still arriving or landing then. A landing always finds the
+packet busy, so the new next state of the register that reports a landing is
+the old one AND NOT ``fence_open``.
+
+The fault and the fix are in the top, so C0 changes the top alone and keeps
+B2's tile with its layout, views and sign-off. C0 is a metal-only ECO of the
+routed B2 top. The spare AND3 nearest the landing register (2.6 um away) takes
+the old next state and, on two inputs, the buffered copy of the fence
+register's QN, which is ``!fence_open``, since the registers keep their
+polarity and have QN alone. Its output drives the register's D pin. One of
+the top's 1,402 spares is used, and two instances and four nets change. No
+cell is added, removed, resized or moved, fill and decap included, and every
+other net keeps its wiring. B2's targets hold, and C0 is proved equivalent to
+the synthesis of the patched RTL.
