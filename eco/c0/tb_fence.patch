@@ -75,7 +75,7 @@
          held_taken(HELD_WEIGHTS);
          wgt_busy = 1'b0;
          wgt_wait = 0;
-@@ -2181,6 +2198,222 @@
+@@ -2181,6 +2198,225 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -190,8 +190,11 @@
 +    longint measured;
 +    longint start;
 +    int reload_vector;
-+    note($sformatf("extra set %0d at offset %0d from the last reload's vector, then a %s layer", FENCE_SETS,
-+                   offset, streamed_following ? "streamed" : "late packet's"));
++    string following_kind;
++    // A choice between two literals is a packed value, which Verilator prints padded
++    following_kind = streamed_following ? "a streamed layer" : "a late packet's layer";
++    note($sformatf("extra set %0d at offset %0d from the last reload's vector, then %s", FENCE_SETS, offset,
++                   following_kind));
 +    extra = fence_layer(FENCE_POSITIONS, FENCE_SETS, 1);
 +    extra.packet_sets = FENCE_PACKET_SETS;
 +    finish_layer(extra);
@@ -298,7 +301,7 @@
    // Reset tests
  
    // A layer small enough to run after every reset
-@@ -2586,7 +2819,10 @@
+@@ -2586,7 +2822,10 @@
        "workload": budget_cycles = 60000;
        "streamed": budget_cycles = 300000;
        // B1's packet run adds the cuts that release 1.0 fails, about 190,000 cycles, so twice that
@@ -310,7 +313,7 @@
        "wrap": budget_cycles = 8000000;
        default: budget_cycles = 150000;
      endcase
-@@ -2607,9 +2843,14 @@
+@@ -2607,9 +2846,14 @@
        "sequence": test_sequence();
        "parity": test_parity();
        "stall": test_stall();
