@@ -234,7 +234,8 @@ whole sign-off", "Tile with early SRAM clocks", "Cluster top through routing
 and its first whole sign-off", "B0 dry run on the A0 databases", "Hold
 buffers at the top by path class", "IR drop of the top's grid", "B0 ECO", "Release 1.0", "B1 ECO of
 the routed B0 top", "Release 1.1", "B2 spare cells at both levels",
-"B1's cones on the spare kinds" and "Release 1.2"; "Sign-off
+"B1's cones on the spare kinds", "Release 1.2" and "C0 metal-only ECO of
+the routed B2 top"; "Sign-off
 excerpts" holds the verdict lines of the last whole run of each level. For the
 top, setup and hold are those of sign-off where its run passed slack, and
 otherwise of flat timing on the flow's parasitics; figures of the top rest on
@@ -552,3 +553,70 @@ revision before.
      - 1.04%
      - SIGNOFF PASS, 29 checks; own checks pass with b2-eco-4's figures;
        with ``--release``: SIGNOFF PASS, 30 checks
+
+C0
+--
+
+C0's ECO runs on a copy of the routed B2 top of run c0-build, whose
+A0, B0, B1 and B2 layouts repeat release 1.1's and b2-eco-4's figures. The
+tiles' runs judge A0's, B0's and B2's tiles again with the tile's sign-off
+bench of twelve runs, which now holds the packet run and the collision
+sweeps. Setup and hold of the ECO runs are the ECO session's at SS and FF with B0's
+constraints, and those of the sign-off runs are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - touched
+     - verdict
+   * - c0-build
+     - 1111a7b to 6f98d16
+     - A0 to B2 of both levels from an empty build folder, in two lanes,
+       18:23 to 18:39, then B2 built again after the spare check changed
+     - tile +28.7, top +9.7 (ECO sessions of B0 and B2)
+     - +5.6, +4.7
+     - as release 1.1 and b2-eco-4
+     - every summary passes with release 1.1's and b2-eco-4's figures
+   * - c0-eco-1
+     - before d951bd0
+     - the AND3's fence input on the fence register's own QN
+     - +9.7
+     - +4.7
+     - 2 rewired
+     - fail: 125.6 ps at the AND3's inputs against 100 ps
+   * - c0-eco-2
+     - d951bd0
+     - the buffered copy of the QN nearest the landing register
+     - +9.7
+     - +4.7
+     - 2 rewired, 4 nets routed again
+     - pass
+   * - c0-eco-3
+     - c1f23b9
+     - the same, on B2 built again after the spare check changed
+     - +9.7
+     - +4.7
+     - 2 rewired, 4 nets routed again
+     - pass; own checks pass
+   * - c0-tiles
+     - 6f98d16 to c1f23b9
+     - ``make signoff-tile``, ``signoff-tile-b0``, ``signoff-tile-b2`` with
+       the twelve-run tile bench, on c0-build
+     - +33.5, +33.8, +33.8
+     - +10.6, +5.6, +5.7
+     -
+     - SIGNOFF PASS, 29, 30 and 30 checks
+   * - c0-signoff-1
+     - c1f23b9
+     - ``make signoff-cluster-c0`` on c0-eco-3
+     - +19.4
+     - +3.2
+     - 2 rewired
+     - SIGNOFF FAIL: 29 pass, ir (its pending row came during the run) and
+       record (no row in ``runs/signoff.csv`` yet)
+

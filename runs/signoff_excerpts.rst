@@ -2,7 +2,7 @@ Sign-off excerpts
 =================
 
 The verdict lines of earlier whole ``signoff run`` of each level, of B1's
-top and of B2 at both levels, as the command printed them (notes and most item lines left out). Those of the
+top, of B2 at both levels and of C0's top, as the command printed them (notes and most item lines left out). Those of the
 release runs are in the records "Release 1.0" (A0 and B0) and "Release 1.1"
 (A0, B0 and B1), and the B0 top's failing lines of release 1.2's first
 attempt in "Release 1.2".
@@ -223,3 +223,43 @@ The same configuration on the same layout, run again once the row stood in
 
    OPEN  ir           0 of 2 items passed, 2701 s
    SIGNOFF OPEN mxu_cluster_b2 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Tiles, c0-tiles (``make signoff-tile``, ``signoff-tile-b0`` and ``signoff-tile-b2`` on c0-build)
+-------------------------------------------------------------------------------------------------
+
+The tile's sign-off bench has twelve runs here, with the packet run and the
+collision sweeps. Each run's bench line and verdict:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1731 s
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  bench        15 of 15 items passed, 2193 s
+   SIGNOFF PASS mxu_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  bench        15 of 15 items passed, 1433 s
+   SIGNOFF PASS mxu_tile_b2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+C0 top, c0-signoff-1 (``make signoff-cluster-c0`` on c0-eco-3)
+---------------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 175 s
+   PASS  slack        42 of 42 items passed, 229 s
+   PASS  frozen       6 of 6 items passed, 343 s
+   PASS  equiv        6 of 6 items passed, 456 s
+   PASS  bench        16 of 16 items passed, 1676 s
+           note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 2240 s
+   FAIL  ir           0 of 2 items passed, 3195 s
+   PASS  gatesim      24 of 24 items passed, 3418 s
+   PASS  routing      6 of 6 items passed, 4014 s
+   PASS  mutants      2 of 2 items passed, 5380 s
+   PASS  drc          3 of 3 items passed, 8040 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mxu_cluster_c0 (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, faults
+
