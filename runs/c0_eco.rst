@@ -95,7 +95,10 @@ Results
      - 1.05%, 9.7%
 
 The worst setup and hold paths are B2's own, so the rewired path has slack
-beyond them at both corners. The spare check passes with the used AND3 listed,
+beyond them at both corners. On C0's netlist the scan flush (4 chains, 40,214
+flops, B2's 96 spare flops off the chains) and the four-state reset check
+pass, and the top's own IR check reads 0.875% on VDD and 1.473% on VSS, as
+on B2. The spare check passes with the used AND3 listed,
 and its reach figures leave it out: every kind is still within 50 um of
 every logic cell outside the keep-outs, and group g20 keeps its other AND3.
 
