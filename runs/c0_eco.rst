@@ -145,6 +145,15 @@ at most) passed 29 checks and failed two:
 - ``record`` has nothing to compare with until a run with ``--record``
   writes C0's rows into ``runs/signoff.csv``.
 
+With the row in place, ``signoff run signoff/mxu_cluster_c0.toml --only
+power,ir`` into a folder of its own (run c0-ir-1, on the same layout) ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 889 s
+   OPEN  ir           0 of 2 items passed, 2710 s
+   SIGNOFF PARTIAL mxu_cluster_c0 (not signed off): 1 passed; open: ir; not run: ...
+
 Not done
 --------
 

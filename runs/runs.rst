@@ -619,4 +619,11 @@ constraints, and those of the sign-off runs are sign-off's.
      - 2 rewired
      - SIGNOFF FAIL: 29 pass, ir (its pending row came during the run) and
        record (no row in ``runs/signoff.csv`` yet)
+   * - c0-ir-1
+     - 083aa1b
+     - ``--only power,ir`` on c0-eco-3, with C0's pending row in place
+     -
+     -
+     -
+     - SIGNOFF PARTIAL: power passes (705.78 mW), ir open on its 'tool:' row
 
