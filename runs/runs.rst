@@ -626,4 +626,13 @@ constraints, and those of the sign-off runs are sign-off's.
      -
      -
      - SIGNOFF PARTIAL: power passes (705.78 mW), ir open on its 'tool:' row
+   * - c0-signoff-2
+     - 083aa1b
+     - ``make signoff-cluster-c0`` on c0-eco-3 with ``--record`` and the row
+       in place
+     - +19.4
+     - +3.2
+     - 2 rewired
+     - stopped in drc (329 of 456 windows) at the end of the working time:
+       26 checks had passed and ir was open, and nothing was recorded
 
