@@ -154,18 +154,17 @@ power,ir`` into a folder of its own (run c0-ir-1, on the same layout) ended:
    OPEN  ir           0 of 2 items passed, 2710 s
    SIGNOFF PARTIAL mxu_cluster_c0 (not signed off): 1 passed; open: ir; not run: ...
 
-A whole run with ``--record`` and the row in place (c0-signoff-2) was
-stopped during ``drc``, with 329 of its 456 windows checked, when the working
-time ran out. By then 26 checks had passed, among them ``frozen``, ``equiv``,
-``bench``, ``gatesim`` and ``mutants``, and ``ir`` was open on its row. The
-run writes ``runs/signoff.csv`` only at its end, so C0 still has no recorded
-figures, and ``levels``, ``goals`` and ``record`` did not run.
+A whole run with ``--record`` and the row in place (c0-signoff-2, 1 h 48 min
+at nine threads, 17.5 GB at most) ended::
+
+   OPEN  ir           0 of 2 items passed, 3190 s
+   PASS  drc          3 of 3 items passed, 6489 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mxu_cluster_c0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
 Not done
 --------
-
-- A whole sign-off run of C0 that ends: the next one must use ``--record``
-  once, and its ``runs/signoff.csv`` be committed, before ``record`` can pass.
 
 - The rewired path's own slack was not reported; only the worst paths of
   both corners, which are B2's, were read.

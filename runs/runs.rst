@@ -633,6 +633,6 @@ constraints, and those of the sign-off runs are sign-off's.
      - +19.4
      - +3.2
      - 2 rewired
-     - stopped in drc (329 of 456 windows) at the end of the working time:
-       26 checks had passed and ir was open, and nothing was recorded
+     - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row; 35 figures
+       written to ``runs/signoff.csv`` (1 h 48 min, 17.5 GB at most)
 

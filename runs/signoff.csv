@@ -139,6 +139,41 @@ mxu_cluster_b2,setup_slack_ns,0.019412
 mxu_cluster_b2,synth_cells,19303
 mxu_cluster_b2,timed_endpoints,22970
 mxu_cluster_b2,wire_length_um,395530
+mxu_cluster_c0,bench_columns,8
+mxu_cluster_c0,bench_cycles,19340
+mxu_cluster_c0,bench_latency_cycles,35
+mxu_cluster_c0,bench_latency_layer_cycles,64
+mxu_cluster_c0,bench_layer_macs_per_cycle,169.37
+mxu_cluster_c0,bench_layer_macs_per_cycle_formula,168.74
+mxu_cluster_c0,bench_macs_per_cycle,256
+mxu_cluster_c0,bench_streamed_k1028_p4_bound,32
+mxu_cluster_c0,bench_streamed_k1028_p4_macs_per_cycle,18.6
+mxu_cluster_c0,bench_streamed_k1028_p64_bound,256
+mxu_cluster_c0,bench_streamed_k1028_p64_macs_per_cycle,241.76
+mxu_cluster_c0,bench_streamed_k1028_p8_bound,64
+mxu_cluster_c0,bench_streamed_k1028_p8_macs_per_cycle,72.37
+mxu_cluster_c0,bench_streamed_k1152_p32_bound,256
+mxu_cluster_c0,bench_streamed_k1152_p32_macs_per_cycle,204.6
+mxu_cluster_c0,bench_streamed_k1152_p8_bound,64
+mxu_cluster_c0,bench_streamed_k1152_p8_macs_per_cycle,36.51
+mxu_cluster_c0,bench_streamed_k4096_p32_bound,256
+mxu_cluster_c0,bench_streamed_k4096_p32_macs_per_cycle,256
+mxu_cluster_c0,bench_window_end_ns,19053
+mxu_cluster_c0,bench_window_start_ns,6671
+mxu_cluster_c0,cell_area_um2,4504.86
+mxu_cluster_c0,core_area_um2,136027
+mxu_cluster_c0,die_area_um2,223821
+mxu_cluster_c0,excepted_endpoints,8170
+mxu_cluster_c0,exceptions,12
+mxu_cluster_c0,hold_slack_ns,0.003199
+mxu_cluster_c0,macs_per_cycle_per_column,32
+mxu_cluster_c0,max_delays_ns,16
+mxu_cluster_c0,period_ns,1
+mxu_cluster_c0,power_mw,705.775
+mxu_cluster_c0,setup_slack_ns,0.019412
+mxu_cluster_c0,synth_cells,19177
+mxu_cluster_c0,timed_endpoints,22970
+mxu_cluster_c0,wire_length_um,395534
 mxu_tile,bench_columns,8
 mxu_tile,bench_cycles,19340
 mxu_tile,bench_latency_cycles,35

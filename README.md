@@ -84,7 +84,7 @@ collision sweeps, and judged C0's top:
 | A0 | `mxu_tile` | | SIGNOFF PASS, 29 checks (c0-tiles) |
 | B0 | `mxu_tile_b0` | | SIGNOFF PASS, 30 checks (c0-tiles) |
 | B2 | `mxu_tile_b2` | | SIGNOFF PASS, 30 checks (c0-tiles) |
-| C0 | `mxu_cluster_c0` | 2 instances rewired, 1 of 1,402 spares used, no cell added or moved | SIGNOFF FAIL: 29 checks pass; ir fails on the 'tool:' fault, because its pending row came during the run, and record finds no row for C0 in `runs/signoff.csv` yet (c0-signoff-1, sources of c1f23b9); with the row in place, `--only power,ir` ends with ir open (c0-ir-1); a whole run with `--record` (c0-signoff-2) was stopped during drc with 26 checks passed and ir open |
+| C0 | `mxu_cluster_c0` | 2 instances rewired, 1 of 1,402 spares used, no cell added or moved | SIGNOFF FAIL: 29 checks pass; ir fails on the 'tool:' fault, because its pending row came during the run, and record finds no row for C0 in `runs/signoff.csv` yet (c0-signoff-1, sources of c1f23b9); with the row in place, SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row, its figures recorded (c0-signoff-2, commit 083aa1b) |
 
 ## Targets and results
 
@@ -145,8 +145,7 @@ Closed:
 - C0 at the top: the fix of the fence-cycle landing as patches in `eco/c0/`,
   the fence cases that fail on B1's and release 1.0's RTL and pass on C0's,
   the metal-only ECO on one spare AND3 (run c0-eco-3), its own checks and
-  its sign-off run, which fails only on the IR item and on a record that
-  no run has written yet (c0-signoff-1).
+  its sign-off run, open only on the IR item's 'tool:' row (c0-signoff-2).
 - The tile's sign-off bench has the packet run and the collision sweeps of
   the sequence run, as the top's has, and the A0, B0 and B2 tiles pass it
   (run c0-tiles).
@@ -185,8 +184,7 @@ Open, with the best figure and the cause:
   during B1's ECO. The tops' release runs did not fit beside it: A0's was
   killed twice for memory. B2 and C0 have no release verdict, and their tops
   are open on the IR item alone, as every top is. `make signoff` with C0's
-  steps has not been run whole, and no sign-off run of C0 with `--record`
-  has ended, so C0's `record` item fails until one does.
+  steps has not been run whole.
 - B1's cones synthesized onto the spare kinds are not carried by B2's
   spares: `make b2-spare-synth` fails with 39 spares short (14 muxes at the
   register block, 8 AOI21, 9 OAI21 and 8 XOR2 at the requantizer), where
