@@ -263,3 +263,14 @@ C0 top, c0-signoff-1 (``make signoff-cluster-c0`` on c0-eco-3)
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL mxu_cluster_c0 (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, faults
 
+
+The same configuration on the same layout with ``--record`` and the row in
+``signoff/pending`` (c0-signoff-2) ended:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3190 s
+   PASS  drc          3 of 3 items passed, 6489 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mxu_cluster_c0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
