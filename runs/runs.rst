@@ -620,14 +620,14 @@ constraints, and those of the sign-off runs are sign-off's.
      - SIGNOFF FAIL: 29 pass, ir (its pending row came during the run) and
        record (no row in ``runs/signoff.csv`` yet)
    * - c0-ir-1
-     - 083aa1b
+     - c1f23b9's sources, 083aa1b's pending row
      - ``--only power,ir`` on c0-eco-3, with C0's pending row in place
      -
      -
      -
      - SIGNOFF PARTIAL: power passes (705.78 mW), ir open on its 'tool:' row
    * - c0-signoff-2
-     - 083aa1b
+     - c1f23b9's sources, 083aa1b's pending row
      - ``make signoff-cluster-c0`` on c0-eco-3 with ``--record`` and the row
        in place
      - +19.4

@@ -84,7 +84,7 @@ collision sweeps, and judged C0's top:
 | A0 | `mxu_tile` | | SIGNOFF PASS, 29 checks (c0-tiles) |
 | B0 | `mxu_tile_b0` | | SIGNOFF PASS, 30 checks (c0-tiles) |
 | B2 | `mxu_tile_b2` | | SIGNOFF PASS, 30 checks (c0-tiles) |
-| C0 | `mxu_cluster_c0` | 2 instances rewired, 1 of 1,402 spares used, no cell added or moved | SIGNOFF FAIL: 29 checks pass; ir fails on the 'tool:' fault, because its pending row came during the run, and record finds no row for C0 in `runs/signoff.csv` yet (c0-signoff-1, sources of c1f23b9); with the row in place, SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row, its figures recorded (c0-signoff-2, commit 083aa1b) |
+| C0 | `mxu_cluster_c0` | 2 instances rewired, 1 of 1,402 spares used, no cell added or moved | SIGNOFF FAIL: 29 checks pass; ir fails on the 'tool:' fault, because its pending row came during the run, and record finds no row for C0 in `runs/signoff.csv` yet (c0-signoff-1, sources of c1f23b9); with the row in place, SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row, its figures recorded (c0-signoff-2, the same sources) |
 
 ## Targets and results
 
