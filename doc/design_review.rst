@@ -356,8 +356,9 @@ design reaches it.
        cycle later, and the sequencer restarts its count in that cycle, so
        the landing was counted for the next layer. Its preload read slot 0
        before its own set 0 came, every later set started one landing
-       early, and its results were wrong with no flag of its own. Not found
-       in a review: a fence-timing sweep after B2 showed it.
+       early, and its results were wrong. It raised WGT_LENGTH, since its
+       own fence found the extra landing still counted. Not found in a
+       review: a fence-timing sweep after B2 showed it.
      - serious
      - Revision C0 masks the landing with ``overrun_next`` (specification,
        Revision C0), a metal-only ECO of B2 on one spare AND3. A0, B0, B1

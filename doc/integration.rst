@@ -490,10 +490,10 @@ checked.
 Revisions and hand-off views
 ============================
 
-Two revisions are delivered, and both fit the same place in the NPU. A0 is
+The block has five revisions, and all fit the same place in the NPU. A0 is
 closed at 5 ps of hold uncertainty and 150 ps maximum transition on data.
 B0 follows the foundry's aging guidance with 10 ps and 100 ps. Clock nets are
-held to 100 ps in both.
+held to 100 ps in every revision.
 
 B0 is made from A0 by a scripted ECO on each routed database, first the tile
 and then the top, which reads the B0 tile's views. The ECO may only add,
@@ -722,5 +722,6 @@ clock, which changes that net's load, and the NPU's timing of the cluster
 must then be repeated with the new views. B1's own patch (367 cells) would
 have fitted the top's spares, and cells that it freed, within 50 um of each
 cell it needed. The
-release record gives B2's figures and verdicts.
+README and the run record "B2 spare cells at both levels" give B2's figures
+and verdicts.
 

@@ -13,87 +13,76 @@ expanded in the tile. The cluster does 256 MACs a cycle.
 
 ## Revisions and status
 
-Release 1.1 is commit 755349e. It holds revisions A0 and B0 of both levels
-and revision B1 of the top: the design and flow of commit 08f0dd4, built and
-judged by one `make signoff` on a clean clone with an empty build folder (run
-release-1.1, record "Release 1.1" in [runs/](runs/runs.rst)). Release 1.0
-(commit 551f7fb) held A0 and B0 alone, and release 1.1 rebuilt them with
-every recorded figure unchanged. No later release has been made. Release
-1.2's first attempt (run release-1.2-try1, record "Release 1.2") was stopped
-after a make rule rebuilt the B0 tile behind its sign-off run, which commit
-8d41f1b mends, so B2 and C0 are outside any release.
+The block has five revisions. Each ECO starts from the routed database of the
+revision before it and keeps its outline, pins, macros and clock tree, so every
+revision takes the same place in the NPU.
 
-Revision B1 fixes two faults of A0 and B0 that tests written after release
-1.0 found: a weight set cut short by `wgt_tlast` corrupts the next layer's
-results, and a CLEAR can erase a parity error raised in its own cycle
-(design review, A2 and A4). Both fixes are in the top, so B1 keeps the B0
-tile. B1 is a functional ECO of the routed B0 top, whose RTL and testbench
-changes are patches in `eco/b1/` that the build applies to a copy (record
-"B1 ECO of the routed B0 top").
+| revision | levels | what it changes |
+|---|---|---|
+| A0 | tile and top | the first layout, closed at 5 ps of hold uncertainty and 150 ps of data transition |
+| B0 | tile and top | a scripted ECO of each A0 database to 10 ps and 100 ps, the foundry's aging guidance |
+| B1 | top | a functional ECO of the B0 top that fixes two faults of A0 and B0 (record "B1 ECO of the routed B0 top") |
+| B2 | tile and top | spare cells at both levels, with no change of function, placement, wiring or clock tree (record "B2 spare cells at both levels") |
+| C0 | top | a metal-only ECO of the B2 top that fixes a fault of A0 to B2 (record "C0 metal-only ECO of the routed B2 top") |
 
-Revision B2 is the block's ECO plan: spare cells in the B0 tile
-(`mxu_tile_b2`) and the B1 top (`mxu_cluster_b2`), added as an ECO of each
-routed database with no change of function, placement, wiring or clock tree
-(specification, Late changes and spare cells; record "B2 spare cells at both
-levels").
+B1 fixes a weight set cut short by `wgt_tlast`, which corrupts the next
+layer's results, and a CLEAR that erases a parity error raised in its own
+cycle (design review, A2 and A4). Both fixes are in the top, so B1 keeps the
+B0 tile. Its RTL and testbench changes are patches in `eco/b1/`, which the
+build applies to a copy.
 
-Revision C0 fixes a fault that A0, B0, B1 and B2 all carry. An extra set of
-a packet that is too long, whose last words land in the cycle in which its
-layer's fence opens, is counted for the next layer, which then reads each of
-its sets one landing early and gives wrong results with no flag of its own
-(specification, Revision C0; design review, A5). The fix is one gate in the
-weight router, in the top. C0 is a metal-only ECO of the routed B2 top
-(`mxu_cluster_c0`): one spare AND3 is wired into the landing register, no
-cell is added, removed, resized or moved, and four nets are routed again
-(record "C0 metal-only ECO of the routed B2 top"). Its RTL and testbench
-changes are patches in `eco/c0/`, applied after B1's. Its tile is B2's.
+C0 fixes an extra set of a packet that is too long, whose last words land in
+the cycle in which its layer's fence opens. On A0 to B2 that landing is
+counted for the next layer, which then reads each of its sets one landing
+early, gives wrong results and raises WGT_LENGTH, since its own fence finds
+the extra landing still counted (specification, Revision C0; design review,
+A5). The fix is one gate in the weight router. One spare AND3 of B2 is wired
+into the landing register and four nets are routed again, with no cell
+added, removed, resized or moved. C0's patches are in `eco/c0/` and apply
+after B1's. Its tile is B2's.
 
-| revision | level | `make signoff` (release-1.1) | `signoff run --release` (release-1.1) |
+Release 1.1 is commit 755349e. It holds A0 and B0 of both levels and B1 of
+the top, in the design and flow of commit 08f0dd4 (record "Release 1.1").
+Release 1.0, commit 551f7fb, held A0 and B0. B2 and C0 are in no release.
+
+Each configuration's verdict, from its latest whole sign-off run:
+
+| revision | configuration | `signoff run` | `signoff run --release` |
 |---|---|---|---|
-| A0 | `mxu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 29 pass, ir fails |
-| B0 | `mxu_tile` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B0 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails |
-| B1 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row | SIGNOFF FAIL: 30 pass, ir fails |
+| A0 | `mxu_tile` | SIGNOFF PASS, 29 checks (c0-tiles) | SIGNOFF PASS, 29 checks (release-1.1) |
+| A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 29 pass, ir fails (release-1.1) |
+| B0 | `mxu_tile_b0` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.1) |
+| B0 | `mxu_cluster_b0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
+| B1 | `mxu_cluster_b1` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
+| B2 | `mxu_tile_b2` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.2-try1) |
+| B2 | `mxu_cluster_b2` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) | not run |
+| C0 | `mxu_cluster_c0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (c0-signoff-2) | not run |
 
-B1's tile is B0's. A release run counts no pending row, so the top's release
-runs fail on the IR item alone. B2's sign-off runs so far (runs
-b2-signoff-3 to b2-signoff-7, on commits cfeddb8, 054d231 and 26dbe0a, and
-the tile's runs in release-1.2-try1 on d0bc60e) are outside any release:
+A release run counts no pending row, so every top's release run fails on the
+IR item alone. The runs judged the sources of these commits:
 
-| revision | level | spares and tie cells | touched | `signoff run` |
-|---|---|---|---|---|
-| B2 | `mxu_tile_b2` | 504 and 48 in 24 groups | 2.34% against B0 | SIGNOFF PASS, 29 checks (b2-signoff-3, b2-signoff-6, release-1.2-try1); with `--release`, SIGNOFF PASS, 30 checks (release-1.2-try1) |
-| B2 | `mxu_cluster_b2` | 1,402 and 134 in 72 groups | 4.85% against B1 | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) |
+| run | commit | what it judged |
+|---|---|---|
+| release-1.1 | 08f0dd4 | A0 and B0 of both levels and B1 of the top, built from an empty folder |
+| release-1.2-try1 | d0bc60e | the B2 tile, with the tile's sign-off bench of eleven runs, before the packet run and the collision sweeps joined it |
+| b2-signoff-7 | 26dbe0a | the B2 top of b2-eco-4 |
+| c0-tiles | 6f98d16 to c1f23b9 | the A0, B0 and B2 tiles of c0-build, with the tile's sign-off bench of twelve runs |
+| c0-signoff-2 | c1f23b9, with the pending row of 083aa1b | the C0 top of c0-eco-3 |
 
-Commits after 08f0dd4 add B2 and C0 with their flows, the proof
-`error_flags`, the cut cases and collision sweeps that ran after release 1.1,
-two more runs in the tile's sign-off bench, and documents. They change no
-RTL, no constraint and no flow step of A0, B0 or B1 (8d41f1b mends a make
-rule that decides when B0 is rebuilt, not how): the ECO sessions that B0 and
-B1 share with B2 and C0 take new settings whose defaults keep B0's and B1's
-behaviour. C0 is built on B2, so every earlier ECO script stays in the build.
-
-The build of run c0-build, from the flow of c1f23b9, whose layouts of A0 to
-B2 repeat release 1.1's and b2-eco-4's figures, judged the three tiles again with the tile's
-sign-off bench, which now has twelve runs with the packet run and the
-collision sweeps, and judged C0's top:
-
-| revision | configuration | touched | `signoff run` |
-|---|---|---|---|
-| A0 | `mxu_tile` | | SIGNOFF PASS, 29 checks (c0-tiles) |
-| B0 | `mxu_tile_b0` | | SIGNOFF PASS, 30 checks (c0-tiles) |
-| B2 | `mxu_tile_b2` | | SIGNOFF PASS, 30 checks (c0-tiles) |
-| C0 | `mxu_cluster_c0` | 2 instances rewired, 1 of 1,402 spares used, no cell added or moved | SIGNOFF FAIL: 29 checks pass; ir fails on the 'tool:' fault, because its pending row came during the run, and record finds no row for C0 in `runs/signoff.csv` yet (c0-signoff-1, sources of c1f23b9); with the row in place, SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row, its figures recorded (c0-signoff-2, the same sources) |
+Commits after 08f0dd4 change no RTL, constraint or flow step of A0, B0 or
+B1. They add B2 and C0 with their flows, the proof `error_flags`, the cut
+cases and collision sweeps, two more runs in the tile's sign-off bench, and
+documents. The build c0-build, from the flow of c1f23b9, gave A0 to B2 the
+layout figures of release 1.1 and b2-eco-4 again. The tops of A0, B0 and B1
+have had no whole sign-off run on the current testbench, and CI runs A0's
+function checks on it at both levels.
 
 ## Targets and results
 
 Every layout, timing and sign-off figure of A0, B0 and B1 is from run
-release-1.1. Release 1.0 gave the same figures for A0 and B0, and b1-eco-6
-and b1-signoff-2 the same for B1. B2's figures are from b2-eco-4 and its
-sign-off runs (b2-signoff-3 to b2-signoff-7), which are outside any release.
-C0's are from c0-eco-3 and c0-signoff-1, and that build and its tile
-runs (c0-build, c0-tiles) gave A0's, B0's and B2's figures again.
+release-1.1. B2's are from b2-eco-4 and its sign-off runs b2-signoff-3 to
+b2-signoff-7, and C0's from c0-eco-3 and c0-signoff-2. The build c0-build
+and its tile runs (c0-tiles) gave A0's, B0's and B2's figures again.
 
 | target | specification | A0 | B0 | B1 | B2 | C0 | run |
 |---|---|---|---|---|---|---|---|
@@ -121,34 +110,28 @@ Closed:
 
 - The specification, the reference model, the RTL of both levels at eight
   columns, the cluster testbench (twelve runs) and the tile's own testbench.
-- A0 and B0 at both levels and B1 at the top, signed off at the tile and
-  open only on the IR item at the top, with hand-off views (release 1.1).
-- The reading findings of release 1.0, run as tests: a set cut short by
-  `wgt_tlast`, the drain interlock, the same-cycle collisions of the
-  registers, and the start rule under mutant 90's proofs, now proved. Each
-  test's result on the release RTL is in the record "Verification status".
-- B1 at the top: its ECO, B0's own checks on its files, and its sign-off and
-  release runs.
-- After release 1.1, and outside its sign-off runs: the cases that release
-  1.1 listed as not run, in the packet and sequence runs (a `wgt_tlast` on a
-  header with DICT, a cut dictionary before a streamed layer, an extra cut
-  set that begins after the fence and is dropped, a cut streamed layer with
-  two output tiles, a START refused while another is pending at a layer's
-  end, SHAPE and TILES writes against a launch, CLEAR against WGT_LENGTH).
-  Each passes on B1's function, and each but the two-tile cut after 30 beats
-  passes on release 1.0 too, which fails it as it fails the other long cuts.
-  The packet run's watchdog is 400,000 cycles, about twice what B1's packet
-  run takes (192,634).
-- The spare-cell plan, reviewed before B2 went into a release (design
-  review, P1 to P11), and B2 at both levels: its ECO, its own checks and B1's
-  patch carried on its spares (run b2-eco-4).
+- A0 and B0 at both levels and B1 at the top, with hand-off views (release
+  1.1). The tiles are signed off, and the tops are open on the IR item alone.
+- B2 at both levels: the spare-cell plan (design review, P1 to P11), its
+  ECO, its own checks, and B1's patch carried on the top's spares (run
+  b2-eco-4).
 - C0 at the top: the fix of the fence-cycle landing as patches in `eco/c0/`,
-  the fence cases that fail on B1's and release 1.0's RTL and pass on C0's,
-  the metal-only ECO on one spare AND3 (run c0-eco-3), its own checks and
-  its sign-off run, open only on the IR item's 'tool:' row (c0-signoff-2).
-- The tile's sign-off bench has the packet run and the collision sweeps of
-  the sequence run, as the top's has, and the A0, B0 and B2 tiles pass it
-  (run c0-tiles).
+  the fence cases, the metal-only ECO on one spare AND3 (run c0-eco-3), its
+  own checks and its sign-off run, open on the IR item alone (c0-signoff-2).
+- Tests of the design review's findings: sets cut short by `wgt_tlast`, the
+  drain interlock, the same-cycle collisions of the registers, the start
+  rule under mutant 90's proofs, and the fence-cycle landing. Each test's
+  result on the RTL of release 1.0 and of B1 is in the record "Verification
+  status".
+- The cases that release 1.1 listed as not run: a `wgt_tlast` on a header
+  with DICT, a cut dictionary before a streamed layer, an extra cut set that
+  begins after the fence and is dropped, a cut streamed layer with two output
+  tiles, a START refused while another is pending at a layer's end, SHAPE
+  and TILES writes against a launch, and CLEAR against WGT_LENGTH. Each
+  passes on B1's function. On release 1.0 the two-tile cut after 30 beats
+  fails, as the other long cuts do, and the rest pass.
+- The tile's sign-off bench holds the packet run and the collision sweeps,
+  as the top's does, and the A0, B0 and B2 tiles pass it (c0-tiles).
 
 Open, with the best figure and the cause:
 
@@ -158,35 +141,31 @@ Open, with the best figure and the cause:
   lands on a supply pin of the tile's abstract. It is a 'tool:' row of
   `signoff/pending`, and our own check, which spreads each tile's current
   over those vias, stands in at 0.88% and 1.47% (`make cluster-ir`).
-- Faults of A0 and B0 that B1 fixes: cuts of four beats or more into a
+- Faults of A0 and B0 that B1 fixes. Cuts of four beats or more into a
   weight set give wrong results in the next layer with no flag, and 24 short
-  cuts without a reset overflow the landed-set count; a CLEAR erases a parity
-  error raised in its own cycle or the two after. The tests that show them
-  run only in B1's bench (`make cut-bad-input` and the parity sweep).
-- The fault of A0, B0, B1 and B2 that C0 fixes: an extra set that lands in
-  the fence's cycle is counted for the next layer (`make fence-bad-input` on
-  B1's RTL, `make fence-release` on release 1.0's). Sign-off's bench runs
-  the fence cases from offset -24 to -16 inside the packet run, since it
-  takes twelve runs at most; the whole sweep of 116 cases runs in the
+  cuts without a reset overflow the landed-set count. A CLEAR erases a
+  parity error raised in its own cycle or the two after. The tests that show
+  them run only in B1's bench (`make cut-bad-input` and the parity sweep).
+- The fault of A0 to B2 that C0 fixes. An extra set that lands in the
+  fence's cycle is counted for the next layer (`make fence-bad-input` on
+  B1's RTL, `make fence-release` on release 1.0's). Sign-off's bench takes
+  twelve runs at most, so it runs the fence cases from offset -24 to -16
+  inside the packet run, and the whole sweep of 116 cases runs in the
   four-state simulator alone (`make c0-fence-sweep`).
-- The tile's utilization: 50.6% in A0 and B0 against the specification's
+- The tile's utilization is 50.6% in A0 and B0, against the specification's
   52% and the outline's band of 51% to 53% (`make tile-targets`), with the
-  outline frozen since A0. B2's spares bring it to 51.1%. It stands in
-  `signoff/pending`.
+  outline frozen since A0. B2's spares bring it to 51.1%. The miss is a row
+  of `signoff/pending`.
 - Cluster mutant 90 survives sign-off's mutants check. Proofs show that no
   input at the ports reaches the cycle where it differs.
 - The LAYERS_DONE wrap runs alone (`make bench-wrap`), not in sign-off's
-  bench: its 4.59 million cycles take 104 s in Verilator, and sign-off's
-  twelve runs must stay under 40 s together (they take 26.5 s).
-- Release 1.2. Its first attempt (release-1.2-try1) failed B0's top on the
-  `levels` item, because the A0 stamp of the B0 ECO was never written and a
-  later step rebuilt the B0 tile after its sign-off run; it was stopped
-  during B1's ECO. The tops' release runs did not fit beside it: A0's was
-  killed twice for memory. B2 and C0 have no release verdict, and their tops
-  are open on the IR item alone, as every top is. `make signoff` with C0's
-  steps has not been run whole.
+  bench, because its 4.59 million cycles take 104 s in Verilator. Sign-off's
+  bench noted 47 s for C0's twelve runs and 43 s for the tile's on a shared
+  machine, over the 40 s that its note names, and both passed.
+- No release holds B2 or C0, and `make signoff` with C0's steps has not been
+  run whole.
 - B1's cones synthesized onto the spare kinds are not carried by B2's
-  spares: `make b2-spare-synth` fails with 39 spares short (14 muxes at the
+  spares. `make b2-spare-synth` fails with 39 spares short (14 muxes at the
   register block, 8 AOI21, 9 OAI21 and 8 XOR2 at the requantizer), where
   B1's own cells are all carried (design review, P3; run b2-spare-synth-1).
   The mix is unchanged. C0's one-gate fix is the only one mapped onto the
@@ -228,10 +207,10 @@ once its tile is built, and judged once its tile has been judged, since the
 top's `levels` check reads the tile's report. Each step's output is in
 `build/signoff_steps/`. `SIGNOFF_JOBS` sets the sign-off runs' threads (eight
 by default, as `NUM_CORES`). A top's sign-off run holds 12 to 15 GB in its
-main process and up to about 20 GB with its tools, so two of them beside a
-tile's run filled the 47 GB machine (release 1.2's first attempt), and the
-lanes never judge two tops at once. The tile lane took 2 h 21 min there, and
-a top's sign-off run took 96 min beside it. The whole run writes about 30 GB,
+main process and up to about 20 GB with its tools. Two of them beside a
+tile's run fill the 47 GB machine, so the lanes never judge two tops at once.
+The tile lane took 2 h 21 min, and a top's sign-off run 96 min beside it
+(release-1.2-try1). The whole run writes about 30 GB,
 so it wants an idle machine with room on its disk. `make handoff` writes the
 hand-off views of every revision into `build/handoff/`.
 
