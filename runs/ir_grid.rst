@@ -263,6 +263,21 @@ feeds the grid over the bumps alone, so the 'tool:' rows stand. A0's and
 B0's rows were not retried on their own builds, which the release run of
 this session judges again.
 
+Sign-off's notes asked once more for every 'tool:' row to be tried again,
+after a change to its notes on closing. Run ir-retry-2 ran the ir check alone
+on the A0 top and on the C0 top of c0-build and c0-eco-3 (``signoff run
+signoff/mxu_cluster.toml --only ir -j 4`` and the same for
+``mxu_cluster_c0``, side by side, 36 and 40 minutes, commit 2fda146). C0's solver script for VDD equals that of
+c0-signoff-2, and the figures are unchanged::
+
+    mxu_cluster     fail drop/VDD: 2.5981 % (at most 1.6), 18.2 mV at g_tile[1].u_tile (249.27, 287.055)
+    mxu_cluster     fail drop/VSS: 2.5977 % (at most 1.6), 18.2 mV at g_tile[6].u_tile (419.478, 47.817)
+    mxu_cluster_c0  fail drop/VDD: 2.5984 % (at most 1.6), 18.2 mV at g_tile[1].u_tile (249.27, 287.055)
+    mxu_cluster_c0  fail drop/VSS: 2.598 % (at most 1.6), 18.2 mV at g_tile[6].u_tile (419.478, 47.817)
+
+The rows of B0, B1 and B2 were not retried. B0 and B1 keep A0's grid, bumps
+and tiles, and C0 keeps B2's.
+
 Not checked
 -----------
 

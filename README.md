@@ -92,7 +92,7 @@ and its tile runs (c0-tiles) gave A0's, B0's and B2's figures again.
 | cells | tile about 26,000, top about 15,000; locked bounds 52,000 and 30,000 synthesized | tile 19,978 synthesized, 23,501 routed; top 19,166 synthesized, 31,473 routed | tile 23,639, top 31,475 routed | top 19,303 synthesized, 31,656 routed | tile 24,191, top 33,192 routed (spares and ties included) | top 19,177 synthesized, 33,192 routed, as B2 | |
 | SLVT share | at most 32% of cells | tile 5.6%, top 10.1% | tile 5.7%, top 10.1% | top 10.1% | tile 5.5%, top 9.7% | top 9.7% | `make *-targets` |
 | max transition | data 150 ps (A0), 100 ps (B0 to C0); clocks 100 ps | clock pins at most 51.3 ps (tile), 69.6 ps (top) | at most 51.6 and 69.6 ps | top at most 70.2 ps | clock pins at most 51.6 ps (tile), 70.2 ps (top) | top clock pins at most 70.2 ps | sign-off, `make *-clock-slew` |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | the same | top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.88% and 1.47% | top: sign-off 2.60% (VDD and VSS), own check 0.875% and 1.473% | sign-off, `make cluster-ir` |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.875% and 1.473% | the same | top: sign-off 2.60% (VDD and VSS), own check 0.875% and 1.473% | tile 0.29%; top: sign-off 2.60% (VDD and VSS), own check 0.875% and 1.473% | top: sign-off 2.60% (VDD and VSS), own check 0.875% and 1.473% | sign-off, `make cluster-ir` |
 | hold buffers | at most 8% of cell area after an ECO | tile 1.06%, top 1.10% | tile 1.06%, top 1.10% | top 1.09% | tile 1.04%, top 1.05% | top 1.05% | `make *-targets` |
 | utilization | tile 52% (outline band 51% to 53%); the top has no target | tile 50.6% (misses), top 55.1% | tile 50.6% (misses), top 55.1% | top 55.1% | tile 51.1%, top 55.2% | top 55.2% | `make *-targets` on c0-build (the top is reported only) |
 | ECO instances touched | at most 5% a level against the revision before | | tile 0.79% (185), top 0.01% (3) | top 1.79% (564), tile none | tile 2.34% (552), top 4.85% (1,536), all added | top: 2 rewired, no cell added, removed, resized or moved | ECO summary, `*-eco-check` |
@@ -135,12 +135,13 @@ Closed:
 
 Open, with the best figure and the cause:
 
-- Sign-off's static IR drop at the top, in every revision: 2.60% against
-  1.6% (release-1.1), the same with sign-off 1.6d as before. The check
-  feeds each tile's 86.8 mW in on the tile's centre line, although every one of the top's vias onto the tile's straps
+- Sign-off's static IR drop at the top reads 2.60% against 1.6% in every
+  revision, and a retry with sign-off 1.6d on A0's and C0's tops read the
+  same (ir-retry-2). The check feeds each tile's 86.8 mW in on the tile's
+  centre line, although every one of the top's vias onto the tile's straps
   lands on a supply pin of the tile's abstract. It is a 'tool:' row of
-  `signoff/pending`, and our own check, which spreads each tile's current
-  over those vias, stands in at 0.88% and 1.47% (`make cluster-ir`).
+  `signoff/pending`. Our own check, which spreads each tile's current over
+  those vias, stands in at 0.875% and 1.473% (`make cluster-ir`).
 - Faults of A0 and B0 that B1 fixes. Cuts of four beats or more into a
   weight set give wrong results in the next layer with no flag, and 24 short
   cuts without a reset overflow the landed-set count. A CLEAR erases a
