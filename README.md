@@ -25,15 +25,15 @@ revision takes the same place in the NPU.
 | B2 | tile and top | spare cells at both levels, with no change of function, placement, wiring or clock tree (record "B2 spare cells at both levels") |
 | C0 | top | a metal-only ECO of the B2 top that fixes a fault of A0 to B2 (record "C0 metal-only ECO of the routed B2 top") |
 
-B1 fixes a weight set cut short by `wgt_tlast`, which corrupts the next
-layer's results, and a CLEAR that erases a parity error raised in its own
-cycle (design review, A2 and A4). Both fixes are in the top, so B1 keeps the
+On A0 and B0 a weight set cut short by `wgt_tlast` corrupts the next
+layer's results, and a CLEAR can erase a parity error raised in its own
+cycle (design review, A2 and A4). B1 fixes both. Both fixes are in the top, so B1 keeps the
 B0 tile. Its RTL and testbench changes are patches in `eco/b1/`, which the
 build applies to a copy.
 
-C0 fixes an extra set of a packet that is too long, whose last words land in
-the cycle in which its layer's fence opens. On A0 to B2 that landing is
-counted for the next layer, which then reads each of its sets one landing
+C0 fixes the case of a packet that is too long, with an extra set whose last
+words land in the cycle in which its layer's fence opens. On A0 to B2 that
+landing is counted for the next layer, which then reads each of its sets one landing
 early, gives wrong results and raises WGT_LENGTH, since its own fence finds
 the extra landing still counted (specification, Revision C0; design review,
 A5). The fix is one gate in the weight router. One spare AND3 of B2 is wired
