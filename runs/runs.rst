@@ -636,3 +636,59 @@ constraints, and those of the sign-off runs are sign-off's.
      - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row; 35 figures
        written to ``runs/signoff.csv`` (1 h 48 min, 17.5 GB at most)
 
+
+Tops on the current testbench
+-----------------------------
+
+These runs judge the surviving build of c0-build again, on the sources of
+2fda146 to ff0b0e8. For the A0 and B1 tops these differ from c1f23b9 in
+documents, run records and the text of ``signoff/pending`` alone. The tops of A0 and B1 had last been judged whole
+in release-1.1, on the testbench of 08f0dd4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - touched
+     - result
+   * - ir-retry-2
+     - 2fda146
+     - ``--only ir -j 4`` on the A0 and C0 tops, side by side (record "IR
+       drop of the top's grid")
+     -
+     -
+     -
+     - SIGNOFF PARTIAL: ir open on its 'tool:' row, 2.5981% and 2.5977% (A0),
+       2.5984% and 2.598% (C0), as before
+   * - top-recheck-a0
+     - 9dc9e65
+     - ``make signoff-cluster SIGNOFF_JOBS=7`` on c0-build's A0 top
+     - +21.6
+     - +7.8
+     -
+     - SIGNOFF OPEN: 29 pass, ir open on its 'tool:' row; ``record`` compares
+       37 of 37 figures equal to release-1.1's (2 h 10 min)
+   * - top-recheck-b1-1
+     - 9dc9e65
+     - ``make signoff-cluster-b1 SIGNOFF_JOBS=7``, beside top-recheck-a0
+     -
+     -
+     -
+     - killed by the kernel for memory 30 minutes in, with both tops in their
+       first checks
+   * - top-recheck-b1-2
+     - ff0b0e8
+     - the same, started once top-recheck-a0 had reached its DRC
+     - +19.4
+     - +3.2
+     -
+     - SIGNOFF OPEN: 30 pass, ir open on its 'tool:' row; ``record`` compares
+       37 of 37 figures equal to release-1.1's (2 h 14 min, 35 GB in use on
+       the machine at most, with both runs)
+
+The B0 top was not judged again, because its run would not have ended within
+the session with one top at a time.

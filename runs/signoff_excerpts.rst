@@ -274,3 +274,35 @@ The same configuration on the same layout with ``--record`` and the row in
    PASS  levels       1 of 1 items passed, 0 s
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN mxu_cluster_c0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+A0 top, top-recheck-a0 (``make signoff-cluster`` on c0-build, the current testbench)
+-------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 613 s
+   PASS  bench        16 of 16 items passed, 1414 s
+   PASS  coverage     3 of 3 items passed, 1542 s
+   PASS  power        4 of 4 items passed, 2083 s
+   PASS  gatesim      24 of 24 items passed, 2733 s
+   OPEN  ir           0 of 2 items passed, 3617 s
+   PASS  mutants      2 of 2 items passed, 4819 s
+   PASS  drc          3 of 3 items passed, 7906 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF OPEN mxu_cluster (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+B1 top, top-recheck-b1-2 (``make signoff-cluster-b1`` on c0-build, the current testbench)
+------------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 400 s
+   PASS  equiv        6 of 6 items passed, 1064 s
+   PASS  coverage     3 of 3 items passed, 2093 s
+   PASS  bench        16 of 16 items passed, 3143 s
+   OPEN  ir           0 of 2 items passed, 3302 s
+   PASS  gatesim      24 of 24 items passed, 3307 s
+   PASS  mutants      2 of 2 items passed, 5152 s
+   PASS  drc          3 of 3 items passed, 8028 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF OPEN mxu_cluster_b1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults

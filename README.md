@@ -50,10 +50,10 @@ Each configuration's verdict, from its latest whole sign-off run:
 | revision | configuration | `signoff run` | `signoff run --release` |
 |---|---|---|---|
 | A0 | `mxu_tile` | SIGNOFF PASS, 29 checks (c0-tiles) | SIGNOFF PASS, 29 checks (release-1.1) |
-| A0 | `mxu_cluster` | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 29 pass, ir fails (release-1.1) |
+| A0 | `mxu_cluster` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (top-recheck-a0) | SIGNOFF FAIL: 29 pass, ir fails (release-1.1) |
 | B0 | `mxu_tile_b0` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.1) |
 | B0 | `mxu_cluster_b0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
-| B1 | `mxu_cluster_b1` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
+| B1 | `mxu_cluster_b1` | SIGNOFF OPEN: 30 checks pass, ir open on its 'tool:' row (top-recheck-b1-2) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
 | B2 | `mxu_tile_b2` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.2-try1) |
 | B2 | `mxu_cluster_b2` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) | not run |
 | C0 | `mxu_cluster_c0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (c0-signoff-2) | not run |
@@ -68,21 +68,27 @@ IR item alone. The runs judged the sources of these commits:
 | b2-signoff-7 | 26dbe0a | the B2 top of b2-eco-4 |
 | c0-tiles | 6f98d16 to c1f23b9 | the A0, B0 and B2 tiles of c0-build, with the tile's sign-off bench of twelve runs |
 | c0-signoff-2 | c1f23b9, with the pending row of 083aa1b | the C0 top of c0-eco-3 |
+| top-recheck-a0 | 9dc9e65 | the A0 top of c0-build |
+| top-recheck-b1-2 | ff0b0e8 | the B1 top of c0-build |
 
 Commits after 08f0dd4 change no RTL, constraint or flow step of A0, B0 or
 B1. They add B2 and C0 with their flows, the proof `error_flags`, the cut
 cases and collision sweeps, two more runs in the tile's sign-off bench, and
 documents. The build c0-build, from the flow of c1f23b9, gave A0 to B2 the
-layout figures of release 1.1 and b2-eco-4 again. The tops of A0, B0 and B1
-have had no whole sign-off run on the current testbench, and CI runs A0's
-function checks on it at both levels.
+layout figures of release 1.1 and b2-eco-4 again. Commits after c1f23b9
+add C0's hand-off target and change the wording of one note that C0's fence
+run prints, and otherwise change documents, run records and the text of
+pending rows. The B0
+top has had no whole sign-off run on the current testbench. Its RTL and
+testbench are A0's, and CI runs A0's function checks at both levels.
 
 ## Targets and results
 
 Every layout, timing and sign-off figure of A0, B0 and B1 is from run
 release-1.1. B2's are from b2-eco-4 and its sign-off runs b2-signoff-3 to
 b2-signoff-7, and C0's from c0-eco-3 and c0-signoff-2. The build c0-build
-and its tile runs (c0-tiles) gave A0's, B0's and B2's figures again.
+and its runs c0-tiles, top-recheck-a0 and top-recheck-b1-2 gave the same
+figures again for the A0, B0 and B2 tiles and the A0 and B1 tops.
 
 | target | specification | A0 | B0 | B1 | B2 | C0 | run |
 |---|---|---|---|---|---|---|---|
@@ -157,8 +163,10 @@ Open, with the best figure and the cause:
   52% and the outline's band of 51% to 53% (`make tile-targets`), with the
   outline frozen since A0. B2's spares bring it to 51.1%. The miss is a row
   of `signoff/pending`.
-- Cluster mutant 90 survives sign-off's mutants check. Proofs show that no
-  input at the ports reaches the cycle where it differs.
+- Sign-off's mutants check leaves six survivors at the cluster (5, 13, 90,
+  107, 109 and 110 in top-recheck-a0). Proofs show that no input at the ports
+  shows any of them (record "Verification status", Mutant check), and mutant
+  90's proofs rest on the start rule, which is proved too.
 - The LAYERS_DONE wrap runs alone (`make bench-wrap`), not in sign-off's
   bench, because its 4.59 million cycles take 104 s in Verilator. Sign-off's
   bench noted 47 s for C0's twelve runs and 43 s for the tile's on a shared
