@@ -209,7 +209,7 @@ removed, resized or moved, fill and decap included. The tile is B2's.
 
     make c0-sources    # rtl/, tb/ and macros/ copied to build/c0/src, eco/b1 then eco/c0 applied
     make c0-synth      # the patched top synthesized as A0's is, the B2 tile as the black box
-    make cluster-c0    # the ECO on a copy of the B2 top and its GDS in build/c0/cluster
+    make cluster-c0    # the ECO on a copy of the B2 top and its GDS in build/c0/cluster, and c0-synth
     make c0-picture    # the nets that the ECO routed again, with their cells
 
 ``c0_eco.tcl`` takes the place of ``b0_eco.tcl`` as the first session (the fifth argument of

@@ -31,7 +31,8 @@ $(C0_CLUSTER_GDS): $(C0_BUILD)/base/mxu_cluster_b2.spef $(C0_SCRIPTS) $(B2_TILE_
 	cat $(C0_CLUSTER_OUT)/rewire.txt
 	$(call eco_gds,$(C0_CLUSTER_OUT),mxu_cluster,$(B2_CLUSTER_FLOW),c0)
 
-cluster-c0: $(C0_CLUSTER_GDS)
+# C0's build includes its synthesized netlist, which its sign-off run reads and its layout doesn't.
+cluster-c0: $(C0_CLUSTER_GDS) $(C0_NETLIST)
 c0: cluster-c0
 
 # Own checks of C0
