@@ -692,3 +692,57 @@ in release-1.1, on the testbench of 08f0dd4.
 
 The B0 top was not judged again, because its run would not have ended within
 the session with one top at a time.
+
+
+C0's steps from an empty build folder
+-------------------------------------
+
+``make signoff`` from a clean checkout failed ``size``, ``equiv`` and
+``gatesim`` of ``mxu_cluster_c0``, because no step built C0's synthesized
+netlist (``files.synth: there is no file build/c0/synth/mxu_cluster.v``).
+C0's layout starts from B2's routed top and never reads that netlist, and its
+rule, ``make c0-synth``, was named by no step. Since commit 52b33e6 the step
+``cluster-c0`` builds it too.
+
+These runs took the steps of ``make signoff`` that C0's top needs, in the
+order of its lanes, from an empty build folder with ``NUM_CORES=8``: the
+builds of A0, B0 and B2 at both levels and of B1 and C0 at the top,
+``c0-bench``, ``c0-fence-sweep``, ``signoff-tile-b2``, then
+``signoff-cluster-c0`` with ``SIGNOFF_JOBS=12`` and C0's own checks. The
+A0, B0 and B1 sign-off runs and the other own checks were left out. A
+partial run ``signoff run signoff/mxu_cluster_c0.toml --only
+size,equiv,gatesim`` judged C0's netlist first, as soon as it was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - result
+   * - c0-lane-0
+     - 52b33e6
+     - the steps in a clone under ``/var/cache``, with no lock folder beside
+       it
+     -
+     -
+     - stopped at 02:21, once B2's tile had passed with ``lock`` not
+       applicable there, and run again in the checkout. Its C0 partial run
+       passed ``size``, ``equiv`` and ``gatesim``
+   * - c0-lane-1
+     - 52b33e6
+     - the steps in the checkout, 02:21 to 03:40
+     - tile +33.8, top +19.4
+     - +5.7, +3.2
+     - every step passed. Builds of A0 to C0 in 8 min. C0's netlist 19,177
+       cells, as before. C0 partial run: ``size``, ``equiv`` and ``gatesim``
+       pass. B2 tile: SIGNOFF PASS, 30 checks (27 min). C0 top: SIGNOFF OPEN,
+       30 pass, ir open on its 'tool:' row at 2.5984% and 2.598%, ``record``
+       passing 37 of 37 items against ``runs/signoff.csv`` (47 min, 12
+       threads, alone on the machine). Own checks as in c0-eco-3 (IR 0.875% and 1.473%, flat
+       timing, clock slew, spares, ECO check, scan flush, reset)
+
+The whole ``make signoff`` was not run, since its five top sign-off runs go
+one at a time and would not end within the session.

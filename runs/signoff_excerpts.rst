@@ -306,3 +306,35 @@ B1 top, top-recheck-b1-2 (``make signoff-cluster-b1`` on c0-build, the current t
    PASS  drc          3 of 3 items passed, 8028 s
    PASS  record       37 of 37 items passed, 0 s
    SIGNOFF OPEN mxu_cluster_b1 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+C0's steps, c0-lane-1 (``signoff-tile-b2``, a partial run and ``signoff-cluster-c0`` from an empty build folder)
+------------------------------------------------------------------------------------------------------------------
+
+The partial run on C0's netlist, once ``cluster-c0`` had built it:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  equiv        6 of 6 items passed, 31 s
+   PASS  gatesim      24 of 24 items passed, 718 s
+   SIGNOFF PARTIAL mxu_cluster_c0 (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The B2 tile's verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile_b2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The C0 top:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  gatesim      24 of 24 items passed, 1398 s
+   OPEN  ir           0 of 2 items passed, 1508 s
+   PASS  drc          3 of 3 items passed, 2811 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF OPEN mxu_cluster_c0 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults

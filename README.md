@@ -54,9 +54,9 @@ Each configuration's verdict, from its latest whole sign-off run:
 | B0 | `mxu_tile_b0` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.1) |
 | B0 | `mxu_cluster_b0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (release-1.1) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
 | B1 | `mxu_cluster_b1` | SIGNOFF OPEN: 30 checks pass, ir open on its 'tool:' row (top-recheck-b1-2) | SIGNOFF FAIL: 30 pass, ir fails (release-1.1) |
-| B2 | `mxu_tile_b2` | SIGNOFF PASS, 30 checks (c0-tiles) | SIGNOFF PASS, 30 checks (release-1.2-try1) |
+| B2 | `mxu_tile_b2` | SIGNOFF PASS, 30 checks (c0-lane-1) | SIGNOFF PASS, 30 checks (release-1.2-try1) |
 | B2 | `mxu_cluster_b2` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (b2-signoff-7) | not run |
-| C0 | `mxu_cluster_c0` | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' row (c0-signoff-2) | not run |
+| C0 | `mxu_cluster_c0` | SIGNOFF OPEN: 30 checks pass, ir open on its 'tool:' row (c0-lane-1) | not run |
 
 A release run counts no pending row, so every top's release run fails on the
 IR item alone. The runs judged the sources of these commits:
@@ -68,6 +68,7 @@ IR item alone. The runs judged the sources of these commits:
 | b2-signoff-7 | 26dbe0a | the B2 top of b2-eco-4 |
 | c0-tiles | 6f98d16 to c1f23b9 | the A0, B0 and B2 tiles of c0-build, with the tile's sign-off bench of twelve runs |
 | c0-signoff-2 | c1f23b9, with the pending row of 083aa1b | the C0 top of c0-eco-3 |
+| c0-lane-1 | 52b33e6 | the B2 tile and the C0 top, built from an empty folder by the steps of `make signoff` that C0's top needs |
 | top-recheck-a0 | 9dc9e65 | the A0 top of c0-build |
 | top-recheck-b1-2 | ff0b0e8 | the B1 top of c0-build |
 
@@ -76,9 +77,9 @@ B1. They add B2 and C0 with their flows, the proof `error_flags`, the cut
 cases and collision sweeps, two more runs in the tile's sign-off bench, and
 documents. The build c0-build, from the flow of c1f23b9, gave A0 to B2 the
 layout figures of release 1.1 and b2-eco-4 again. Commits after c1f23b9
-add C0's hand-off target and change the wording of one note that C0's fence
-run prints, and otherwise change documents, run records and the text of
-pending rows. The B0
+add C0's hand-off target, change the wording of one note that C0's fence
+run prints and add C0's netlist to C0's build step (52b33e6), and otherwise
+change documents, run records and the text of pending rows. The B0
 top has had no whole sign-off run on the current testbench. Its RTL and
 testbench are A0's, and CI runs A0's function checks at both levels.
 
@@ -88,7 +89,8 @@ Every layout, timing and sign-off figure of A0, B0 and B1 is from run
 release-1.1. B2's are from b2-eco-4 and its sign-off runs b2-signoff-3 to
 b2-signoff-7, and C0's from c0-eco-3 and c0-signoff-2. The build c0-build
 and its runs c0-tiles, top-recheck-a0 and top-recheck-b1-2 gave the same
-figures again for the A0, B0 and B2 tiles and the A0 and B1 tops.
+figures again for the A0, B0 and B2 tiles and the A0 and B1 tops, and
+c0-lane-1 for the B2 tile and the C0 top.
 
 | target | specification | A0 | B0 | B1 | B2 | C0 | run |
 |---|---|---|---|---|---|---|---|
@@ -123,7 +125,7 @@ Closed:
   b2-eco-4).
 - C0 at the top: the fix of the fence-cycle landing as patches in `eco/c0/`,
   the fence cases, the metal-only ECO on one spare AND3 (run c0-eco-3), its
-  own checks and its sign-off run, open on the IR item alone (c0-signoff-2).
+  own checks and its sign-off run, open on the IR item alone (c0-lane-1).
 - Tests of the design review's findings: sets cut short by `wgt_tlast`, the
   drain interlock, the same-cycle collisions of the registers, the start
   rule under mutant 90's proofs, and the fence-cycle landing. Each test's
@@ -171,8 +173,9 @@ Open, with the best figure and the cause:
   bench, because its 4.59 million cycles take 104 s in Verilator. Sign-off's
   bench noted 47 s for C0's twelve runs and 43 s for the tile's on a shared
   machine, over the 40 s that its note names, and both passed.
-- No release holds B2 or C0, and `make signoff` with C0's steps has not been
-  run whole.
+- No release holds B2 or C0. `make signoff` has not been run whole since C0
+  joined it. The steps that C0's top needs ran from an empty build folder in
+  run c0-lane-1, and each passed or was open on its pending row.
 - B1's cones synthesized onto the spare kinds are not carried by B2's
   spares. `make b2-spare-synth` fails with 39 spares short (14 muxes at the
   register block, 8 AOI21, 9 OAI21 and 8 XOR2 at the requantizer), where
